@@ -63,10 +63,14 @@ port_budget vis_* 330
 # axi write master
 port_budget axi_* 515
 
-# reset and scan
-port_budget {rst_n scan_*} 470
+# scan
+port_budget scan_* 470
 
-# rst_n is asynchronous to clk and enters through the two-flop synchronizer only.
-# Its paths are bounded to one period and have no hold check.
+# reset
+# rst_n is asynchronous to clk and enters through the two-flop synchronizer only. Its paths are bounded to
+# one period and have no hold check. The input delay counts from the clock edge at the port, not from the
+# registers' mean arrival, because the bound ignores clock latency at both ends.
+set_input_delay -clock clk -max 470 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -9,6 +9,21 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
 
+# expected clock arrival
+# The tree clocks each gate about 100 ps ahead of its registers, and each SRAM 40 ps ahead of the registers
+# that drive it. Repair before the tree sees the same offsets, so that gate enables and SRAM inputs are
+# closed here rather than left to the tree. The registers and the clock itself take the same latency, so
+# port paths are unchanged.
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
+set gate_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == CLK"]
+if {[llength $sram_clock_pins] != 16 || [llength $gate_clock_pins] == 0} {
+  error "expected 16 SRAM clock pins and some clock gates, found [llength $sram_clock_pins] and [llength $gate_clock_pins]"
+}
+set_clock_latency 100 [get_clocks clk]
+set_clock_latency 100 [all_registers -clock_pins]
+set_clock_latency 60 $sram_clock_pins
+set_clock_latency 0 $gate_clock_pins
+
 # port buffers
 buffer_ports -inputs -outputs
 

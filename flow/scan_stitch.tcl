@@ -1,6 +1,11 @@
-# Flops are split into 16 columns of equal count, west to east in the order of the scan pins. Each chain
-# climbs the west half of its column from scan_in and comes back down the east half to scan_out.
+# Flops are stitched one clock branch at a time, so that almost every scan path joins two flops of the same
+# clock gate and the tree's skew between gated branches reaches only the few paths where a chain moves on to
+# the next branch. Branches are taken in 16 vertical bands by their centre, up one band and down the next,
+# and inside a branch in 10 um strips the same way. The run is then cut into 16 chains of equal length, west
+# to east in the order of the scan pins.
 set chain_count 16
+set band_count 16
+set strip_width [expr {10 * [$block getDbUnitsPerMicron]}]
 
 proc flop_centre {inst} {
   set box [$inst getBBox]
@@ -15,28 +20,75 @@ proc port_net {name} {
   return $bterm
 }
 
-set flops {}
+# flops by clock branch
+set branches {}
+set total 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lassign [flop_centre $inst] x y
-    lappend flops [list $inst $x $y]
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
   }
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net eq "NULL"} {
+    error "[$inst getName] has no clock"
+  }
+  lassign [flop_centre $inst] x y
+  dict lappend branches [$clock_net getName] [list $inst $x $y]
+  incr total
 }
-set flops [lsort -integer -index 1 $flops]
-set total [llength $flops]
 if {$total < $chain_count} {
   error "only $total scan flops"
 }
 
+# branches in bands
+set core [$block getCoreArea]
+set band_width [expr {double([$core dx]) / $band_count}]
+set ordered {}
+dict for {name members} $branches {
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    incr sum_x [lindex $member 1]
+    incr sum_y [lindex $member 2]
+  }
+  set centre_x [expr {$sum_x / [llength $members]}]
+  set centre_y [expr {$sum_y / [llength $members]}]
+  set band [expr {min($band_count - 1, max(0, int(($centre_x - [$core xMin]) / $band_width)))}]
+  set upward [expr {$band % 2 == 0}]
+  lappend ordered [list $band [expr {$upward ? $centre_y : -$centre_y}] $upward $members]
+}
+set ordered [lsort -real -index 1 $ordered]
+set ordered [lsort -integer -index 0 $ordered]
+
+# flops of a branch in strips
+set sequence {}
+foreach branch $ordered {
+  lassign $branch band key upward members
+  set keyed {}
+  foreach member $members {
+    lassign $member inst x y
+    set strip [expr {$x / $strip_width}]
+    set rising [expr {($strip % 2 == 0) == $upward}]
+    lappend keyed [list $strip [expr {$rising ? $y : -$y}] $inst]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  if {$upward} {
+    set keyed [lsort -integer -index 0 $keyed]
+  } else {
+    set keyed [lsort -integer -decreasing -index 0 $keyed]
+  }
+  foreach entry $keyed {
+    lappend sequence [lindex $entry 2]
+  }
+}
+
+# chains
 set retired {}
 set lengths {}
+set crossings 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $total / $chain_count}]
   set last [expr {($chain + 1) * $total / $chain_count - 1}]
-  set column [lrange $flops $first $last]
-  set middle [expr {[llength $column] / 2}]
-  set climb [lsort -integer -index 2 [lrange $column 0 [expr {$middle - 1}]]]
-  set descent [lsort -integer -decreasing -index 2 [lrange $column $middle end]]
+  set members [lrange $sequence $first $last]
 
   set scan_in [port_net "scan_in\[$chain\]"]
   set net [$scan_in getNet]
@@ -44,8 +96,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $scan_in connect $net
   }
-  foreach entry [concat $climb $descent] {
-    set flop [lindex $entry 0]
+  set previous_clock ""
+  foreach flop $members {
+    set clock_net [[$flop findITerm CLK] getNet]
+    if {$previous_clock ne "" && $clock_net ne $previous_clock} {
+      incr crossings
+    }
+    set previous_clock $clock_net
     [$flop findITerm SI] connect $net
     set net [[$flop findITerm QN] getNet]
     if {$net eq "NULL"} {
@@ -61,7 +118,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend retired $old
   }
   $scan_out connect $net
-  lappend lengths [llength $column]
+  lappend lengths [llength $members]
 }
 
 # the tie cells that held scan_out low lose their last load
@@ -77,7 +134,8 @@ foreach net [lsort -unique $retired] {
 
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
-puts "scan chains: $chain_count chains of $shortest to $longest flops, $total in all"
+puts "scan chains: $chain_count chains of $shortest to $longest flops, $total in all,\
+  [dict size $branches] clock branches, $crossings steps between branches"
 if {$longest > 1.05 * $shortest} {
   error "scan chains differ by more than 5%"
 }

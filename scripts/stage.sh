@@ -8,7 +8,7 @@ inputs=$3
 settings=$4
 shift 4
 
-stamps=build/flow/stamps
+stamps=${STAMPS:-build/flow/stamps}
 mkdir -p "$stamps"
 
 for file in $inputs; do
