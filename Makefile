@@ -25,7 +25,7 @@ RUN_OPENROAD = $(OPENROAD) -no_init -exit -threads $(THREADS)
 FLOW_SETTINGS = $(FLOW_HOME)
 FLOW_TCL = flow/setup.tcl constraints/func.sdc
 
-.PHONY: ci test-flow-checks all lint synth unit-cells floorplan pdn gpl place check-floorplan test-check-floorplan congestion pin-case early model clean-flow
+.PHONY: ci signoff test-flow-checks all lint synth unit-cells floorplan pdn gpl place check-floorplan test-check-floorplan congestion pin-case early model clean-flow
 
 all: place
 
@@ -89,6 +89,46 @@ model:
 clean-flow:
 	rm -rf $(BUILD)/*.odb $(BUILD)/stamps
 
+# four-state reset check of the control outputs, on RTL and on a netlist
+XCHECK = build/xcheck
+XCHECK_DB ?= $(BUILD)/3_2_place.odb
+XCHECK_NETLIST ?= $(XCHECK)/gate/anafi_xfb.v
+XCHECK_LIBERTY = $(foreach flavour,LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(flavour)_TT_nldm_2*.lib*))
+
+.PHONY: x-check test-x-check x-check-gate
+
+x-check:
+	scripts/xcheck.sh $(XCHECK)/rtl $(RTL_FILES) $(SIM_MODELS)
+
+# a design that never sees rst_n low must fail on its unknown valids and readies
+test-x-check:
+	mkdir -p $(XCHECK)
+	@if scripts/xcheck.sh -p +no_reset $(XCHECK)/no_reset $(RTL_FILES) $(SIM_MODELS) > $(XCHECK)/no_reset.log 2>&1; then \
+		echo "x-check passed a design that was never reset"; exit 1; \
+	fi
+	@grep -q "^FAIL sc0_ready is x at cycle 5" $(XCHECK)/no_reset.log
+	@grep -q "^FAIL axi_wvalid is x at cycle 5" $(XCHECK)/no_reset.log
+	@grep -q "^reset x-check FAIL: .* outputs unknown" $(XCHECK)/no_reset.log
+	@echo "x-check rejected the design that was never reset, as expected"
+
+x-check-gate: $(XCHECK_NETLIST) $(XCHECK)/gate/cells.v
+	scripts/xcheck.sh $(XCHECK)/gate $(XCHECK_NETLIST) $(XCHECK)/gate/cells.v $(SIM_MODELS)
+
+$(XCHECK)/gate/anafi_xfb.v: $(XCHECK_DB) scripts/xcheck_netlist.tcl
+	mkdir -p $(@D)
+	XCHECK_DB=$< XCHECK_NETLIST=$@ $(OPENROAD) -no_init -exit -threads 1 -log $(XCHECK)/gate/netlist.log scripts/xcheck_netlist.tcl
+
+# cell models from the Liberty functions
+# yosys skips the clock gate's state table, so its model comes from sim/
+$(XCHECK)/gate/cells.v:
+	test -n "$(XCHECK_LIBERTY)"
+	mkdir -p $(@D)
+	$(YOSYS) -q -p "$(foreach lib,$(XCHECK_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+# every result from a clean checkout to GDS, then the sign-off command and the project's own layout and scan scripts
+signoff: finish
+	scripts/signoff.sh
+
 # continuous integration: functional sign-off groups, the flow through global placement, the floorplan check and the early sign-off
 ci:
 	scripts/ci.sh
@@ -99,3 +139,74 @@ ci:
 test-flow-checks: pdn
 	CASE=unmatched $(RUN_OPENROAD) -log $(BUILD)/logs/test_flow_checks_unmatched.log scripts/test_flow_checks.tcl
 	CASE=budgets $(RUN_OPENROAD) -log $(BUILD)/logs/test_flow_checks_budgets.log scripts/test_flow_checks.tcl
+
+# scan shift simulation of a netlist through every chain
+SCAN_SIM = build/scan_sim
+
+.PHONY: scan-shift test-scan-shift
+
+scan-shift test-scan-shift: NETLIST = $(BUILD)/results/final.v
+
+scan-shift:
+	scripts/scan_shift.sh $(NETLIST) $(SCAN_SIM)/shift
+
+# chain 5 skips a flop and one flop of chain 9 stays out of shift, so the check must fail on both
+test-scan-shift:
+	mkdir -p $(SCAN_SIM)
+	NETLIST=$(NETLIST) OUT=$(SCAN_SIM)/broken.v $(OPENROAD) -no_init -exit -threads 1 -log $(SCAN_SIM)/break.log scripts/scan_break.tcl
+	@if scripts/scan_shift.sh $(SCAN_SIM)/broken.v $(SCAN_SIM)/broken > $(SCAN_SIM)/broken.log 2>&1; then \
+		echo "scan-shift passed a netlist with two broken chains"; exit 1; \
+	fi
+	@cat $(SCAN_SIM)/broken.log
+	@grep -q "^trace chain 5: broken .* forks to " $(SCAN_SIM)/broken.log
+	@grep -Eq "^ +5 +[0-9]+ +[0-9]+ +[0-9]+ +(non-)?inverting +FAIL trace broken$$" $(SCAN_SIM)/broken.log
+	@grep -Eq "^trace chain 9: [0-9]+ flops, (non-)?inverting$$" $(SCAN_SIM)/broken.log
+	@grep -Eq "^ +9 +[0-9]+ +none +[0-9]+ +- +FAIL output does not follow scan_in$$" $(SCAN_SIM)/broken.log
+	@grep -q "^SCAN SHIFT FAIL$$" $(SCAN_SIM)/broken.log
+	@echo "scan-shift rejected the skipped flop in chain 5 and the flop out of shift in chain 9, as expected"
+
+# layout targets that signoff does not measure: SLVT share, utilization after the tree and repair, clock
+# arrival at the port registers and SRAMs, scan chains
+LAYOUT_DB ?= $(BUILD)/results/final.odb
+LAYOUT_CHECKS = build/layout_checks
+LAYOUT_CASES = $(LAYOUT_CHECKS)/cases
+LAYOUT_THREADS = 4
+RUN_LAYOUT_OPENROAD = env THREADS=$(LAYOUT_THREADS) $(OPENROAD) -no_init -exit -threads $(LAYOUT_THREADS)
+
+.PHONY: layout-figures test-layout-figures
+
+layout-figures:
+	mkdir -p $(LAYOUT_CHECKS)/logs
+	@status=0; \
+	CHECK_DB=$(LAYOUT_DB) CHECK_ONLY="layout_utilization chains" $(RUN_LAYOUT_OPENROAD) \
+		-log $(LAYOUT_CHECKS)/logs/layout_chains.log scripts/check_floorplan.tcl || status=1; \
+	CHECK_DB=$(LAYOUT_DB) $(if $(LAYOUT_SPEF),CHECK_SPEF=$(LAYOUT_SPEF)) $(RUN_LAYOUT_OPENROAD) \
+		-log $(LAYOUT_CHECKS)/logs/layout_figures.log scripts/layout_figures.tcl || status=1; \
+	exit $$status
+
+# $(call layout_case,NAME,SETTINGS,SCRIPT,PATTERN): the script must fail on the case and print the pattern
+define layout_case
+@if $(2) $(RUN_LAYOUT_OPENROAD) -log $(LAYOUT_CHECKS)/logs/case_$(1).log $(3) > /dev/null 2>&1; then \
+	echo "$(3) passed the case $(1)"; exit 1; \
+fi
+@grep -q -e '$(4)' $(LAYOUT_CHECKS)/logs/case_$(1).log || \
+	{ echo "$(1): no line '$(4)' in $(LAYOUT_CHECKS)/logs/case_$(1).log"; exit 1; }
+@grep '^FAIL' $(LAYOUT_CHECKS)/logs/case_$(1).log | sed 's/^/$(1): /'
+endef
+
+test-layout-figures:
+	mkdir -p $(LAYOUT_CHECKS)/logs
+	rm -f $(LAYOUT_CASES)/missing.odb
+	for case in slvt_swapped macro_unplaced sram_clock_late chains_unbalanced chain_on_reset_sync spef_header spef_one_net; do \
+		CASE=$$case CHECK_DB=$(LAYOUT_DB) $(RUN_LAYOUT_OPENROAD) -log $(LAYOUT_CHECKS)/logs/make_$$case.log \
+			scripts/make_layout_cases.tcl > /dev/null || exit 1; \
+	done
+	$(call layout_case,missing_database,CHECK_DB=$(LAYOUT_CASES)/missing.odb,scripts/layout_figures.tcl,^FAIL no database)
+	$(call layout_case,slvt_swapped,CHECK_DB=$(LAYOUT_CASES)/slvt_swapped.odb CHECK_ONLY=slvt,scripts/layout_figures.tcl,^FAIL SLVT .* above 32%)
+	$(call layout_case,macro_unplaced,CHECK_DB=$(LAYOUT_CASES)/macro_unplaced.odb CHECK_ONLY=layout_utilization,scripts/check_floorplan.tcl,^FAIL macro u_staging3.macro.memory is not placed)
+	$(call layout_case,chains_unbalanced,CHECK_DB=$(LAYOUT_CASES)/chains_unbalanced.odb CHECK_ONLY=chains,scripts/check_floorplan.tcl,^FAIL chains of [0-9]* to [0-9]* flops differ by more than 5)
+	$(call layout_case,chain_on_reset_sync,CHECK_DB=$(LAYOUT_CASES)/chain_on_reset_sync.odb CHECK_ONLY=chains,scripts/check_floorplan.tcl,^FAIL scan_out.3. is driven by the reset synchronizer)
+	$(call layout_case,sram_clock_late,CHECK_DB=$(LAYOUT_CASES)/sram_clock_late.odb CHECK_ONLY=clocks,scripts/layout_figures.tcl,^FAIL u_staging2.macro.memory lead -[0-9.]* ps at the slow corner)
+	$(call layout_case,spef_header,CHECK_DB=$(LAYOUT_DB) CHECK_SPEF=$(LAYOUT_CASES)/spef_header.spef CHECK_ONLY=clocks,scripts/layout_figures.tcl,^FAIL clocks could not run: .*syntax error)
+	$(call layout_case,spef_one_net,CHECK_DB=$(LAYOUT_DB) CHECK_SPEF=$(LAYOUT_CASES)/spef_one_net.spef CHECK_ONLY=clocks,scripts/layout_figures.tcl,^FAIL clocks could not run: [0-9]* drivers have no parasitics)
+	@echo "the layout figures and the chain check rejected every bad case, as expected"

@@ -182,6 +182,49 @@ proc check_utilization {} {
   puts [format "     placed standard cells take %.1f%% of the same area" [expr {100 * $placed / $free}]]
 }
 
+# layout utilization, a figure only
+# The same ratio with the cells in the layout, taps, fillers and decaps aside by their LEF class. The tree and
+# the repairs raise it after the floorplan, and the specification sets no limit on it there, so it is not judged.
+proc check_layout_utilization {} {
+  global block core macros blockages
+  if {![llength $macros]} {
+    fail "no macros, so the area outside keep-outs is unknown"
+    return
+  }
+  set keep_outs $blockages
+  foreach macro $macros {
+    if {![$macro isPlaced]} {
+      fail "macro [$macro getName] is not placed, so the area outside keep-outs is unknown"
+      return
+    }
+    lappend keep_outs [clip [box_microns [$macro getBBox]] $core]
+  }
+  lassign $core x0 y0 x1 y1
+  set free [expr {($x1 - $x0) * ($y1 - $y0) - [union_area $keep_outs]}]
+
+  set area 0.0
+  set count 0
+  set physical 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+      incr physical
+      continue
+    }
+    incr count
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  if {!$count || $free <= 0} {
+    fail "no standard cells or no free core area to measure"
+    return
+  }
+  pass [format "layout utilization %.1f%% (%d standard cells of %.0f um2 over %.0f um2 outside keep-outs, %d taps, fillers and decaps left out)" \
+    [expr {100 * $area / $free}] $count $area $free $physical]
+}
+
 # keep-outs: every halo blocked, and no cell inside one
 proc check_keepouts {} {
   global macros halos blockages cells minimum_halo
@@ -401,6 +444,27 @@ proc scan_loads {net} {
   return $found
 }
 
+# the cell behind a scan_out port, through its buffers
+proc scan_out_driver {chain} {
+  set bterm [$::block findBTerm "scan_out\[$chain\]"]
+  if {$bterm eq "NULL"} {
+    return ""
+  }
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
 proc check_chains {} {
   global block chain_count chain_balance
   set lengths {}
@@ -449,6 +513,10 @@ proc check_chains {} {
     if {$ports ne [list "scan_out\[$chain\]"]} {
       fail "chain $chain ends at {$ports}, not at scan_out\[$chain\]"
       incr bad
+      set driver [scan_out_driver $chain]
+      if {[string match u_reset_sync.* $driver]} {
+        fail "scan_out\[$chain\] is driven by the reset synchronizer ($driver)"
+      }
     }
     if {[string match u_reset_sync.* $last]} {
       fail "chain $chain ends on the reset synchronizer"

@@ -26,6 +26,8 @@ step place make place
 step check-floorplan make check-floorplan
 step check-floorplan-fails make test-check-floorplan
 step flow-checks-fail make test-flow-checks
+step x-check make x-check
+step x-check-fails make test-x-check
 step early signoff run signoff/anafi_xfb.toml --early build/flow/3_2_place.odb --out build/signoff/ci_early
 
 echo "$passed passed, $failed failed"
