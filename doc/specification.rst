@@ -182,6 +182,8 @@ Every input and output has a register at the port. The port budgets, the delay o
 
 The inside time covers the port buffer, the wire to the port register and its setup (inputs), or its clock-to-output, the wire and the port buffer (outputs). The tightest case, 392 ps on the AXI outputs, allows about 200 um of wire, so the AXI output registers are placed in the east strip. In mode ``shift`` every port has 3.0 ns outside. Budgets count from the mean clock arrival at the registers.
 
+``rst_n`` is asynchronous and has no budget of its own. Its path to the first synchronizer flop is bounded to one period from the clock edge at the port, with 470 ps outside, and has no hold check.
+
 Floorplan
 ---------
 
@@ -221,7 +223,7 @@ Utilization is the scan-inserted synthesized cell area over the core area left a
    * - Centre band
      - 72.8 um wide
 
-The outline is that of the trial netlist. It is fixed at RTL freeze from the frozen netlist by the same derivation.
+The RTL is frozen, and the outline above is final. The frozen netlist is the trial netlist, with the same 17,422 um2 of cells after the scan swap, so the derivation gives the same core of 193.86 by 242.46 um (ratio 1.251) and a die of 196.02 by 244.62 um, or 47,950 um2. From freeze on, an RTL change needs a reason from a report, a review finding or a failing test.
 
 Pins
 ----
@@ -248,11 +250,11 @@ Pins
 Power and clock tree
 --------------------
 
-M1 and M2 carry the standard-cell rails. M5 and M6 carry straps, with a macro grid on M5 over each SRAM, and M7 joins them to M8 and M9, which carry the chip's power and hold the block's supply pins. Signals use M1 to M7. The static IR drop must stay within 3% on VDD and on VSS with 3 mW in each SRAM.
+M1 and M2 carry the standard-cell rails. M5 and M6 carry straps, with a macro grid on M5 over each SRAM, and M7 joins them to M8 and M9, which carry the chip's power and hold the block's supply pins. Signals use M1 to M7. The static IR drop must stay within 3% on VDD and on VSS with 3 mW in each SRAM. It is judged with the chip's bumps taken as a 50 um grid for each rail, VSS at multiples of 50 um from the die origin and VDD offset by 25 um in both axes. Each bump feeds the nearest M9 strap of its rail through a 16 um pad, given as three feed points 6 um apart (``scripts/power_sources.tcl`` writes them into the sign-off configuration).
 
-The clock enters at the south edge. The tree is built with M5 wire parasitics, and the SRAM clock pins are taken off the stock macro branch and put on the register tree, clocked about 30 to 50 ps ahead of the registers that drive them to reduce hold buffering at their inputs. LVT is the main flavour and gives the flops and clock buffers. SLVT is used only where repair needs it and stays at or below 32% of cells.
+The clock enters at the south edge. The tree is built with M5 wire parasitics, and the SRAM clock pins are taken off the stock macro branch and put on the register tree, clocked about 30 to 50 ps ahead of the registers that drive them to reduce hold buffering at their inputs. At the slow corner each SRAM's lead over the mean arrival of those registers must lie between 0 and 100 ps. Each clock gate is clocked about 100 ps ahead of its registers, since its branch lies below it. Placement repair therefore sees the gates 100 ps and the SRAMs 40 ps ahead of the registers, so that gate enables and SRAM inputs are closed before the tree is built. The scan chains are stitched one clock branch at a time, so that a scan path crosses between gated branches only where a chain moves on to the next branch (254 such steps in 28,526 scan flops). LVT is the main flavour and gives the flops and clock buffers. SLVT is used only where repair needs it and stays at or below 32% of cells.
 
 Implementation
 --------------
 
-OpenROAD-flow-scripts synthesizes the RTL. The project's own OpenROAD stages then run the floorplan, scan flop swap, power grid, placement with scan stitching by location, clock tree, routing, fill and GDS, each saving a database. ``signoff`` judges the result with the configuration ``signoff/anafi_xfb.toml``, which includes the specification's limits. The design is flat, so the timing that ``signoff`` reports is flat timing.
+OpenROAD-flow-scripts synthesizes the RTL. The project's own OpenROAD stages then run the floorplan, scan flop swap, power grid, placement with scan stitching by clock branch, clock tree, routing, fill and GDS, each saving a database. ``signoff`` judges the result with the configuration ``signoff/anafi_xfb.toml``, which includes the specification's limits. The design is flat, so the timing that ``signoff`` reports is flat timing.
