@@ -126,7 +126,7 @@ $(XCHECK)/gate/cells.v:
 	$(YOSYS) -q -p "$(foreach lib,$(XCHECK_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
 
 # every result from a clean checkout to GDS, then the sign-off command and the project's own layout and scan scripts
-signoff: finish
+signoff: views
 	scripts/signoff.sh
 
 # continuous integration: functional sign-off groups, the flow through global placement, the floorplan check and the early sign-off

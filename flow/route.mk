@@ -9,7 +9,7 @@ PLACE_TARGET ?= place
 ROUTE_THREADS = 6
 RUN_ROUTE_OPENROAD = env BUILD=$(BUILD) THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -exit -threads $(ROUTE_THREADS)
 
-.PHONY: cts route finish
+.PHONY: cts route finish views
 
 cts: $(PLACE_TARGET)
 	mkdir -p $(BUILD)/logs
@@ -39,3 +39,8 @@ finish: route
 		sh -c 'cd $(BUILD)/results && GDS_ALLOW_EMPTY="fakeram.*" $(KLAYOUT) -zz -rd design_name=anafi_xfb \
 		-rd in_def=final.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=final.gds \
 		-rd tech_file=klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > ../logs/6_gds.log 2>&1'
+
+# hand-off parasitics and abstract of the final database
+views: finish
+	$(STAGE) views $(BUILD)/results/final.spef "$(BUILD)/results/final.odb $(FLOW_TCL) flow/views.tcl" "$(FLOW_SETTINGS)" \
+		$(RUN_ROUTE_OPENROAD) -log $(BUILD)/logs/6_views.log flow/views.tcl

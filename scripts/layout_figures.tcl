@@ -138,12 +138,64 @@ proc read_extracted {spef} {
     error "$spef: [join $problems "\n"]"
   }
   utl::teeStringBegin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [utl::teeStringEnd]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]} {
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
     error "report_parasitic_annotation gave no count of unannotated drivers"
   }
   regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+
+  # A driver without a load (the tree's dummy loads, unread inputs) has no wire to annotate.
+  set missing 0
+  set unloaded 0
+  set section ""
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^Found} $line]} {
+      set section [expr {[string match "*partially*" $line] ? "partial" : "missing"}]
+      continue
+    }
+    set name [string trim $line]
+    if {$section ne "missing" || $name eq ""} {
+      continue
+    }
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL"} {
+      set net [$bterm getNet]
+    } else {
+      set slash [string last / $name]
+      set inst_name [string range $name 0 [expr {$slash - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$slash < 0 || $inst eq "NULL" || [$inst findITerm [string range $name [expr {$slash + 1}] end]] eq "NULL"} {
+        error "report_parasitic_annotation names $name, which is neither a pin nor a port"
+      }
+      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    }
+    set loads 0
+    if {$net ne "NULL"} {
+      incr loads [llength [$net getBTerms]]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$bterm ne "NULL"} {
+        incr loads -1
+      }
+    }
+    if {$loads == 0} {
+      incr unloaded
+    } else {
+      incr missing
+    }
+  }
+  if {$missing + $unloaded != $listed} {
+    error "report_parasitic_annotation counted $listed unannotated drivers and listed [expr {$missing + $unloaded}]"
+  }
+  puts "     $unloaded unannotated drivers have no load and are left out"
   if {$missing > 0 || ([info exists partial] && $partial > 0)} {
     error "$missing drivers have no parasitics in $spef, [expr {[info exists partial] ? $partial : 0}] only some"
   }

@@ -1,4 +1,4 @@
-"""Writes a small PNG of a placed DEF, cells coloured by unit: python layout_image.py DEF PNG."""
+"""Writes a small PNG of a placed or routed DEF, cells coloured by unit, taps and fillers left out: python layout_image.py DEF PNG."""
 import glob
 import os
 import re
@@ -40,7 +40,7 @@ top.shapes(die_layer).insert(db.DBox(*die))
 
 pattern = r"- (\S+) (\S+)(?: \+ SOURCE \S+)? \+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)"
 for name, master, x, y, orient in re.findall(pattern, components):
-    if master.startswith("TAPCELL") or master not in sizes:
+    if master.startswith(("TAPCELL", "FILLER")) or master not in sizes:
         continue
     width, height = sizes[master]
     if orient in ("E", "W", "FE", "FW"):

@@ -23,14 +23,27 @@ step() {
   tail -n 3 "build/signoff_steps/$name.log"
 }
 
-step signoff signoff run signoff/anafi_xfb.toml -j 8 --record
-step layout-figures make layout-figures LAYOUT_DB=$final/final.odb
+# The sign-off command runs beside the project's scripts, which need at most four cores.
+signoff run signoff/anafi_xfb.toml -j 8 --record > build/signoff_steps/signoff.log 2>&1 &
+signoff_pid=$!
+
+step layout-figures make layout-figures LAYOUT_DB=$final/final.odb LAYOUT_SPEF=$final/final.spef
 step layout-figures-fail make test-layout-figures LAYOUT_DB=$final/final.odb
 step scan-shift make scan-shift NETLIST=$final/final.v
 step scan-shift-fails make test-scan-shift NETLIST=$final/final.v
 step x-check make x-check
 step x-check-gate make x-check-gate XCHECK_NETLIST=$final/final.v
 step x-check-fails make test-x-check
+
+echo "== signoff: signoff run signoff/anafi_xfb.toml -j 8 --record"
+if wait "$signoff_pid"; then
+  echo "PASS signoff"
+  passed=$((passed + 1))
+else
+  echo "FAIL signoff"
+  failed=$((failed + 1))
+fi
+tail -n 60 build/signoff_steps/signoff.log
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
