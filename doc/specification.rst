@@ -252,7 +252,7 @@ Power and clock tree
 
 M1 and M2 carry the standard-cell rails. M5 and M6 carry straps, with a macro grid on M5 over each SRAM, and M7 joins them to M8 and M9, which carry the chip's power and hold the block's supply pins. Signals use M1 to M7. The static IR drop must stay within 3% on VDD and on VSS with 3 mW in each SRAM. It is judged with the chip's bumps taken as a 50 um grid for each rail, VSS at multiples of 50 um from the die origin and VDD offset by 25 um in both axes. Each bump feeds the nearest M9 strap of its rail through a 16 um pad, given as three feed points 6 um apart (``scripts/power_sources.tcl`` writes them into the sign-off configuration).
 
-The clock enters at the south edge. The tree is built with M5 wire parasitics, and the SRAM clock pins are taken off the stock macro branch and put on the register tree, clocked about 30 to 50 ps ahead of the registers that drive them to reduce hold buffering at their inputs. At the slow corner each SRAM's lead over the mean arrival of those registers must lie between 0 and 100 ps. Each clock gate is clocked about 100 ps ahead of its registers, since its branch lies below it. Placement repair therefore sees the gates 100 ps and the SRAMs 40 ps ahead of the registers, so that gate enables and SRAM inputs are closed before the tree is built. The scan chains are stitched one clock branch at a time, so that a scan path crosses between gated branches only where a chain moves on to the next branch (254 such steps in 28,526 scan flops). LVT is the main flavour and gives the flops and clock buffers. SLVT is used only where repair needs it and stays at or below 32% of cells.
+The clock enters at the south edge. The tree is built with M5 wire parasitics, and the SRAM clock pins are taken off the stock macro branch and put on the register tree, clocked about 30 to 50 ps ahead of the registers that drive them to reduce hold buffering at their inputs. At the slow corner each SRAM's lead over the mean arrival of those registers must lie between 0 and 100 ps. Each clock gate is clocked ahead of its registers, since its branch lies below it, by about 100 ps for a small branch and up to 210 ps for a staging queue gate of 323 registers. Placement repair therefore sees the gates 100 ps and the SRAMs 40 ps ahead of the registers, so that gate enables and SRAM inputs are closed before the tree is built. The scan chains are stitched one clock branch at a time, so that a scan path crosses between gated branches only where a chain moves on to the next branch (254 such steps in 28,526 scan flops). LVT is the main flavour and gives the flops and clock buffers. SLVT is used only where repair needs it and stays at or below 32% of cells.
 
 Implementation
 --------------

@@ -54,3 +54,45 @@ The ``rst_n`` bound in the functional constraints also shows a false miss after 
 Next: order the scan chains by clock-gate group, keep the clock gates near their registers, bound ``rst_n`` without the reference pin, repair setup at global route, and then run detailed routing (expected to take over 90 minutes at this size on six threads).
 
 Not done: detailed routing, extraction, the router's DRC count and every sign-off check after placement.
+
+Third run
+---------
+
+Two changes came from the second run. The scan chains are now stitched one clock branch at a time (``flow/scan_stitch.tcl``), so a scan path joins two registers of different gated branches only where a chain moves on to the next branch, 254 times in 28,526 flops. Placement repair now sees each clock gate 100 ps and each SRAM 40 ps ahead of the registers (``flow/place.tcl``), so that the gate enables are worked on before the tree. The ``rst_n`` input delay counts from the clock edge at the port, which removed its false miss (now +402 ps). The run is the one that ``make finish`` built from commit 34ca83f.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second run
+     - Third run
+   * - Placement setup WNS / TNS, SS, with the gate and SRAM offsets
+     - +2.4 / 0 ps (no offsets)
+     - -11.9 / -11.9 ps
+   * - Register skew, SS / FF
+     - 103 / 65 ps
+     - 101 / 60 ps
+   * - Hold buffers
+     - 29,237 (limit reached)
+     - 14,226
+   * - Setup WNS / TNS, SS
+     - -119.7 / -8,474 ps
+     - -122.5 / -4,160 ps
+   * - Hold WNS / TNS, FF
+     - -47.2 / -17,836 ps
+     - -27.0 / -1,485 ps
+   * - Cells
+     - 140,818
+     - 125,972
+
+Hold repair still stops short of its margin (RSZ-0064) at 11,149 endpoints found. The worst setup paths still end at clock-gate enables, most of them on the staging queue gates. Those gates each clock 323 registers through two or three buffer levels, so they are clocked about 210 ps ahead of their registers, not the 100 ps that placement assumed::
+
+    545.03 ^ u_axi_master.job_valid[0]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
+   1310.19 ^ u_staging3.queue_entry[2].entry_gate.gate/ENA (ICGx1_ASAP7_75t_L)
+   1272.67 ^ u_staging3.queue_entry[2].entry_gate.gate/CLK (ICGx1_ASAP7_75t_L)   (937.5 + 335.2)
+   -122.48   slack (VIOLATED)
+
+Clock-gate cloning (development run, not kept)
+----------------------------------------------
+
+A development copy of the clock-tree stage split every gate with more than 48 registers into copies of about 32 registers each, placed at their registers' centre (797 copies). Skew fell to 74 ps at SS and 48 ps at FF, but setup fell to -314.2 ps (TNS -59,703 ps), because the enables were not buffered again: one NAND2x1 drove twelve gate copies with 857 ps of slew. The copies were still clocked about 166 ps ahead of their registers, since the tree builder still put one or two buffer levels below each. Cloning alone does not recover the enable time. The next attempt is to give placement the lead of each gate from the size of its branch, or to compute the staging and AXI gate enables a cycle earlier in the RTL.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run of the flow on the full-size design at 0.9375 ns. Setup figures are at the SS corner and hold figures at the FF corner, with 5% OCV, 10% on the SRAMs and 30 ps (setup) or 8 ps (hold) of uncertainty. Before the clock tree, clocks are ideal. Overflow is the global router's total, and the DRC count is the detailed router's.
+Each row is a run of the flow on the full-size design at 0.9375 ns. Setup figures are at the SS corner and hold figures at the FF corner, with 5% OCV, 10% on the SRAMs and 30 ps (setup) or 8 ps (hold) of uncertainty. Before the clock tree, clocks are ideal. Overflow is the global router's total, and the DRC count is the detailed router's. After the clock tree, clocks are propagated.
 
 .. list-table::
    :header-rows: 1
@@ -76,3 +76,33 @@ Each row is a run of the flow on the full-size design at 0.9375 ns. Setup figure
      - not run
      - not recorded
      - ``clock-tree-trial.rst``
+   * - Clock tree 3
+     - 34ca83f
+     - clock tree with hold repair
+     - -122.5
+     - -4,160
+     - -27.0
+     - not run
+     - not run
+     - not recorded
+     - ``clock-tree-trial.rst``
+   * - Clock-gate cloning (development, not kept)
+     - 34ca83f with a development copy of the tree stage
+     - clock tree with hold repair
+     - -314.2
+     - -59,703
+     - -25.0
+     - not run
+     - not run
+     - not recorded
+     - ``clock-tree-trial.rst``
+   * - First full pass (``make signoff``)
+     - 02bd35f
+     - GDS and the whole sign-off run
+     - -158.3
+     - -15,117
+     - -43.4
+     - 0
+     - 3
+     - 20,187
+     - ``first-full-pass.rst``
