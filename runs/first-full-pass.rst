@@ -68,7 +68,7 @@ The finish stage removed 17 cells without loads (the scan_out tie-off buffers of
 Sign-off
 --------
 
-The run with ``-j 8`` took about an hour. Every check of function and logic passed, among them gatesim (24 runs on both netlists), equiv, rtl (over 43 minutes), crossings and structure, and so did placement, grid, macros, parasitics, corners, power, lvs and sdc. These failed:
+The run with ``-j 8`` took 85 minutes, most of it in the router's own checker and the constraint audit, and ended ``SIGNOFF FAIL`` with 22 checks passed (``runs/excerpts/first-full-pass-signoff.txt``; the worst paths and the congestion summary beside it are cut from the same run's reports). Every check of function and logic passed, among them gatesim (24 runs on both netlists), equiv, rtl (over 43 minutes), crossings and structure, and so did placement, grid, macros, parasitics, corners, power, lvs and sdc. These failed, and antenna (no rules in the kit), frozen, rebuilt, levels, faults and record had nothing to judge:
 
 .. list-table::
    :header-rows: 1
@@ -91,8 +91,14 @@ The run with ``-j 8`` took about an hour. Every check of function and logic pass
    * - drc, M1.A.1
      - 5 markers in the sampled windows
      - M1 stubs left where finish removed the unloaded cells after routing
+   * - routing
+     - 3 M4 spacing and 17 M1 minimum-area markers
+     - the staging macro joints, and the same M1 stubs
+   * - clocks, clock-pin slew
+     - 21 pins over 60 ps at TT, worst 125.5 ps
+     - leaf nets that routing lengthened
 
-Each stands in ``signoff/pending`` with its figure. The project's scripts passed on the final views: SLVT 1.1% of 125,955 cells, layout utilization 64.7%, 16 chains of 1,782 to 1,783 flops, register skew 89.1 ps at SS and 75.3 ps at FF, port-register skew 67.0 ps at SS, SRAM leads 22.8 to 54.3 ps at SS, the scan shift through all 16 chains of the final netlist, and the four-state reset check on the RTL and on the final netlist. Each of their bad-input tests failed as expected.
+Each stands in ``signoff/pending`` with its figure. The rows were written while the run went on, so its verdict is FAIL and not OPEN, and the run was not repeated. The project's scripts passed on the final views: SLVT 1.1% of 125,955 cells, layout utilization 64.7%, 16 chains of 1,782 to 1,783 flops, register skew 89.1 ps at SS and 75.3 ps at FF, port-register skew 67.0 ps at SS, SRAM leads 22.8 to 54.3 ps at SS, the scan shift through all 16 chains of the final netlist, and the four-state reset check on the RTL and on the final netlist. Each of their bad-input tests failed as expected.
 
 Next
 ----

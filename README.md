@@ -8,7 +8,7 @@ The picture is the routed design of the first full pass (`runs/first-full-pass.r
 
 ## Status
 
-The design is not signed off. It has been carried to GDS at full size and through one whole `signoff` run in modes `func` and `shift`, which ended with five classes of miss. They stand in `signoff/pending` with their figures. The RTL is frozen, and the outline is final.
+The design is not signed off. It has been carried to GDS at full size and through one whole `signoff` run in modes `func` and `shift`, which ended with SIGNOFF FAIL: 22 checks passed and routing, DRC, IR drop, slack, clocks and electrical failed. They stand in `signoff/pending` with their figures. The RTL is frozen, and the outline is final.
 
 Figures below come from the first full pass: the databases built by `make signoff` from the flow of commit 02bd35f (RTL unchanged since f4a94f5), judged by `signoff` 1.6d. The design is flat, so the timing that `signoff` reports is flat timing.
 
@@ -17,13 +17,15 @@ Figures below come from the first full pass: the databases built by `make signof
 | Clock 0.9375 ns, setup at SS with 5% OCV and 30 ps uncertainty | WNS -158.3 ps, 619 of 59,108 endpoints, TNS -15.1 ns (missed) | `signoff` slack, first full pass |
 | Hold at SS and FF with 8 ps uncertainty | FF -43.4 ps (315 endpoints), SS -22.6 ps (26 endpoints) (missed) | `signoff` slack, first full pass |
 | Slew, capacitance and fanout | 58 pins over the 320 ps slew limit at SS, worst 828 ps (missed); capacitance and fanout pass | `signoff` electrical, first full pass |
+| Clock slew and port-register skew | 21 register clock pins over 60 ps at TT, worst 125.5 ps (missed); port skew passes | `signoff` clocks, first full pass |
+| Power on the workload | 120.8 mW (SRAMs at 3 mW each, typical-only views, so an estimate) | `signoff` power, first full pass |
 | Mode `shift` at 100 MHz | setup passes; hold as in `func` (scan inputs) | `signoff` slack, first full pass |
 | Throughput, at most 2.0 cycles per 32-byte line | 2.000 (`bench_line_cycles`) | `signoff` bench, first full pass |
 | Capture-to-write latency, at most 16 cycles | 15 (`bench_latency_cycles`) | `signoff` bench, first full pass |
 | About 48,000 cells | 94,853 synthesized standard cells; 125,955 after the tree, hold repair and routing | trial synthesis; `make layout-figures`, first full pass |
 | Outline at 56% utilization after macros, halos and blocked gaps, aspect 1:1 to 1.4:1 | 55.9% at the floorplan; core 193.86 x 242.46 um (1.251), die 196.02 x 244.62 um = 47,950 um2; 64.7% of the free area after routing | `make check-floorplan`, `make layout-figures`, `signoff` placement |
 | Pins by edge, west links on M6 in core order | check passes | `make check-floorplan` in `make ci` |
-| Signals on M1 to M7, supplies on M8 and M9 | routed so; 3 router markers at the staging macro joints (missed) | detailed route, first full pass |
+| Signals on M1 to M7, supplies on M8 and M9 | routed so; 3 M4 spacing markers at the staging macro joints and 17 M1 minimum-area markers (missed) | `signoff` routing, first full pass |
 | Static IR drop within 3% per rail at 3 mW per SRAM | VDD 3.82% (missed), VSS passes, with the assumed bump grid | `signoff` ir, first full pass |
 | DRC and LVS | LVS passes; DRC: 5 M1 minimum-area markers in the sampled windows (missed) | `signoff` drc and lvs, first full pass |
 | Full scan, 16 chains, clock gating throughout | 16 chains of 1,782 to 1,783 flops, every chain shifts in simulation of the final netlist; 254 clock gates | `make scan-shift`, first full pass |
@@ -46,7 +48,7 @@ Open, with their figures in `signoff/pending`:
 
 - Setup at SS and hold at SS and FF, and the slew limit. Setup repair and electrical repair do not yet run after the clock tree, and hold repair is not repeated after routing. The worst setup paths end at the clock-gate enables of the staging queues.
 - The static IR drop on VDD at the west-edge chunk buffers.
-- Five M1 minimum-area markers from cells that the finish stage removes after routing, and three router markers at the joints of the abutted staging macros.
+- M1 minimum-area markers from cells that the finish stage removes after routing, three M4 spacing markers at the joints of the abutted staging macros, and 21 register clock pins over the clock slew limit.
 - The TIMEOUT status bit has no bench run, and the cell count is about twice the planned 48,000 (`runs/trial-synthesis.rst`).
 - The hand-off Liberty views are not written yet.
 - The primitive-drop change (ECO).
