@@ -739,7 +739,9 @@ foreach inst [dict keys $free_cells] {
     lappend held_neighbours $inst
   }
 }
-if {[catch {repair_timing -setup -setup_margin 0 -max_passes 10 -skip_buffer_removal -skip_pin_swap -skip_buffering \
+# The change is repaired to 10 ps at placement parasitics, because its routed nets come out slower and the
+# stage has no repair after routing. In the dry run on run E's database this cost eight more resized cells.
+if {[catch {repair_timing -setup -setup_margin 10 -max_passes 10 -skip_buffer_removal -skip_pin_swap -skip_buffering \
   -skip_gate_cloning} message]} {
   note "setup repair stopped: $message"
 }
@@ -776,6 +778,7 @@ report_slack "repaired"
 set added_count 0
 set resized_count 0
 set moved_count 0
+set resized_moved {}
 set after {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -790,11 +793,15 @@ foreach inst [$block getInsts] {
     if {[string match eco_spare_* $name]} {
       incr spares_used -1
     }
+    if {[list $x $y] ne [$inst getLocation]} {
+      lappend resized_moved $name
+    }
   } elseif {[list $x $y] ne [$inst getLocation]} {
     incr moved_count
   }
 }
-# The names of removed cells are written as TOML strings for the frozen table's exceptions.
+# The names of removed cells, and of resized cells that legalisation moved, are written as TOML strings for
+# the frozen table's exceptions (scripts/eco_except.py copies them into the ECO's sign-off configuration).
 set removed_count 0
 set gone [open $reports/eco_removed.toml w]
 dict for {name state} $before {
@@ -804,10 +811,15 @@ dict for {name state} $before {
   }
 }
 close $gone
+set shifted [open $reports/eco_resized_moved.toml w]
+foreach name $resized_moved {
+  puts $shifted "  \"[string map {\\ \\\\} $name]\","
+}
+close $shifted
 set closed_count [dict size $before]
-note [format "cells: %d added, %d removed, %d resized, %d moved, %d spares taken and not resized; %.2f%% of the %d instances of\
+note [format "cells: %d added, %d removed, %d resized (%d of them moved), %d moved, %d spares taken and not resized; %.2f%% of the %d instances of\
   the closed design without fillers, %.2f%% with the spares" $added_count $removed_count $resized_count \
-  $moved_count $spares_used [expr {100.0 * ($added_count + $removed_count + $resized_count) / $closed_count}] \
+  [llength $resized_moved] $moved_count $spares_used [expr {100.0 * ($added_count + $removed_count + $resized_count) / $closed_count}] \
   $closed_count [expr {100.0 * ($added_count + $removed_count + $resized_count + $spares_used) / $closed_count}]]
 
 # nets to route again: every net whose pins changed, or whose cells were resized or moved

@@ -65,6 +65,8 @@ run_signoff base signoff/anafi_xfb.toml $base_pid
 # ECO
 # Its sign-off run follows the closed design's, since both write their figures to the one record.
 if [ -f $eco/results/final.gds ]; then
+  # The frozen table excepts the cells that the change removes or moves, as the ECO stage lists them.
+  step eco-except python3 scripts/eco_except.py $eco/reports signoff/anafi_xfb_eco.toml
   signoff run signoff/anafi_xfb_eco.toml -D flow="$build" -D eco="$eco" -j 8 --record > $steps/signoff_eco.log 2>&1 &
   eco_pid=$!
 

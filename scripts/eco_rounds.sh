@@ -1,0 +1,48 @@
+#!/bin/sh
+# usage: BUILD=FOLDER THREADS=N scripts/eco_rounds.sh
+# Repair rounds on the routed, extracted database, each in a session of its own (flow/eco.tcl): mode func until
+# setup and hold meet at both corners or three rounds have run, then one round in mode shift, and one more in
+# func when the shift round changed cells. The last round's database and SPEF become 5_3_eco.
+set -eu
+build=${BUILD:-build/flow}
+threads=${THREADS:?THREADS must be set}
+openroad=${OPENROAD:-openroad}
+mkdir -p "$build/logs" "$build/reports"
+rm -f "$build"/5_3_eco_* "$build"/reports/5_3_eco_*
+
+last=5_2_route
+summaries=""
+# $1 output, $2 mode, $3 round; sets last to the output
+run_round() {
+  ECO_INPUT=$last ECO_OUTPUT=$1 ECO_MODE=$2 ECO_ROUND=$3 \
+    "$openroad" -no_init -exit -threads "$threads" -log "$build/logs/$1.log" flow/eco.tcl
+  summary=$build/reports/$1_summary.txt
+  grep -q '^met: \(yes\|no\)$' "$summary" || { echo "eco_rounds: no verdict in $summary" >&2; exit 1; }
+  grep -q '^cells changed: [0-9][0-9]*$' "$summary" || { echo "eco_rounds: no cell count in $summary" >&2; exit 1; }
+  last=$1
+  summaries="$summaries $summary"
+}
+met() {
+  grep -q '^met: yes$' "$build/reports/$last"_summary.txt
+}
+changed() {
+  ! grep -q '^cells changed: 0$' "$build/reports/$last"_summary.txt
+}
+
+round=1
+while [ $round -le 3 ]; do
+  run_round 5_3_eco_$round func $round
+  if met || ! changed; then
+    break
+  fi
+  round=$((round + 1))
+done
+run_round 5_3_eco_shift shift shift
+if changed; then
+  run_round 5_3_eco_after_shift func after-shift
+fi
+
+cp "$build/$last.odb" "$build/5_3_eco.odb"
+cp "$build/$last.spef" "$build/5_3_eco.spef"
+cat $summaries > "$build/reports/5_3_eco_summary.txt"
+echo "eco_rounds: 5_3_eco is $last"
