@@ -166,3 +166,35 @@ Run 13 registers only the low nine bits of the limit less the span and their bor
 Not yet run with this patch: routing of the change, extraction, and the sign-off timing of the ECO level.
 
 Known weaknesses of run 13's patch: the change's endpoints end 2 to 6 ps above zero at placement parasitics, so routed parasitics may take them below; ``keep`` does not stop the mapper from restructuring around the kept nets, and the same source mapped about 40 ps apart between runs 9 and 10; ``preload_fit`` is correct only while a draw's tag reaches the lanes at least five cycles after its settings are copied, which the specification states and no bench assertion checks; and ``room_loaded[31]`` is left unused in the ECO's RTL, which Verilator's ``-Wall`` reports and ``make lint``, which reads the frozen RTL only, does not.
+
+Runs on run E's database
+------------------------
+
+Runs 14 and 15 put the patch of run 13 on run E's globally routed database (``5_1_shift.odb`` of run E, the same RTL as run D, with the clock tree's spacing-only rule), the ECO netlist of run 13 and the stage of 71aa511 cut before routing. The first netlist tried, left in the build folder by an older flow synthesis of the ECO, was from before run 13 and is not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup WNS of the change (ps)
+     - All endpoints (ps)
+     - Hold WNS, FF (ps)
+     - Added, removed, resized (moved)
+     - Share
+   * - 14
+     - run 13's patch and stage on run E
+     - 1.23
+     - -121.3
+     - 4.4
+     - 1721, 95, 43 (10)
+     - 2.21%
+   * - 15
+     - as 14, the change repaired to 10 ps
+     - 7.72
+     - -121.3
+     - 4.4
+     - 1721, 95, 51 (13)
+     - 2.22%
+
+In both runs the endpoints below zero are the closed design's own ``aw_credit[2:0]`` and ``axi_wvalid`` (-121.3 ps to -77.4 ps), whose paths start at the input port ``axi_wready`` and pass a 98 ps hold buffer (``HB4xp67``) that run E's hold repair put behind the port. They read -33.0 ps or better at run E's global route and are repaired by the base flow's rounds on the routed database, so the stage, which holds every cell outside the change, leaves them. The change's worst endpoint rose from 1.23 ps (``record[37]``, a frozen endpoint loaded by the change) to 7.72 ps (``room[31]`` of lane 0, context 0) with the margin, for eight more resized cells. The stage keeps the margin, since it has no repair after routing. Moved cells are resized cells that no longer fit their sites, and the stage lists them with the removed cells for the frozen table's exceptions.
