@@ -272,7 +272,7 @@ bench-lanes:
 			echo "  FAIL no NUM_LANES default in $(BENCH_TOP_FILE)"; status=1; continue; \
 		fi; \
 		if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(BENCH_THREADS) --top-module anafi_xfb_tb \
-			+define+STAGING_OCCUPANCY -GNUM_LANES=$$lanes -Mdir $$dir/obj -o sim $$dir/anafi_xfb.v $(BENCH_FILES) > $$dir/build.log 2>&1; then \
+			+define+STAGING_OCCUPANCY +define+TAG_GAP -GNUM_LANES=$$lanes -Mdir $$dir/obj -o sim $$dir/anafi_xfb.v $(BENCH_FILES) > $$dir/build.log 2>&1; then \
 			echo "  FAIL build, see $$dir/build.log"; status=1; continue; \
 		fi; \
 		while read -r args; do \

@@ -393,7 +393,7 @@
  `ifdef STAGING_OCCUPANCY
    // staging occupancy against the specification's worst cases
    // The counts are read inside the design, so only make bench-lanes compiles this check. Sign-off builds
-@@ -3166,6 +3437,13 @@
+@@ -3213,6 +3484,13 @@
          "reset": run_reset();
          "mixed": run_mixed();
          "aw_after_w": run_aw_after_w();

@@ -3112,6 +3112,53 @@ module anafi_xfb_tb #(
 
 `endif
 
+`ifdef TAG_GAP
+  // draw tags against the pending set
+  // The primitive-drop change reads a draw's settings from a third preload stage behind the pending set, and
+  // relies on a lane's tag register loading the draw's tag at least five cycles after the decoder copies the
+  // set. The check reads inside the design, so like the occupancy check only make bench-lanes compiles it.
+  localparam longint MINIMUM_TAG_GAP = 5;
+
+  longint set_copy_cycle = -1;
+  logic [7:0] set_copy_tag = '0;
+  int draw_tag_loads = 0;
+  longint shortest_tag_gap = 0;
+
+  task automatic check_tag_gap(int lane, logic [7:0] tag);
+    longint gap;
+    if (set_copy_cycle < 0) begin
+      fail($sformatf("tag gap: lane %0d took draw tag %02x with no pending set copied since reset", lane, tag));
+      return;
+    end
+    gap = cycle - 1 - set_copy_cycle;
+    draw_tag_loads++;
+    if (draw_tag_loads == 1 || gap < shortest_tag_gap)
+      shortest_tag_gap = gap;
+    if (gap < MINIMUM_TAG_GAP)
+      fail($sformatf("tag gap: lane %0d took draw tag %02x %0d cycles after its pending set was copied, at least %0d needed",
+                     lane, tag, gap, MINIMUM_TAG_GAP));
+    if (tag != set_copy_tag)
+      fail($sformatf("tag gap: lane %0d took draw tag %02x while the pending set holds draw tag %02x", lane, tag,
+                     set_copy_tag));
+  endtask
+
+  // the set is copied at an edge where execute_draw is high, and a lane's tag register at the edge
+  // before the lane's load cycle
+  always @(posedge clk)
+    if (dut.decode_reset)
+      set_copy_cycle = -1;
+    else begin
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        if (dut.lane_tag_valid[lane] && dut.lane_tag_kind[2*lane +: 2] == 2'd0)
+          check_tag_gap(lane, dut.lane_tag_id[8*lane +: 8]);
+      if (dut.u_cmd_decode.execute_draw) begin
+        set_copy_cycle = cycle;
+        set_copy_tag = dut.u_cmd_decode.action_data[15:8];
+      end
+    end
+
+`endif
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -3178,6 +3225,10 @@ module anafi_xfb_tb #(
 `ifdef STAGING_OCCUPANCY
     $display("staging occupancy peaks: head %0d of %0d, macro %0d of %0d, side table %0d of %0d", peak_head,
              HEAD_DEPTH, peak_macro, MACRO_DEPTH, peak_side, SIDE_DEPTH);
+`endif
+`ifdef TAG_GAP
+    $display("draw tags: %0d lane loads, the shortest %0d cycles after the pending set was copied", draw_tag_loads,
+             shortest_tag_gap);
 `endif
     if (failures == 0)
       $display("BENCH PASS");
