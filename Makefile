@@ -303,6 +303,30 @@ bench-lanes:
 	done; \
 	exit $$status
 
+# the bench's tag gap check on a copy of the RTL whose crossbar skips the read stage for tags, so that a draw's
+# tag reaches the lanes four cycles after its pending set is copied
+TAG_GAP_BUILD = build/tag_gap
+TAG_GAP_LOG = $(TAG_GAP_BUILD)/order.log
+
+.PHONY: test-tag-gap
+
+test-tag-gap:
+	rm -rf $(TAG_GAP_BUILD)
+	mkdir -p $(TAG_GAP_BUILD)
+	cp -r rtl $(TAG_GAP_BUILD)/rtl
+	patch -d $(TAG_GAP_BUILD) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < tests/cases/tag_gap_short.patch
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(BENCH_THREADS) --top-module anafi_xfb_tb \
+		+define+TAG_GAP -GNUM_LANES=2 -Mdir $(TAG_GAP_BUILD)/obj -o sim \
+		$(TAG_GAP_BUILD)/rtl/*.v $(SIM_MODELS) tb/anafi_xfb_ref_model.sv tb/anafi_xfb_tb.sv > $(TAG_GAP_BUILD)/build.log 2>&1
+	-timeout $(BENCH_SECONDS) $(TAG_GAP_BUILD)/obj/sim +test=order +period_ns=$(BENCH_PERIOD) > $(TAG_GAP_LOG) 2>&1
+	@if grep -q '^BENCH PASS' $(TAG_GAP_LOG); then \
+		echo "the bench passed a draw tag four cycles behind its pending set"; exit 1; \
+	fi
+	@grep -m 1 '^BENCH FAIL tag gap' $(TAG_GAP_LOG)
+	@grep -Eq '^BENCH FAIL tag gap: lane [01] took draw tag [0-9a-f]{2} 4 cycles after its pending set was copied, at least 5 needed' \
+		$(TAG_GAP_LOG)
+	@echo "the tag gap check rejected the draw tag four cycles behind its pending set, as expected"
+
 # the ECO's RTL: a copy of rtl/ with the ECO patch applied, which must apply exactly
 ECO_RTL_PATCH ?= eco/rtl.patch
 

@@ -31,6 +31,7 @@ step() {
 (
   step function signoff run signoff/anafi_xfb.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function
   step bench-lanes make bench-lanes BENCH_THREADS=4
+  step tag-gap-fails make test-tag-gap BENCH_THREADS=4
   step eco-function sh -c 'make eco-rtl eco-tb && signoff run signoff/anafi_xfb_eco.toml --only lock,design,bench -j 4 --out build/signoff/ci_eco'
   step eco-early make eco-early THREADS=4
   echo "$passed $failed" > build/ci/beside.count
