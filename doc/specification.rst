@@ -445,7 +445,7 @@ Fit decision in the lanes
 
 The change to the lanes is confined to each context's room register. In the frozen design the room is loaded at the draw's tag with the size in dwords less the record end (``offset + count``) and the write offset, and it falls by the stride at every written vertex. Its sign bit is the fit of the next vertex. The room stays within 2\ :sup:`30` dwords of zero, so bits 31 and 30 both hold its sign. The ECO design keeps the arithmetic of bits 30:0 and uses bit 31 for the fit of the next vertex, so the fit signal, the line close and the primitive events keep the logic of the frozen design.
 
-Bit 31 is loaded at the draw's tag with the decision for the draw's first primitive. It is clear when the loaded room holds another ``(n - 1) * stride``, where ``n`` is the draw's vertices per primitive. ``(n - 1) * stride`` is 0, the stride or twice the stride, taken from the pending set. The write offset comes late in the load cycle, through the slot select, so the decision is not taken from the loaded room, whose upper bits come last from its subtraction. The primitive fits when the write offset is at most the limit less the span. The lanes register the span with the other preload sums (``preload_span``), and a cycle later the low nine bits of the limit less the span and the borrow out of them (``preload_fit``, 10 bits). The tag reaches the lanes at least five cycles after the pending set is copied (the stitcher's take and tag issue, two crossbar stages and the lane's tag register), so this third preload stage still holds the set of the draw. The upper bits of the limit less the span are then the limit's own less the borrow. At the load, bits 29:9 of the write offset are compared with bits 29:9 of the limit, and when the borrow is set they are also tested for being one below it. That test needs no carry chain: the offset plus one equals the limit when each bit of the sum agrees with the carry formed from the bit below alone. Bits 8:0 of the offset are compared with the registered low bits. The compares are written in groups of seven bits whose results carry the synthesis attribute ``keep``, because the mapper otherwise folds them into chains that miss the cycle.
+Bit 31 is loaded at the draw's tag with the decision for the draw's first primitive. It is clear when the loaded room holds another ``(n - 1) * stride``, where ``n`` is the draw's vertices per primitive. ``(n - 1) * stride`` is 0, the stride or twice the stride, taken from the pending set. The write offset comes late in the load cycle, through the slot select, so the decision is not taken from the loaded room, whose upper bits come last from its subtraction. The primitive fits when the write offset is at most the limit less the span. The lanes register the span with the other preload sums (``preload_span``), and a cycle later the low nine bits of the limit less the span and the borrow out of them (``preload_fit``, 10 bits). The tag reaches the lanes at least five cycles after the pending set is copied (the stitcher's take and tag issue, two crossbar stages and the lane's tag register), and the decoder copies no other set until the lanes have loaded it, so this third preload stage holds the set of the draw at the load. The upper bits of the limit less the span are then the limit's own less the borrow. At the load, bits 29:9 of the write offset are compared with bits 29:9 of the limit, and when the borrow is set they are also tested for being one below it. That test needs no carry chain: the offset plus one equals the limit when each bit of the sum agrees with the carry formed from the bit below alone. Bits 8:0 of the offset are compared with the registered low bits. The compares are written in groups of seven bits whose results carry the synthesis attribute ``keep``, because the mapper otherwise folds them into chains that miss the cycle. The testbench asserts the five cycles at every lane's draw tag, and that the pending set is that of the tag's draw, in ``make bench-lanes`` and ``make eco-bench``.
 
 At a written vertex that ends a primitive, bit 31 is clear when the room before the step holds ``n * stride``, which decides the next primitive from registers alone. ``n * stride`` is kept in a register of its own (``primitive_stride``), loaded with the shadow settings, so that no adder lies before the compare. At a written vertex inside a primitive, bit 31 is cleared, so the rest of a primitive whose first vertex was written is written as well. A vertex that is not written changes neither the room nor bit 31. A dropped primitive therefore moves neither the room nor the write offset, and because the layout and ``n`` are fixed for the draw, every later primitive of the draw is dropped as well. The load clears ``vertex_index``, so every draw decides its first group afresh.
 

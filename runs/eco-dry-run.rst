@@ -165,7 +165,9 @@ Run 13 registers only the low nine bits of the limit less the span and their bor
 
 Not yet run with this patch: routing of the change, extraction, and the sign-off timing of the ECO level.
 
-Known weaknesses of run 13's patch: the change's endpoints end 2 to 6 ps above zero at placement parasitics, so routed parasitics may take them below; ``keep`` does not stop the mapper from restructuring around the kept nets, and the same source mapped about 40 ps apart between runs 9 and 10; ``preload_fit`` is correct only while a draw's tag reaches the lanes at least five cycles after its settings are copied, which the specification states and no bench assertion checks; and ``room_loaded[31]`` is left unused in the ECO's RTL, which Verilator's ``-Wall`` reports and ``make lint``, which reads the frozen RTL only, does not.
+Known weaknesses of run 13's patch: the change's endpoints end 2 to 6 ps above zero at placement parasitics, so routed parasitics may take them below; ``keep`` does not stop the mapper from restructuring around the kept nets, and the same source mapped about 40 ps apart between runs 9 and 10; ``preload_fit`` is correct only while a draw's tag reaches the lanes at least five cycles after its settings are copied; and ``room_loaded[31]`` is left unused in the ECO's RTL, which Verilator's ``-Wall`` reports and ``make lint``, which reads the frozen RTL only, does not.
+
+The five cycles are the stitcher's take (``pending_kind``) and tag issue (``tag_valid``), the crossbar's ``read_tag_valid`` and ``select_tag_valid``, and the lane's tag register in the crossbar, counted from the edge at which ``execute_draw`` copies the pending set. The decoder's ``pend_busy`` holds the set until a cycle after ``set_loaded``, so no later draw replaces it before the load. The testbench now asserts the gap and that the tag belongs to the draw whose set is held, at every lane's draw tag. ``make bench-lanes`` and ``make eco-bench`` pass with it at 2, 3 and 4 lanes, with the three pending runs failing only on their own rows, and the shortest gap in every run is exactly five cycles. ``make test-tag-gap`` builds a copy of the RTL whose crossbar skips the read stage for tags, and the bench stops on ``tag gap: lane 0 took draw tag 01 4 cycles after its pending set was copied, at least 5 needed``. The preload registers themselves are not compared with the set.
 
 Runs on run E's database
 ------------------------

@@ -35,7 +35,7 @@ Functional figures come from `signoff run --only lock,design,bench,coverage,muta
 Done:
 
 - Specification (`doc/specification.rst`), interface (`doc/interface.rst`), integration notes with the pin table (`doc/integration.rst`), review table (`doc/design_review.rst`, rows up to T13) and the Murphi models (`model/`, `doc/models.rst`, `make model`).
-- RTL of every unit at full size (`rtl/`), simulation models of the macros (`sim/`), the self-checking testbench and its reference model (`tb/`). `make bench-lanes` runs every bench run at `NUM_LANES` 2, 3 and 4 with the staging occupancy assertions, and the runs that stand in `signoff/pending`.
+- RTL of every unit at full size (`rtl/`), simulation models of the macros (`sim/`), the self-checking testbench and its reference model (`tb/`). `make bench-lanes` runs every bench run at `NUM_LANES` 2, 3 and 4 with the staging occupancy and draw tag assertions, and the runs that stand in `signoff/pending`.
 - The primitive-drop change as a patch on a copy of the RTL and bench (`eco/`, `make eco-rtl`, `make eco-bench`), specified in both documents, with its own sign-off configuration (`signoff/anafi_xfb_eco.toml`: the same limits, a `[frozen]` table and the 3% goal).
 - Constraints by mode, read the same way by the flow and sign-off (`constraints/`); the flow from synthesis to GDS (`flow/`, `Makefile`) with a fixed outline, clock gates at the level of the leaf buffers, a buffer tree for `scan_en`, HB delay cells for hold repair, repair after the tree and twice after global route, hold repair in mode `shift`, and a repair round on the routed database.
 - Hand-off views (`make views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, pin order), built so far only from the first full pass's database.
@@ -44,7 +44,7 @@ Done:
 Open:
 
 - Detailed routing to the end, the routed repair round, the final views and `make signoff` on the current RTL. Setup (-33.0 ps at global route in run E) and FF hold (-3.5 ps) are missed before the routed repair round, and slew, clock slew, IR drop, DRC and routing are not yet judged; `signoff/pending` lists them. One `make signoff` from a clean checkout is expected to take about five and a half hours, two and a half of them in detailed routing (`runs/respin-flow.rst`, run E).
-- The ECO's layout stage (`eco-layout`) finds the changed endpoints by comparing the frozen and patched netlists and copies their cones into the database. Dry runs on run D's globally routed database, stopped before routing (`runs/eco-dry-run.rst`), took the change from 3.02% of the instances to 2.21% (goal under 3%) and setup at SS on the endpoints that the change drives from -449.7 ps to met. A frozen endpoint behind the write offset that the change loads misses by 0.09 ps, and the closed design's own `aw_credit` paths keep their -11.5 ps. The stage has not yet run on a routed database. The patch relies on a draw's tag reaching the lanes at least five cycles after its settings are copied into the pending set, which the specification states and no bench assertion checks.
+- The ECO's layout stage (`eco-layout`) finds the changed endpoints by comparing the frozen and patched netlists and copies their cones into the database. Dry runs on run D's globally routed database, stopped before routing (`runs/eco-dry-run.rst`), took the change from 3.02% of the instances to 2.21% (goal under 3%) and setup at SS on the endpoints that the change drives from -449.7 ps to met. A frozen endpoint behind the write offset that the change loads misses by 0.09 ps, and the closed design's own `aw_credit` paths keep their -11.5 ps. The stage has not yet run on a routed database. The patch relies on a draw's tag reaching the lanes at least five cycles after its settings are copied into the pending set. The testbench asserts this in `make bench-lanes` and `make eco-bench`, where the shortest gap in every run at 2, 3 and 4 lanes is exactly five cycles, and `make test-tag-gap` shows the assertion failing on a crossbar that skips a tag stage.
 - Review findings T4 to T6, whose runs fail against stated rules and stand in `signoff/pending`: the rated line rate in draws that end on a partial line (2.089 cycles a line, `stall_rate`), the latency bound when the final beat closes more than one line in a slot (18 cycles at four lanes, `latency_lines`), and overlapping bindings without a BIND between draws (`overlap`), whose fix in the command decoder was tried and costs more cells than the fixed outline leaves (Design review, T6).
 - Staging is 836 cells above the 13,000 aimed at (`runs/respin-synthesis.rst`).
 - CI took 27 minutes 3 seconds on a fresh clone of db258e3 with an empty home folder (11 steps passed), beside a detailed route on eight threads, against the 20 aimed at. Global placement takes most of it.
@@ -56,7 +56,7 @@ The project needs these installed tools: `signoff` (the project's sign-off comma
 
 ## Running
 
-The test command is `make ci`. It runs `signoff run signoff/anafi_xfb.toml --only lock,design,bench,coverage,mutants`, `make bench-lanes`, the ECO level's `--only lock,design,bench` and its `--early` check on the patched synthesized netlist beside the flow through global placement (`make gpl`, eight threads), then the floorplan and scan check on the globally placed database, the bad-input tests of the flow's own checks, the four-state reset check and its bad-input test, and `signoff run --early` on the globally placed database. `.ci/run` installs what it uses and calls it.
+The test command is `make ci`. It runs `signoff run signoff/anafi_xfb.toml --only lock,design,bench,coverage,mutants`, `make bench-lanes` and the bad-input test of its draw tag assertion (`make test-tag-gap`), the ECO level's `--only lock,design,bench` and its `--early` check on the patched synthesized netlist beside the flow through global placement (`make gpl`, eight threads), then the floorplan and scan check on the globally placed database, the bad-input tests of the flow's own checks, the four-state reset check and its bad-input test, and `signoff run --early` on the globally placed database. `.ci/run` installs what it uses and calls it.
 
 | Command | Result |
 | --- | --- |
