@@ -25,7 +25,7 @@ RUN_OPENROAD = $(OPENROAD) -no_init -exit -threads $(THREADS)
 FLOW_SETTINGS = $(FLOW_HOME)
 FLOW_TCL = flow/setup.tcl constraints/func.sdc
 
-.PHONY: cells-lanes ci signoff test-flow-checks all lint synth unit-cells floorplan pdn gpl place check-floorplan test-check-floorplan congestion pin-case early model clean-flow
+.PHONY: cells-lanes ci signoff signoff-base test-flow-checks all lint synth unit-cells floorplan pdn gpl place check-floorplan test-check-floorplan congestion pin-case early model clean-flow
 
 all: place
 
@@ -146,6 +146,10 @@ $(XCHECK)/gate/cells.v:
 # The script builds the views and the ECO stage beside the closed design's sign-off run.
 signoff: finish eco-synth
 	scripts/signoff.sh
+
+# the closed design's sign-off alone, with its views and the project's scripts
+signoff-base: finish
+	scripts/signoff.sh base
 
 # continuous integration: functional sign-off groups, the flow through global placement, the floorplan check and the early sign-off
 ci:

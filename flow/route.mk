@@ -33,7 +33,7 @@ route: grt-shift
 	$(STAGE) route $(BUILD)/5_2_route.odb "$(BUILD)/5_1_shift.odb $(FLOW_TCL) flow/route.tcl" "$(FLOW_SETTINGS)" \
 		$(RUN_ROUTE_OPENROAD) -log $(BUILD)/logs/5_2_route.log flow/route.tcl
 
-# repair of the last paths on the routed, extracted database, in rounds of their own in both modes
+# repair of the last paths on the routed, extracted database
 eco: route
 	$(STAGE) eco $(BUILD)/5_3_eco.odb "$(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef $(FLOW_TCL) constraints/shift.sdc \
 		flow/eco_route.tcl flow/eco.tcl scripts/eco_rounds.sh" "$(FLOW_SETTINGS)" \

@@ -258,4 +258,35 @@ The second optimization pass took 22.4 minutes and left 2,603 markers (run D 6,0
 
    [INFO DRT-0199]   Number of violations = 2603.
 
-Run E was still in its third optimization pass when the session ended, so its routing, the routed repair round and everything after it have not been judged. At run D's rate, the remaining passes take about an hour and a half, and one ``make signoff`` from a clean checkout needs about an hour to global route, two and a half in detailed routing and about two more for the repair round, the ECO stage, the views and both sign-off runs.
+Detailed routing was run again from the saved ``5_1_shift.odb`` with the flow of 71aa511, whose route stage equals the earlier one, and repeated the figures above exactly (27,901, 3,880 and 2,603 markers). The third optimization pass left 91 markers and the router reached 0 after its eighth pass, 1 hour 40 minutes in all at eight threads, peak 31.6 GB. Antenna check clean.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 91.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 12:51:09, elapsed time = 01:40:30, memory = 27250.56 (MB), peak = 31581.16 (MB)
+
+Extracted, the routed design reads worse than its global route at SS, where the trial runs on this platform came out better:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS slow / fast (ps)
+     - Note
+   * - Detailed route, extracted
+     - -102.9
+     - -862.0
+     - 18.8 / 2.1
+     - 0 router markers
+   * - Repair round 1, routed and extracted
+     - -29.6
+     - -155.5
+     - 18.9 / -1.8
+     - 30 cells added or resized, 90 nets routed again
+
+The worst endpoints are ``u_axi_master.aw_credit[2:0]`` and ``axi_wvalid``, from the input port ``axi_wready``. The port's input delay of 515 ps counts from the mean register clock arrival (359 ps at SS on the reference register), and the path then passes an input buffer, a hold buffer and twelve gates of the credit update (about 330 ps). The capturing flop hangs on an ungated leaf buffer and is clocked at 290 ps, 69 ps ahead of the reference, so the path loses that lead. Setup repair found no further move on it (``RSZ-0075 makeBufferedNet failed`` on each driver of the cone). The cause is the depth of the credit update behind ``axi_wready`` and the early clock of the ungated port registers, which the repair rounds cannot change.
+
+Round 1's incremental detailed route stopped after 3.5 minutes with ``DRT-1231`` on ``u_staging2.head_entry[3].data[219]$_DFF_P_/SE``, a pin next to an added buffer. The stage destroyed that net's wires and ran the router again as planned, but the second call routed the whole design from its first pass (27,907 markers, then 0), which took 1 hour 45 minutes in place of the quarter hour that a change of 90 nets needs.

@@ -1,11 +1,15 @@
 #!/bin/sh
 # usage: BUILD=FOLDER THREADS=N scripts/eco_rounds.sh
-# Repair rounds on the routed, extracted database, each in a session of its own (flow/eco.tcl): mode func until
-# setup and hold meet at both corners or three rounds have run, then one round in mode shift, and one more in
-# func when the shift round changed cells. The last round's database and SPEF become 5_3_eco.
+# Repair rounds on the routed, extracted database, each in a session of its own (flow/eco.tcl), in mode func
+# until setup and hold meet at both corners or ROUNDS rounds have run. The last round's database and SPEF
+# become 5_3_eco.
+# One round is the default. When the incremental detailed route of a round stops on DRT-1231, the router's
+# second call routes the whole design again from its first pass (1 hour 45 minutes in run E), so each
+# further round costs a full detailed route.
 set -eu
 build=${BUILD:-build/flow}
 threads=${THREADS:?THREADS must be set}
+rounds=${ROUNDS:-1}
 openroad=${OPENROAD:-openroad}
 mkdir -p "$build/logs" "$build/reports"
 rm -f "$build"/5_3_eco_* "$build"/reports/5_3_eco_*
@@ -30,17 +34,13 @@ changed() {
 }
 
 round=1
-while [ $round -le 3 ]; do
+while [ $round -le "$rounds" ]; do
   run_round 5_3_eco_$round func $round
   if met || ! changed; then
     break
   fi
   round=$((round + 1))
 done
-run_round 5_3_eco_shift shift shift
-if changed; then
-  run_round 5_3_eco_after_shift func after-shift
-fi
 
 cp "$build/$last.odb" "$build/5_3_eco.odb"
 cp "$build/$last.spef" "$build/5_3_eco.spef"

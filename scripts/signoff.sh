@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# usage: scripts/signoff.sh   (from make signoff, once the closed design's final database and the ECO's netlist are built)
+# usage: scripts/signoff.sh [base]   (from make signoff, once the closed design's final database and the ECO's netlist
+# are built; with base, the closed design alone)
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -55,6 +56,13 @@ step scan-shift-fails make test-scan-shift NETLIST=$final/final.v
 step x-check make x-check
 step x-check-gate make x-check-gate XCHECK_NETLIST=$final/final.v
 step x-check-fails make test-x-check
+
+if [ "${1:-}" = base ]; then
+  run_signoff base signoff/anafi_xfb.toml $base_pid
+  echo "$passed passed, $failed failed (closed design only)"
+  test "$failed" -eq 0
+  exit
+fi
 
 # ECO stage on the closed database, and its views
 step eco-layout make eco-layout FINISH_TARGET=
