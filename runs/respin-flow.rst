@@ -290,3 +290,5 @@ Extracted, the routed design reads worse than its global route at SS, where the 
 The worst endpoints are ``u_axi_master.aw_credit[2:0]`` and ``axi_wvalid``, from the input port ``axi_wready``. The port's input delay of 515 ps counts from the mean register clock arrival (359 ps at SS on the reference register), and the path then passes an input buffer, a hold buffer and twelve gates of the credit update (about 330 ps). The capturing flop hangs on an ungated leaf buffer and is clocked at 290 ps, 69 ps ahead of the reference, so the path loses that lead. Setup repair found no further move on it (``RSZ-0075 makeBufferedNet failed`` on each driver of the cone). The cause is the depth of the credit update behind ``axi_wready`` and the early clock of the ungated port registers, which the repair rounds cannot change.
 
 Round 1's incremental detailed route stopped after 3.5 minutes with ``DRT-1231`` on ``u_staging2.head_entry[3].data[219]$_DFF_P_/SE``, a pin next to an added buffer. The stage destroyed that net's wires and ran the router again as planned, but the second call routed the whole design from its first pass (27,907 markers, then 0), which took 1 hour 45 minutes in place of the quarter hour that a change of 90 nets needs.
+
+Round 2 (71aa511's script allowed three rounds and a shift round) sized nothing for setup, since no move was left on the ``aw_credit`` cone, and added five hold buffers. Its incremental detailed route stopped on ``DRT-1231`` at ``u_axi_master.vis_response_store[28][1]$_DFFE_PP_/SE`` as well, and the router's second call started to route the whole design again, so the round was stopped after 37 minutes. 7af658f runs one round by default. The eco stage of the final database is round 1's: its database and SPEF were copied to ``5_3_eco`` under the stage's own key, which is what the script of 7af658f writes after its one round, and ``make signoff-base`` built the final database, the GDS and the closed design's sign-off from there. The ECO stage has not run on the routed database, because its incremental route is expected to stop in the same way and route the whole design again at four threads beside the sign-off run, which would not fit the machine's memory.
