@@ -451,7 +451,7 @@ proc scan_loads {net} {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend found [list flop $inst]
-    } elseif {[string match BUF* $master]} {
+    } elseif {[string match BUF* $master] || [string match HB* $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[scan_loads [$output getNet]]
@@ -480,7 +480,7 @@ proc scan_out_driver {chain} {
       return ""
     }
     set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    if {![string match BUF* [[$inst getMaster] getName]] && ![string match HB* [[$inst getMaster] getName]]} {
       return [$inst getName]
     }
     set net [[$inst findITerm A] getNet]

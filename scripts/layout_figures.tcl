@@ -190,6 +190,7 @@ proc read_extracted {spef} {
       incr unloaded
     } else {
       incr missing
+      puts "     no parasitics: $name"
     }
   }
   if {$missing + $unloaded != $listed} {

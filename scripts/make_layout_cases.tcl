@@ -54,7 +54,7 @@ proc scan_inputs {net} {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend found $iterm
-    } elseif {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+    } elseif {([string match BUF* $master] || [string match HB* $master]) && [[$inst findITerm Y] getNet] ne "NULL"} {
       lappend found {*}[scan_inputs [[$inst findITerm Y] getNet]]
     }
   }
@@ -109,7 +109,7 @@ switch $case {
         break
       }
       set name [[$inst getMaster] getName]
-      if {![string match *_L $name]} {
+      if {![string match *_L $name] || [$inst isDoNotTouch]} {
         continue
       }
       set twin [[ord::get_db] findMaster [regsub {_L$} $name _SL]]
