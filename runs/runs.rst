@@ -167,15 +167,25 @@ Each row is a run of the flow on the full-size design at 0.9375 ns. Setup figure
      - 13,292 after placement
      - ``respin-flow.rst``
    * - Re-spin flow, run E
-     - 8a83600 (RTL of ceb378f, clock rule with double spacing only)
-     - detailed routing, third optimization pass when the session ended (3,880 markers after the first and 2,603 after the second, none rectangle-only)
-     - -33.0 (global route)
-     - -194.3
-     - 17.9 (SS), -3.5 (FF) after global route
+     - 8a83600, route stage to 7af658f (RTL of ceb378f, clock rule with double spacing only)
+     - final database and GDS after one repair round on the routed database
+     - -29.6 (routed, extracted, after the round; -102.9 before it)
+     - -155.5
+     - 18.9 (SS), -1.8 (FF) after the round
      - 0
-     - 2,603 (router, second optimization pass)
-     - 13,292 after placement
+     - 0 (router, eighth pass)
+     - 14,048 standard cells after layout
      - ``respin-flow.rst``
+   * - Sign-off of run E
+     - ``make signoff-base``, flow of 7af658f, scripts of 1ddd3b8
+     - ``signoff run`` of the closed design: SIGNOFF FAIL
+     - -16.0 (setup), -12.8 (output setup)
+     - -87.1 (setup)
+     - -1.8 (FF, one endpoint)
+     - -
+     - 5 (V1.S.2), 14 open nets
+     - 14,048
+     - ``respin-flow.rst``, ``signoff.csv``
    * - ECO dry run 0
      - globally routed database of run D (RTL e24de48), ECO patch of e24de48
      - ECO stage before its routing (placement parasitics)
