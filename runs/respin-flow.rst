@@ -292,3 +292,48 @@ The worst endpoints are ``u_axi_master.aw_credit[2:0]`` and ``axi_wvalid``, from
 Round 1's incremental detailed route stopped after 3.5 minutes with ``DRT-1231`` on ``u_staging2.head_entry[3].data[219]$_DFF_P_/SE``, a pin next to an added buffer. The stage destroyed that net's wires and ran the router again as planned, but the second call routed the whole design from its first pass (27,907 markers, then 0), which took 1 hour 45 minutes in place of the quarter hour that a change of 90 nets needs.
 
 Round 2 (71aa511's script allowed three rounds and a shift round) sized nothing for setup, since no move was left on the ``aw_credit`` cone, and added five hold buffers. Its incremental detailed route stopped on ``DRT-1231`` at ``u_axi_master.vis_response_store[28][1]$_DFFE_PP_/SE`` as well, and the router's second call started to route the whole design again, so the round was stopped after 37 minutes. 7af658f runs one round by default. The eco stage of the final database is round 1's: its database and SPEF were copied to ``5_3_eco`` under the stage's own key, which is what the script of 7af658f writes after its one round, and ``make signoff-base`` built the final database, the GDS and the closed design's sign-off from there. The ECO stage has not run on the routed database, because its incremental route is expected to stop in the same way and route the whole design again at four threads beside the sign-off run, which would not fit the machine's memory.
+
+Sign-off of run E
+-----------------
+
+``make signoff-base`` built the final database (5,483 taps, 268,348 fillers) and the GDS from round 1's database, wrote the closed design's views and ran ``signoff run signoff/anafi_xfb.toml --record`` beside the project's scripts. The run took 46 minutes and ended SIGNOFF FAIL (``runs/excerpts/run-e-signoff.txt``)::
+
+   FAIL  slack        32 of 36 items passed, 366 s
+           fail setup/func/SS: -0.015958 ns (at least 0), axi_wready to u_axi_master.aw_credit[2]$_SDFF_PP0_/D; 23 of 43080 endpoints miss
+           fail hold/func/FF: -0.001777 ns (at least 0), lanes[0].u_lane.line_data[96]$_DFF_P_/QN to u_staging3.macro.memory/wd_in[96]
+   FAIL  lvs          6 of 7 items passed, 315 s
+           fail opens: 14 of 80898 nets open: net17305 (wire17322/Y on M1 at 146.863 82.926 um does not reach _078736_/A), ...
+   OPEN  drc          3 of 4 items passed, 1693 s
+           fail rule/V1.S.2: 5 of 'Min. corner-to-corner spacing between two V1 instances ...'
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Result
+     - Cause
+   * - Setup at SS
+     - -16.0 ps, 23 endpoints; output setup -12.8 ps, 14 endpoints
+     - the ``axi_wready`` cone of the write credit and the W queue's read multiplexer to ``axi_wdata``
+   * - Hold at FF, both modes
+     - -1.8 ps at one SRAM data pin
+     - the repair round's 4 ps margin was taken in the flow's estimate before the router's full second pass
+   * - Slew
+     - 12 pins over 320 ps at SS, worst 486 ps
+     - not repaired after the full second pass
+   * - LVS, parasitics, routing
+     - 14 open nets
+     - outputs of 14 buffers of the repair round, left unconnected by the router's second call
+   * - DRC
+     - 5 markers of V1.S.2 in 80 of 396 windows
+     - not yet read
+   * - IR drop
+     - VDD 1.84%, VSS 1.55% (limit 3%)
+     - passes on the evenly spaced M8/M9 grid
+   * - Clocks, SDC, exceptions, equivalence, gate simulation, macros, power
+     - pass
+     -
+
+The sign-off's setup figure is 13.6 ps better than the flow's extracted estimate of the same database (-29.6 ps), and its hold figure equals it. The IR drop, routing-rule and clock-slew rows left over from earlier runs in ``signoff/pending`` found nothing to excuse, and they are removed.
+
+The project's scripts on the final database: ``make scan-shift`` passes (16 chains, 19,995 flops, 2,756 cycles) and ``make x-check-gate`` passes, both once the clock gates that the tree resized (``ICGx2``, ``ICGx8DC``) had models; the layout figures give SLVT at 0.9% of 78,719 cells, a layout utilization of 64.6% and 16 chains of 1,249 to 1,250 flops once the chain trace passed through hold delay cells, and their clock figures could not run on the 14 open nets. The bad-input tests of both scripts pass.

@@ -8,7 +8,7 @@ The picture is the routed design of run E (`runs/respin-flow.rst`, RTL of ceb378
 
 ## Status
 
-The design is not signed off. Run E took the current RTL (ceb378f) from synthesis through detailed routing with no router marker, one repair round on the routed database and the GDS, and `make signoff-base` (flow and scripts of 7af658f, project scripts of 1ddd3b8) ran the closed design's sign-off on it, which ended SIGNOFF FAIL. It misses setup by 16.0 ps at SS (`axi_wready` to `aw_credit`), output setup by 12.8 ps, hold by 1.8 ps at FF on one endpoint, the slew limit on 12 pins, and has 14 open nets and 5 DRC markers (V1.S.2). The 14 open nets are the outputs of buffers that the repair round added: its incremental detailed route stopped on `DRT-1231`, and the router's second call rerouted the whole design but left those nets unconnected. IR drop, placement, structure, equivalence, macros, power, corners, gate simulation, bench, coverage and mutants pass. The ECO stage has not run on the routed database, so the ECO level has no layout and no release exists.
+The design is not signed off. Run E took the current RTL (ceb378f) from synthesis through detailed routing with no router marker, one repair round on the routed database and the GDS, and `make signoff-base` (flow and scripts of 7af658f, project scripts of 1ddd3b8) ran the closed design's sign-off on it, which ended SIGNOFF FAIL. It misses setup by 16.0 ps at SS (`axi_wready` to `aw_credit`), output setup by 12.8 ps, hold by 1.8 ps at FF on one endpoint, the slew limit on 12 pins, and has 14 open nets and 5 DRC markers (V1.S.2). The 14 open nets are the outputs of buffers that the repair round added: its incremental detailed route stopped on `DRT-1231`, and the router's second call rerouted the whole design but left those nets unconnected. IR drop, clocks, placement, structure, equivalence, macros, power, corners, gate simulation, bench, coverage and mutants pass. The ECO stage has not run on the routed database, so the ECO level has no layout and no release exists.
 
 Functional figures come from that sign-off run and from CI on a fresh clone of db258e3 (`signoff run --only lock,design,bench,coverage,mutants`), whose RTL and bench behaviour this commit keeps. The visibility stream's share of W beats is 0.5 at 2.000 cycles a capture line (`bench_vis_share`), and draws of one vertex take 7.75 cycles (`bench_draw_cycles_one_vertex`).
 
@@ -17,7 +17,7 @@ Functional figures come from that sign-off run and from CI on a fresh clone of d
 | Clock 0.9375 ns, setup at SS with 5% OCV and 30 ps uncertainty | WNS -16.0 ps, 23 of 43,080 endpoints (missed); output setup -12.8 ps, 14 of 422 | sign-off of run E |
 | Hold at SS and FF with 8 ps uncertainty | FF -1.8 ps at one endpoint in both modes (missed) | sign-off of run E |
 | Slew, capacitance and fanout | 12 pins over 320 ps at SS, worst 486 ps (missed); capacitance passes | sign-off of run E |
-| Register clock slew within 60 ps at TT, port-register skew | CLOCKS | sign-off of run E |
+| Register clock slew within 60 ps at TT, port-register skew | passes (every clocks item of the sign-off run); the project's own skew and SRAM lead figures could not run on the 14 open nets | sign-off of run E, `make layout-figures` |
 | Static IR drop within 3% per rail at 3 mW per SRAM | VDD 1.84%, VSS 1.55% | sign-off of run E |
 | DRC, routing and LVS | 5 markers of V1.S.2 in 80 of 396 windows; 14 open nets (missed); 0 router markers | sign-off of run E |
 | Throughput, at most 2.0 cycles per 32-byte line (slots no more than lanes) | 2.000 (`bench_line_cycles`) | `signoff` bench, db258e3 and run E |
