@@ -47,7 +47,7 @@ Open:
 - The ECO stage (`eco-layout`) on the routed database, its views and its sign-off, and release 1.0. Dry runs on globally routed databases (`runs/eco-dry-run.rst`) give 2.22% of the instances and every endpoint of the change met at placement parasitics.
 - Review findings T4 to T6, whose runs fail against stated rules and stand in `signoff/pending`: the rated line rate in draws that end on a partial line (2.089 cycles a line, `stall_rate`), the latency bound when the final beat closes more than one line in a slot (18 cycles at four lanes, `latency_lines`), and overlapping bindings without a BIND between draws (`overlap`), whose fix in the command decoder was tried and costs more cells than the fixed outline leaves (Design review, T6).
 - Staging is 836 cells above the 13,000 aimed at (`runs/respin-synthesis.rst`).
-- CI took 27 minutes 3 seconds on a fresh clone of db258e3 with an empty home folder (11 steps passed), beside a detailed route on eight threads, against the 20 aimed at. Global placement takes most of it.
+- CI passed on a fresh clone of 6cb6ae8 with an empty home folder (12 steps) in 41 minutes, beside a six-thread routing job for part of the time; on db258e3 it took 27 minutes without the draw tag test. The requirements aim at 20. Global placement takes most of it.
 
 ## Tools
 
