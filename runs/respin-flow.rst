@@ -337,3 +337,5 @@ Sign-off of run E
 The sign-off's setup figure is 13.6 ps better than the flow's extracted estimate of the same database (-29.6 ps), and its hold figure equals it. The IR drop, routing-rule and clock-slew rows left over from earlier runs in ``signoff/pending`` found nothing to excuse, and they are removed.
 
 The project's scripts on the final database: ``make scan-shift`` passes (16 chains, 19,995 flops, 2,756 cycles) and ``make x-check-gate`` passes, both once the clock gates that the tree resized (``ICGx2``, ``ICGx8DC``) had models; the layout figures give SLVT at 0.9% of 78,719 cells, a layout utilization of 64.6% and 16 chains of 1,249 to 1,250 flops once the chain trace passed through hold delay cells, and their clock figures could not run on the 14 open nets. The bad-input tests of both scripts pass.
+
+A probe after the sign-off routed only the 28 nets on the 14 open buffers of round 1's database, with no cell added or moved (``route_changed_nets`` of ``flow/eco_route.tcl``). Pin access took 12 minutes at eight threads, and the router stopped after about 20 minutes of its first pass with ``DRT-1231`` on ``u_axi_master.vis_response_store[28][1]$_DFFE_PP_/SE``, the pin that stopped round 2. That pin therefore has no access point in the routed database of round 1 itself, independent of any new placement, and every later route of this database stops on it until the cells around it change. The probe was stopped there.
