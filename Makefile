@@ -25,7 +25,7 @@ RUN_OPENROAD = $(OPENROAD) -no_init -exit -threads $(THREADS)
 FLOW_SETTINGS = $(FLOW_HOME)
 FLOW_TCL = flow/setup.tcl constraints/func.sdc
 
-.PHONY: cells-lanes ci signoff signoff-base test-flow-checks all lint synth unit-cells floorplan pdn gpl place check-floorplan test-check-floorplan congestion pin-case early model clean-flow
+.PHONY: cells-lanes ci signoff signoff-base signoff-eco test-flow-checks all lint synth unit-cells floorplan pdn gpl place check-floorplan test-check-floorplan congestion pin-case early model clean-flow
 
 all: place
 
@@ -154,13 +154,18 @@ $(XCHECK)/gate/cells.v:
 	$(YOSYS) -q -p "$(foreach lib,$(XCHECK_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
 
 # every result from a clean checkout to GDS, then the sign-off command and the project's own layout and scan scripts
-# The script builds the views and the ECO stage beside the closed design's sign-off run.
+# The script builds the closed design's views beside its sign-off run, and then the ECO stage, its views and its
+# sign-off.
 signoff: finish eco-synth
 	scripts/signoff.sh
 
 # the closed design's sign-off alone, with its views and the project's scripts
 signoff-base: finish
 	scripts/signoff.sh base
+
+# the ECO level alone, on the closed design's final database as it stands
+signoff-eco: eco-synth
+	scripts/signoff.sh eco
 
 # continuous integration: functional sign-off groups, the flow through global placement, the floorplan check and the early sign-off
 ci:

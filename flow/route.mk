@@ -89,7 +89,7 @@ views-base: $(FINISH_TARGET)
 	$(MAKE) --no-print-directory view-files VIEW_RESULTS=$(BUILD)/results VIEW_LEVEL=base
 
 views-eco: $(ECO_LAYOUT_TARGET)
-	$(MAKE) --no-print-directory view-files VIEW_RESULTS=$(BUILD)/eco/results VIEW_LEVEL=eco
+	$(MAKE) --no-print-directory view-files VIEW_RESULTS=$(BUILD)/eco/final VIEW_LEVEL=eco
 
 view-files: view-gds view-lef view-netlist view-spef $(VIEW_MODES:%=view-sdc-%) $(VIEW_CORNERS:%=view-liberty-%) \
 	pin-order
@@ -155,7 +155,9 @@ test-pin-order:
 
 # the late change on the closed database
 # The changed RTL goes through the flow's own synthesis in a build folder of its own, and the ECO stage copies
-# what changed into the closed database. It runs beside the closed design's sign-off, which takes eight threads.
+# what changed into the closed database. It follows the closed design's sign-off run (scripts/signoff.sh).
+# The stage routes the whole design again and ends with the extracted database in $(ECO_BUILD)/results. Threshold
+# swaps on it, which need no route, write the ECO's final database, netlist, SPEF and GDS to $(ECO_BUILD)/final.
 ECO_THREADS ?= 6
 ECO_BUILD = $(BUILD)/eco
 RUN_ECO_OPENROAD = env BUILD=$(BUILD) THREADS=$(ECO_THREADS) $(OPENROAD) -no_init -exit -threads $(ECO_THREADS)
@@ -167,9 +169,12 @@ eco-layout: $(FINISH_TARGET) eco-synth
 	$(STAGE) eco_layout $(ECO_BUILD)/results/final.odb \
 		"$(BUILD)/results/final.odb $(NETLIST) $(ECO_NETLIST) $(FLOW_TCL) flow/eco_cones.tcl flow/eco_route.tcl flow/eco_stuck_pins.txt flow/eco_layout.tcl" \
 		"$(FLOW_SETTINGS)" $(RUN_ECO_OPENROAD) -log $(ECO_BUILD)/logs/eco_layout.log flow/eco_layout.tcl
+	$(STAGE) eco_swaps $(ECO_BUILD)/final/final.odb \
+		"$(ECO_BUILD)/results/final.odb $(ECO_BUILD)/results/final.spef $(FLOW_TCL) flow/eco_vt.tcl flow/eco_vt_check.tcl flow/eco_write.tcl scripts/eco_layout_swaps.sh" \
+		"$(FLOW_SETTINGS)" env THREADS=$(ECO_THREADS) OPENROAD=$(OPENROAD) scripts/eco_layout_swaps.sh $(ECO_BUILD)/results $(ECO_BUILD)/final
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
-		--output $(ECO_BUILD)/results/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(ECO_BUILD)/results
-	$(STAGE) eco_gds $(ECO_BUILD)/results/final.gds "$(ECO_BUILD)/results/final.def $(ECO_BUILD)/results/klayout.lyt" \
-		"$(FLOW_SETTINGS)" sh -c 'cd $(ECO_BUILD)/results && GDS_ALLOW_EMPTY="fakeram.*" $(KLAYOUT) -zz -rd design_name=anafi_xfb \
+		--output $(ECO_BUILD)/final/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(ECO_BUILD)/final
+	$(STAGE) eco_gds $(ECO_BUILD)/final/final.gds "$(ECO_BUILD)/final/final.def $(ECO_BUILD)/final/klayout.lyt" \
+		"$(FLOW_SETTINGS)" sh -c 'cd $(ECO_BUILD)/final && GDS_ALLOW_EMPTY="fakeram.*" $(KLAYOUT) -zz -rd design_name=anafi_xfb \
 		-rd in_def=final.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=final.gds \
 		-rd tech_file=klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > ../logs/eco_gds.log 2>&1'

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# usage: scripts/signoff.sh [base]   (from make signoff, once the closed design's final database and the ECO's netlist
-# are built; with base, the closed design alone)
+# usage: scripts/signoff.sh [base|eco]   (from make signoff, once the closed design's final database and the ECO's
+# netlist are built; with base, the closed design alone; with eco, the ECO level alone on a closed design that is
+# already built)
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -42,48 +43,53 @@ run_signoff() {
   tail -n 60 $steps/signoff_$level.log
 }
 
+mode=${1:-all}
+
 # closed design
-# The sign-off command starts as soon as the final database is written. Its views, the project's scripts and
-# the ECO stage run beside it on at most six further threads, which takes about as long.
-signoff run signoff/anafi_xfb.toml -D flow="$build" -j 8 --record > $steps/signoff_base.log 2>&1 &
-base_pid=$!
+# The sign-off command starts as soon as the final database is written. Its views and the project's scripts run
+# beside it on a few further threads.
+if [ "$mode" != eco ]; then
+  signoff run signoff/anafi_xfb.toml -D flow="$build" -j 8 --record > $steps/signoff_base.log 2>&1 &
+  base_pid=$!
 
-step views-base make views-base FINISH_TARGET=
-step layout-figures make layout-figures LAYOUT_DB=$final/final.odb LAYOUT_SPEF=$build/views/anafi_xfb_ss.spef
-step layout-figures-fail make test-layout-figures LAYOUT_DB=$final/final.odb
-step scan-shift make scan-shift NETLIST=$final/final.v
-step scan-shift-fails make test-scan-shift NETLIST=$final/final.v
-step x-check make x-check
-step x-check-gate make x-check-gate XCHECK_NETLIST=$final/final.v
-step x-check-fails make test-x-check
+  step views-base make views-base FINISH_TARGET=
+  step layout-figures make layout-figures LAYOUT_DB=$final/final.odb LAYOUT_SPEF=$build/views/anafi_xfb_ss.spef
+  step layout-figures-fail make test-layout-figures LAYOUT_DB=$final/final.odb
+  step scan-shift make scan-shift NETLIST=$final/final.v
+  step scan-shift-fails make test-scan-shift NETLIST=$final/final.v
+  step x-check make x-check
+  step x-check-gate make x-check-gate XCHECK_NETLIST=$final/final.v
+  step x-check-fails make test-x-check
 
-if [ "${1:-}" = base ]; then
   run_signoff base signoff/anafi_xfb.toml $base_pid
-  echo "$passed passed, $failed failed (closed design only)"
-  test "$failed" -eq 0
-  exit
+  if [ "$mode" = base ]; then
+    echo "$passed passed, $failed failed (closed design only)"
+    test "$failed" -eq 0
+    exit
+  fi
 fi
 
 # ECO stage on the closed database, and its views
+# The stage's detailed route takes over 30 GB and the sign-off run up to 13 GB, so the stage follows the closed
+# design's sign-off instead of running beside it (a sign-off run beside a detailed route was stopped by the
+# kernel for want of memory once).
 step eco-layout make eco-layout FINISH_TARGET=
 step views-eco make views-eco ECO_LAYOUT_TARGET=
 
-run_signoff base signoff/anafi_xfb.toml $base_pid
-
 # ECO
 # Its sign-off run follows the closed design's, since both write their figures to the one record.
-if [ -f $eco/results/final.gds ]; then
+if [ -f $eco/final/final.gds ]; then
   # The frozen table excepts the cells that the change removes or moves, as the ECO stage lists them.
   step eco-except python3 scripts/eco_except.py $eco/reports signoff/anafi_xfb_eco.toml
   signoff run signoff/anafi_xfb_eco.toml -D flow="$build" -D eco="$eco" -j 8 --record > $steps/signoff_eco.log 2>&1 &
   eco_pid=$!
 
-  step eco-layout-figures make layout-figures LAYOUT_DB=$eco/results/final.odb LAYOUT_SPEF=$eco/views/anafi_xfb_ss.spef \
+  step eco-layout-figures make layout-figures LAYOUT_DB=$eco/final/final.odb LAYOUT_SPEF=$eco/views/anafi_xfb_ss.spef \
     LAYOUT_CHECKS=build/layout_checks_eco
-  step eco-scan-shift make scan-shift NETLIST=$eco/results/final.v SCAN_SIM=build/scan_sim_eco
+  step eco-scan-shift make scan-shift NETLIST=$eco/final/final.v SCAN_SIM=build/scan_sim_eco
   step eco-rtl make eco-rtl
   step eco-x-check make x-check RTL_FILES="$(ls build/eco/rtl/*.v | sort | tr '\n' ' ')" XCHECK=build/xcheck_eco
-  step eco-x-check-gate make x-check-gate XCHECK_NETLIST=$eco/results/final.v XCHECK=build/xcheck_eco
+  step eco-x-check-gate make x-check-gate XCHECK_NETLIST=$eco/final/final.v XCHECK=build/xcheck_eco
 
   run_signoff eco signoff/anafi_xfb_eco.toml $eco_pid
 else
