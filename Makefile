@@ -156,7 +156,7 @@ $(XCHECK)/gate/cells.v:
 # every result from a clean checkout to GDS, then the sign-off command and the project's own layout and scan scripts
 # The script builds the closed design's views beside its sign-off run, and then the ECO stage, its views and its
 # sign-off.
-signoff: finish eco-synth
+signoff: finish eco-synth eco-tb
 	scripts/signoff.sh
 
 # the closed design's sign-off alone, with its views and the project's scripts
@@ -164,7 +164,7 @@ signoff-base: finish
 	scripts/signoff.sh base
 
 # the ECO level alone, on the closed design's final database as it stands
-signoff-eco: eco-synth
+signoff-eco: eco-synth eco-tb
 	scripts/signoff.sh eco
 
 # continuous integration: functional sign-off groups, the flow through global placement, the floorplan check and the early sign-off

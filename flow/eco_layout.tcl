@@ -505,31 +505,49 @@ foreach cell $added {
   }
 }
 
-# added flops join the chain of the nearest scan flop, behind it
-set scan_flops [lmap inst [$block getInsts] {
-  expr {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL" ? $inst : [continue]}
-}]
+# added flops join the scan chains, each in front of a nearby scan flop
+# The chains are walked from their scan inputs with the project's tracer (scripts/scan_chains.tcl). An added
+# flop takes the net at its neighbour's scan input, which may come through a hold buffer, and drives that input
+# itself. The first version put each added flop behind its neighbour on the neighbour's output net and moved only
+# the scan inputs on that net, so a chain forked wherever a buffer stood between two flops (chains 8 and 9 on
+# run E4). Each chain takes at most its share of the added flops, so that the chains stay balanced.
+source scripts/scan_chains.tcl
+array unset ::on_chain
+set chain_of {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lassign [walk_chain $block $chain] length inversion flops problem
+  if {$problem ne ""} {
+    error "scan chain $chain of the closed database: $problem"
+  }
+  foreach flop $flops {
+    dict set chain_of $flop $chain
+  }
+}
+set adding [llength [lmap cell $added {expr {[eco_kind $new_master($cell)] eq "register" ? $cell : [continue]}}]]
+set share [expr {($adding + $chain_count - 1) / $chain_count}]
+set taken [lrepeat $chain_count 0]
 set stitched 0
 foreach cell $added {
   if {[eco_kind $new_master($cell)] ne "register"} {
     continue
   }
   set inst [dict get $master_of $cell]
-  set previous [nearest $scan_flops [centre $inst]]
-  set chain_net [[$previous findITerm QN] getNet]
-  set next [lmap iterm [$chain_net getITerms] {expr {[[$iterm getMTerm] getName] eq "SI" ? $iterm : [continue]}}]
+  set open_flops [lmap flop [dict keys $chain_of] {
+    expr {[lindex $taken [dict get $chain_of $flop]] < $share ? $flop : [continue]}
+  }]
+  set next [nearest $open_flops [centre $inst]]
+  set chain [dict get $chain_of $next]
   set output [[$inst findITerm QN] getNet]
-  foreach iterm $next {
-    $iterm disconnect
-    $iterm connect $output
+  if {$output eq "NULL"} {
+    error "added register [$inst getName] has no QN net"
   }
-  foreach bterm [$chain_net getBTerms] {
-    $bterm disconnect
-    $bterm connect $output
-  }
-  connect $inst SI $chain_net
-  connect $inst SE [[$previous findITerm SE] getNet]
-  lappend scan_flops $inst
+  set chain_in [[$next findITerm SI] getNet]
+  [$next findITerm SI] disconnect
+  connect $inst SI $chain_in
+  [$next findITerm SI] connect $output
+  connect $inst SE [[$next findITerm SE] getNet]
+  dict set chain_of $inst $chain
+  lset taken $chain [expr {[lindex $taken $chain] + 1}]
   incr stitched
 }
 
@@ -564,6 +582,18 @@ foreach cell $removed {
   }
 }
 note "registers: $stitched added to scan chains, [llength $removed] removed"
+# every chain whole again, from its scan input to its scan output
+array unset ::on_chain
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lassign [walk_chain $block $chain] length inversion flops problem
+  if {$problem ne ""} {
+    error "scan chain $chain after the change: $problem"
+  }
+  lappend lengths $length
+}
+note "scan chains: [join $taken {, }] added flops, at most $share a chain; [tcl::mathfunc::min {*}$lengths] to\
+  [tcl::mathfunc::max {*}$lengths] flops a chain"
 
 # logic left without loads
 # Only cells that lost a load to this change are swept, from the nets they released backwards. Spares,

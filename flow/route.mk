@@ -170,8 +170,10 @@ eco-layout: $(FINISH_TARGET) eco-synth
 		"$(BUILD)/results/final.odb $(NETLIST) $(ECO_NETLIST) $(FLOW_TCL) flow/eco_cones.tcl flow/eco_route.tcl flow/eco_stuck_pins.txt flow/eco_layout.tcl" \
 		"$(FLOW_SETTINGS)" $(RUN_ECO_OPENROAD) -log $(ECO_BUILD)/logs/eco_layout.log flow/eco_layout.tcl
 	$(STAGE) eco_swaps $(ECO_BUILD)/final/final.odb \
-		"$(ECO_BUILD)/results/final.odb $(ECO_BUILD)/results/final.spef $(FLOW_TCL) flow/eco_vt.tcl flow/eco_vt_check.tcl flow/eco_write.tcl scripts/eco_layout_swaps.sh" \
-		"$(FLOW_SETTINGS)" env THREADS=$(ECO_THREADS) OPENROAD=$(OPENROAD) scripts/eco_layout_swaps.sh $(ECO_BUILD)/results $(ECO_BUILD)/final
+		"$(ECO_BUILD)/results/final.odb $(ECO_BUILD)/results/final.spef $(BUILD)/results/final.odb $(ECO_BUILD)/reports/eco_removed.toml \
+		$(FLOW_TCL) flow/eco_vt.tcl flow/eco_vt_check.tcl flow/eco_placements.tcl flow/eco_write.tcl scripts/eco_layout_swaps.sh" \
+		"$(FLOW_SETTINGS)" env THREADS=$(ECO_THREADS) OPENROAD=$(OPENROAD) scripts/eco_layout_swaps.sh $(ECO_BUILD)/results $(ECO_BUILD)/final \
+		$(BUILD)/results/final.odb $(ECO_BUILD)/reports
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
 		--output $(ECO_BUILD)/final/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(ECO_BUILD)/final
 	$(STAGE) eco_gds $(ECO_BUILD)/final/final.gds "$(ECO_BUILD)/final/final.def $(ECO_BUILD)/final/klayout.lyt" \

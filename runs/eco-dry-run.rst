@@ -209,3 +209,44 @@ The first run of the whole stage (``make eco-layout``, flow of 09a7198 on run E3
 The run stopped after the route. The fill put the closed database's fillers back where their sites were free and then called ``filler_placement`` for the gaps, but that command does not see fillers that are already placed, and the placement check found 260,030 overlaps between old and new fillers (``DPL-0033``). The stage wrote its database only at the end, so the route was lost and no extracted figure exists.
 
 a0c1f67 fills the rows with ``filler_placement`` alone, as the finish stage does, and writes the routed database (``results/routed.odb``) before the fill. On run E3's final database, the command alone gives back the same 268,170 fillers, and the placement check passes. Fillers are excepted from the frozen placement. The stage has not run again, since the closed design's database is being rebuilt (run E4 in ``respin-flow.rst``).
+
+ECO stage on run E4's routed database
+-------------------------------------
+
+The stage ran again on run E4's final database (``make eco-layout FINISH_TARGET=``, stage of a0c1f67, six threads). The edit and repair went as on run E3:
+
+- The change moves 36 endpoints (the ``room[31]`` registers of the four lane contexts and ``rsp_data[63:32]`` of the query unit), adds 156 registers and gates and a patch of 1,582 cells, takes 82 spares as placement targets, adds its 155 registers to the scan chains and sweeps 95 cells left without loads.
+- Edited and legalized, at placement parasitics: SS setup -212.9 ps, FF hold -17.5 ps. Repaired: SS setup -22.4 ps, FF hold -3.8 ps.
+- 1,721 cells added, 95 removed, 39 resized (7 of them moved), 78 spares taken and not resized: 2.20% of the 84,422 instances of the closed design without fillers, 2.29% with the spares.
+
+The whole design was then routed again from new guides: 2,893 nets changed, detailed routing in 79 minutes at a peak of 34.7 GB, 0 router violations and no net without wires, 96.9 minutes from the start of the stage. The rows were filled with 259,945 fillers (267,281 in the closed database) and the placement check passed, which confirms the fill change of a0c1f67.
+
+At the stage's own extraction the route cost setup: SS -36.2 ps (TNS -99.1 ps) on ``lanes[1].u_lane.contexts[0].room[31]``, a path of the change whose last eight gates are the change's own, all LVT, and FF hold -4.5 ps. Setup repair had left -22.4 ps at placement parasitics; it only sizes cells, and it holds the closed design's cells. The worst setup paths after the route::
+
+   lanes[1].u_lane.contexts[0].room[31]$_DFF_P_/D     -36.22
+   lanes[0].u_lane.contexts[1].room[31]$_DFF_P_/D     -17.56
+   lanes[0].u_lane.contexts[0].room[31]$_DFF_P_/D     -17.22
+   u_query.dropped_middle[10]$_DFF_P_/D               -14.05
+   u_query.rsp_data[51]$_SDFF_PP0_/D                   -7.50
+
+Threshold swaps after the route (``scripts/eco_layout_swaps.sh``, the closed design's ``flow/eco_vt.tcl`` on the ECO's database, added in be79a45) chose 51 cells and took SS setup to +8.7 ps with no net left without wires. They write the ECO's final database, netlist, DEF and SPEF to ``build/flow/eco/final``, where its GDS, views and sign-off read them.
+
+Hold at FF stays at -4.5 ps on two scan links in mode func, each a register that drives the next register's scan input with no cell between: ``u_slot_counters.slots[1].offset_count[0]`` to the change's ``lanes[0].u_lane.contexts[0].preload_fit[7]`` (-4.48 ps), which the stage's hold repair had left at -3.8 ps, and ``u_staging3.side_entry[6].strobe[2]`` to ``row[1]`` (-0.58 ps), a link of the closed design whose wires the route laid out again. A hold buffer needs a route, which the stage does not have after its swaps. At the stage's extraction two pins break the 320 ps slew limit at SS (``_092202_/B2`` 329.8 ps, ``place5447/A`` 328.6 ps) and no pin breaks the capacitance limit, against 16 and one pin on run E4 itself.
+
+The first sign-off attempt on this database was stopped after its first results, for three faults of the project's own:
+
+- ``frozen`` placement found 12 cells of the closed database turned in place, from MY to R0 or from R180 to MX. Each is a cell that the stage resized and legalisation put back in the row's orientation. The stage's list compared locations only. ``flow/eco_write.tcl`` now lists every cell with a new master whose location or orientation changed, against a dump of the closed database (``flow/eco_placements.tcl``): 19 of 75 resized cells. A cell that moved or turned without a new master is not listed, so the check still finds it.
+- The except entry ``FILLER*`` matched no change, since ``frozen`` does not compare fillers. It was removed.
+- The bench ran an old copy of the patched bench in ``build/eco/tb`` that lacked two tests, because ``make signoff`` built the ECO's RTL but not its bench. ``signoff`` and ``signoff-eco`` now build ``eco-tb`` first.
+
+With those three fixed, the sign-off of the ECO level on this database (``signoff run signoff/anafi_xfb_eco.toml --record``, the stage and lists of be79a45 with the frozen and bench fixes above) ended SIGNOFF FAIL:
+
+- Passed: lock, size, structure, placement, design, crossings, equivalence, frozen (pins, pin order, outline, placement, with 114 listed changes), grid, parasitics, corners, LVS, coverage, bench, power, routing, macros, IR drop, gate simulation, exceptions, constraints, SDC, mutants, RTL, and the goals: 2.35% of instances changed against 3%.
+- Setup at SS +8.7 ps (``setup_slack_ns`` 0.008666).
+- Open, as listed: hold at FF -4.5 ps and at TT -1.9 ps on the scan link into ``preload_fit[7]``, and two slew pins at SS (329.8 ps and 328.6 ps).
+- Failed: ``clocks``, register clock slew at TT 61.8 ps against 60 ps on 12 pins. The stage hangs each added register on the nearest leaf driver of its clock source, and 21 of the 51 loads of ``clock_leaf_96`` are added registers (leaf clusters of the closed tree hold up to 32).
+- Failed: ``drc``, one V1.S.2 marker at (171.02, 159.67) um, where run E3 had one on a clock net and run E4 none.
+
+The project's scripts on this database (``make layout-figures`` and ``make scan-shift`` on the ECO's database and netlist) fail on the scan chains: chains 8 and 9 fork after 520 and 760 flops (at ``u_staging0.previous_address[13]`` and ``u_staging1.head_entry[0].address[7]``), 1,374 scan flops lie on no traced chain, and shifting fails on three chains. The stage put each added flop behind the nearest scan flop on that flop's output net and moved only the scan inputs on that net, so the chain forked wherever a buffer stood between two flops; all 155 added flops went to the two chains that pass the lanes. On the same database every SRAM leads its launching registers by 11.6 to 44.2 ps at SS (at FF ``u_staging3`` lags by 1.1 ps; the script judges the slow corner), utilization is 65.8%, and the reset check passes on the ECO's RTL and on its netlist.
+
+The stage now walks the chains with the project's tracer, puts each added flop in front of a nearby scan flop, where it takes the net at that flop's scan input, and gives each chain at most its share (ten here), and it stops if any chain is not whole afterwards. Its second run on run E4 took 10 added flops on 15 chains and 5 on one, 1,255 to 1,260 flops a chain, and is being routed. The clock loads of added registers are not yet spread.

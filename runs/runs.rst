@@ -306,3 +306,33 @@ Each row is a run of the flow on the full-size design at 0.9375 ns. Setup figure
      - 0 (V1.S.2), no open net
      - 14,079
      - ``respin-flow.rst``, ``signoff.csv``
+   * - ECO stage on run E4
+     - run E4's final database, ECO patch and stage of a0c1f67
+     - edit, repair at placement parasitics, whole-design detailed route, fill, extraction
+     - -36.2
+     - -99.1
+     - -4.5 (FF)
+     - not recorded
+     - 0
+     - 2.20% of instances changed
+     - ``eco-dry-run.rst``
+   * - ECO stage on run E4, threshold swaps
+     - the ECO stage's routed database, swaps of be79a45
+     - 51 threshold swaps on the routed database
+     - 8.7
+     - 0
+     - -4.5 (FF)
+     - -
+     - -
+     - not recorded
+     - ``eco-dry-run.rst``
+   * - Sign-off of the ECO level of run E4
+     - stage and lists of be79a45, frozen and bench fixes of the next commit
+     - ``signoff run`` of the ECO level: SIGNOFF FAIL (clocks, drc; hold and slew listed)
+     - +8.7 (setup)
+     - 0
+     - -4.5 (FF)
+     - -
+     - 1 (V1.S.2), no open net
+     - 14,294; 2.35% of instances changed
+     - ``eco-dry-run.rst``, ``signoff.csv``

@@ -3,9 +3,10 @@
 
 usage: scripts/eco_except.py REPORTS CONFIG
 
-REPORTS is the ECO stage's reports folder, with eco_removed.toml (cells of the closed database that the change
-removes) and eco_resized_moved.toml (cells that it resizes and that legalisation moved). The names replace the
-generated part of the except list in CONFIG; the fillers stay excepted. A missing list or a configuration
+REPORTS is the reports folder of the ECO's final database (build/flow/eco/final/reports), with eco_removed.toml
+(cells of the closed database that the change removes) and eco_resized_moved.toml (cells that it resizes and that
+legalisation moved or turned). The names replace the
+generated part of the except list in CONFIG. A missing list or a configuration
 without the generated block is an error.
 """
 import os
@@ -44,7 +45,7 @@ def main():
         sys.exit(f"eco_except: {config} has no single generated block")
     lines = [BEGIN, f"  # removed by the change: {len(removed)}"]
     lines += [f'  "{name}",' for name in removed]
-    lines += [f"  # resized by the change and moved in legalisation: {len(moved)}"]
+    lines += [f"  # resized by the change and moved or turned in legalisation: {len(moved)}"]
     lines += [f'  "{name}",' for name in moved]
     lines.append(END)
     updated = pattern.sub(lambda _: "\n".join(lines), text)

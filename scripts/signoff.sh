@@ -80,14 +80,13 @@ step views-eco make views-eco ECO_LAYOUT_TARGET=
 # Its sign-off run follows the closed design's, since both write their figures to the one record.
 if [ -f $eco/final/final.gds ]; then
   # The frozen table excepts the cells that the change removes or moves, as the ECO stage lists them.
-  step eco-except python3 scripts/eco_except.py $eco/reports signoff/anafi_xfb_eco.toml
+  step eco-except python3 scripts/eco_except.py $eco/final/reports signoff/anafi_xfb_eco.toml
   signoff run signoff/anafi_xfb_eco.toml -D flow="$build" -D eco="$eco" -j 8 --record > $steps/signoff_eco.log 2>&1 &
   eco_pid=$!
 
   step eco-layout-figures make layout-figures LAYOUT_DB=$eco/final/final.odb LAYOUT_SPEF=$eco/views/anafi_xfb_ss.spef \
     LAYOUT_CHECKS=build/layout_checks_eco
   step eco-scan-shift make scan-shift NETLIST=$eco/final/final.v SCAN_SIM=build/scan_sim_eco
-  step eco-rtl make eco-rtl
   step eco-x-check make x-check RTL_FILES="$(ls build/eco/rtl/*.v | sort | tr '\n' ' ')" XCHECK=build/xcheck_eco
   step eco-x-check-gate make x-check-gate XCHECK_NETLIST=$eco/final/final.v XCHECK=build/xcheck_eco
 
