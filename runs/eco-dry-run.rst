@@ -249,4 +249,21 @@ With those three fixed, the sign-off of the ECO level on this database (``signof
 
 The project's scripts on this database (``make layout-figures`` and ``make scan-shift`` on the ECO's database and netlist) fail on the scan chains: chains 8 and 9 fork after 520 and 760 flops (at ``u_staging0.previous_address[13]`` and ``u_staging1.head_entry[0].address[7]``), 1,374 scan flops lie on no traced chain, and shifting fails on three chains. The stage put each added flop behind the nearest scan flop on that flop's output net and moved only the scan inputs on that net, so the chain forked wherever a buffer stood between two flops; all 155 added flops went to the two chains that pass the lanes. On the same database every SRAM leads its launching registers by 11.6 to 44.2 ps at SS (at FF ``u_staging3`` lags by 1.1 ps; the script judges the slow corner), utilization is 65.8%, and the reset check passes on the ECO's RTL and on its netlist.
 
-The stage now walks the chains with the project's tracer, puts each added flop in front of a nearby scan flop, where it takes the net at that flop's scan input, and gives each chain at most its share (ten here), and it stops if any chain is not whole afterwards. Its second run on run E4 took 10 added flops on 15 chains and 5 on one, 1,255 to 1,260 flops a chain, and is being routed. The clock loads of added registers are not yet spread.
+The stage now walks the chains with the project's tracer, puts each added flop in front of a nearby scan flop, where it takes the net at that flop's scan input, and gives each chain at most its share (ten here), and it stops if any chain is not whole afterwards (6c70e86).
+
+Second stage run on run E4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second run (stage of 6c70e86, six threads, beside CI) put 10 added flops on 15 chains and 5 on one, 1,255 to 1,260 flops a chain. It added 1,683 cells, removed 95 and resized 40 (9 of them moved): 2.15% of the instances at the stage's count. Repaired at placement parasitics: SS setup -22.4 ps, FF hold -3.8 ps. The whole design was routed again with 0 violations and no open net (2,833 nets changed), 109 minutes from the start of the stage. Extracted: SS setup -38.4 ps, FF hold -14.7 ps (TNS -40.1 ps). Threshold swaps chose 36 cells and took setup to +3.4 ps; hold stayed at -14.7 ps. The list for the frozen exceptions holds 95 removed cells and 21 of the 61 resized cells, moved or turned.
+
+Its sign-off (``signoff run signoff/anafi_xfb_eco.toml --record``, the stage of 6c70e86) gave:
+
+- Passed: lock, size, placement, structure, design, bench, equivalence, coverage, grid, frozen (pins, pin order, outline, placement), crossings, parasitics, corners, macros, LVS, power, IR drop, routing, gate simulation, mutants and RTL.
+- Setup at SS +3.4 ps.
+- Hold -14.7 ps at FF on 9 endpoints and -0.4 ps at TT. The worst is a path of the closed design, ``u_slot_counters.slots[3].offset_count[8]`` to ``u_query.snapshot[362]``, whose capture clock arrives 82 ps after its launch clock at FF. The stage routes the clock nets again with the rest, so the closed design's skew moves. Scan links into and out of added registers read up to -5.9 ps.
+- Slew over 320 ps at SS on 11 pins, worst ``_090047_/C1`` 507.6 ps, on the lane-to-staging nets of the closed design.
+- One V1.S.2 marker at (104.11, 6.85) um, in a spot that ``clknet_leaf_144_clk`` and two gated clock nets of ``u_staging3`` cross.
+
+The project's scripts pass on this run: ``make scan-shift`` shifts all 16 chains (0 of 20,150 scan flops off a chain), ``make layout-figures`` passes (every SRAM leads at SS), and the reset check passes on the ECO's RTL and netlist.
+
+Between the two runs hold, slew and the V1.S.2 marker moved with the whole-design route: 2 slew pins and -4.5 ps of hold on the first, 11 pins and -14.7 ps on the second. The added registers' clock loads are still not spread over leaf drivers.

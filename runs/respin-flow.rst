@@ -568,3 +568,41 @@ The pending list lost the setup, V1.S.2 and SRAM lead rows and gained the capaci
 The project's ``make layout-figures`` passes: 64.8% layout utilization, 1.1% SLVT (874 of 78,923 cells), register insertion 318.2 ps mean at SS with 88.6 ps of skew, and every SRAM leads its launching registers by 16.6 to 47.4 ps at SS. The scan shift, the reset checks on the netlist and the hand-off views of the closed design were run on this database beside sign-off and pass.
 
 The slew pins and the capacitance pin are what the global-route estimate still misses: the resistance of long lane-to-staging nets reads low on the global routes (330 ps against 671 ps extracted at run E3's worst pin), so the 30% margin did not reach them all. They need buffers or larger drivers, and therefore a route; the threshold swaps cannot fix them. The V1.S.2 markers are gone with the rule taken off the nets into the leaf drivers, which confirms them as the cause.
+
+Branch respin-2 to global route
+-------------------------------
+
+The RTL of branch ``respin-2`` (the draw-end and overlap-barrier fixes with the staging area change, merged with main at 2581824 as 32b1140) was taken through the flow to global route in its own build folder (``make grt-shift THREADS=8``), beside the ECO stage, to see whether it can replace the RTL of run E4. It has not been routed. Figures against run E, whose placement, tree and global route run E4 carries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run E (RTL ceb378f)
+     - respin-2
+   * - Floorplan utilization
+     - 55.68%
+     - 55.89%
+   * - Placement: cells, buffers, SLVT, cell area
+     - 72,287, 6,551, 0.3%, 13,292 um2
+     - 74,384, 8,132, 1.7%, 13,510 um2
+   * - Placement: SS setup
+     - -1.4 ps
+     - -8.8 ps
+   * - Tree: register skew at SS, mean insertion
+     - 88.3 ps, 357.5 ps
+     - 124.7 ps, 361.9 ps
+   * - Tree: hold buffers
+     - 5,322
+     - 5,651
+   * - Global route before and after repair, SS setup
+     - -33.0 ps after repair
+     - -142.4 ps, -49.5 ps after repair
+   * - Global route, FF hold after repair and after the shift repair
+     - -3.5 ps, 7.4 ps
+     - -27.7 ps, 2.7 ps
+   * - Cells after the shift repair
+     - 78,704
+     - 81,372
+
+The branch's RTL costs 1.6% more cells at placement, about 16 ps more setup at global route and 36 ps more register skew after the tree. The skew figure, 124.7 ps, leaves less room for the port budgets and for hold than run E's 88.3 ps, and its cause has not been looked at. These figures are from one run each and were not repeated.

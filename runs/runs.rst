@@ -336,3 +336,23 @@ Each row is a run of the flow on the full-size design at 0.9375 ns. Setup figure
      - 1 (V1.S.2), no open net
      - 14,294; 2.35% of instances changed
      - ``eco-dry-run.rst``, ``signoff.csv``
+   * - Branch respin-2 to global route
+     - RTL of respin-2, flow of 2581824 (merge 32b1140)
+     - global route and shift repair
+     - -49.5
+     - not recorded
+     - 2.7 (FF, after the shift repair)
+     - not recorded
+     - not run
+     - 13,510 at placement
+     - ``respin-flow.rst``
+   * - ECO stage on run E4, second run
+     - run E4's final database, stage of 6c70e86 (chains walked)
+     - edit, repair, whole-design detailed route, fill, extraction, 36 threshold swaps
+     - -38.4, +3.4 after the swaps
+     - -158.8
+     - -14.7 (FF)
+     - not recorded
+     - 0
+     - 2.15% of instances changed
+     - ``eco-dry-run.rst``

@@ -10,7 +10,7 @@ The picture is the routed design of run E4 (`runs/respin-flow.rst`, RTL of ceb37
 
 The design is not signed off. Run E4 took the current RTL (ceb378f) from run E's routed database through one repair round, which repairs on the extracted wires and then again on new global routes before it routes the whole design, and through threshold swaps that need no routing. Its sign-off (`make signoff-base`, flow of a0c1f67, then `signoff run` again with the pending list of 49512fe) ended SIGNOFF OPEN with only `electrical` open. It meets setup at SS (+7.2 ps, output setup +5.3 ps), hold in both modes (+2.7 ps at FF), DRC with no V1.S.2 marker, LVS with no open net, routing, IR drop, clocks, parasitics, placement, structure, equivalence, macros, power, corners, gate simulation, bench, coverage and mutants. It misses the slew limit on 16 pins (worst 553 ps) and the capacitance limit on one pin (23.33 fF against 23.04 fF), both listed in `signoff/pending`. The project's layout figures, scan shift and reset checks pass on it, with every SRAM 16.6 to 47.4 ps ahead of its launching registers.
 
-The ECO level is not signed off either. The ECO stage ran on run E4's database (`runs/eco-dry-run.rst`, "ECO stage on run E4's routed database"): it changed 2.20% of the instances, routed the whole design with no violation in 79 minutes, and threshold swaps after the route took its setup from -36.2 ps to +8.7 ps. Its sign-off (`signoff run signoff/anafi_xfb_eco.toml`, stage and lists of be79a45 with the fixes described there) ended SIGNOFF FAIL: 2.35% of instances changed against 3%, frozen pins, pin order, outline and placement, equivalence, LVS, routing, IR drop, bench, coverage and mutants pass; hold (-4.5 ps at FF on one scan link into an added register) and slew (2 pins, 329.8 ps) are listed; register clock slew (61.8 ps at TT on 12 pins, on a leaf driver that took 21 added registers) and one V1.S.2 marker fail. The project's scan check found two chains forked by the stage's scan stitching. The stage now inserts added flops in front of a neighbour on a traced chain, and its second run on run E4 is being routed. No release run has been made yet.
+The ECO level is not signed off either. The ECO stage (stage of 6c70e86) ran on run E4's database (`runs/eco-dry-run.rst`, "Second stage run on run E4"): it changed 2.28% of the instances in sign-off's count, routed the whole design with no violation, and 36 threshold swaps after the route took its setup from -38.4 ps to +3.4 ps. Its sign-off (`signoff run signoff/anafi_xfb_eco.toml`, then the pending list of this commit) leaves `slack`, `electrical` and `drc` open: hold -14.7 ps at FF on 9 endpoints, 11 slew pins (worst 507.6 ps) and one V1.S.2 marker, all listed in `signoff/pending`. Setup (+4.2 ps), clocks, frozen pins, pin order, outline and placement, equivalence, LVS, routing, IR drop, bench, coverage and mutants pass, and the project's scan shift, layout figures and reset checks pass on it. The stage's first run on run E4 forked two scan chains; the stage now walks the chains before it inserts a flop.
 
 Functional figures come from that sign-off run and from CI on a fresh clone of db258e3 (`signoff run --only lock,design,bench,coverage,mutants`), whose RTL and bench behaviour this commit keeps. The visibility stream's share of W beats is 0.5 at 2.000 cycles a capture line (`bench_vis_share`), and draws of one vertex take 7.75 cycles (`bench_draw_cycles_one_vertex`).
 
@@ -30,7 +30,7 @@ Functional figures come from that sign-off run and from CI on a fresh clone of d
 | Outline at 56% after macros, halos and blocked gaps, aspect 1:1 to 1.4:1, die at most 47,950.5 um2 | 55.68%; core 173.448 x 217.08 um (1.252), die 175.608 x 219.24 um = 38,500 um2 | floorplan stage, run C |
 | Coverage and mutants | 100% lines and branches; mutants 100%, control mutants 95% (survivor 105, reasoned harmless) | sign-off of run E4 |
 | SLVT at most 32% of cells, full scan in 16 chains | 1.1% of 78,923 cells; 16 chains, every chain shifts in gate simulation | `make layout-figures`, `make scan-shift` on run E4 |
-| Primitive-drop ECO, same targets, under 3% of instances changed | 2.35% of instances in sign-off; setup +8.7 ps at SS; hold -4.5 ps at FF, 2 slew pins, register clock slew 61.8 ps and one V1.S.2 marker (missed); scan chains 8 and 9 forked (missed); bench 12 of 12 runs at `NUM_LANES` 2, 3 and 4 | sign-off of the ECO level of run E4 (first stage run), `make scan-shift`, `make eco-bench` |
+| Primitive-drop ECO, same targets, under 3% of instances changed | 2.28% of instances in sign-off; setup +4.2 ps at SS; hold -14.7 ps at FF, 11 slew pins and one V1.S.2 marker (missed); 16 scan chains shift; bench 12 of 12 runs at `NUM_LANES` 2, 3 and 4 | sign-off of the ECO level of run E4 (second stage run), `make scan-shift`, `make eco-bench` |
 | No control output unknown after reset | passes on the RTL and on run E4's netlist | `make x-check`, `make x-check-gate` |
 
 ## What is done and what is open
@@ -41,13 +41,13 @@ Done:
 - RTL of every unit at full size (`rtl/`), simulation models of the macros (`sim/`), the self-checking testbench and its reference model (`tb/`). `make bench-lanes` runs every bench run at `NUM_LANES` 2, 3 and 4 with the staging occupancy and draw tag assertions, and the runs that stand in `signoff/pending`.
 - The primitive-drop change as a patch on a copy of the RTL and bench (`eco/`, `make eco-rtl`, `make eco-bench`), specified in both documents, with its own sign-off configuration (`signoff/anafi_xfb_eco.toml`: the same limits, a `[frozen]` table whose exceptions `scripts/eco_except.py` writes from the ECO stage's lists, and the 3% goal). The bench asserts the five-cycle gap between a draw's pending set and its tag at each lane that the change relies on (`make test-tag-gap` shows it failing on a shortened crossbar).
 - Constraints by mode, read the same way by the flow and sign-off (`constraints/`); the flow from synthesis to GDS (`flow/`, `Makefile`) with a fixed outline, clock gates at the level of the leaf buffers, a buffer tree for `scan_en`, HB delay cells for hold repair, repair after the tree and twice after global route, hold repair in mode `shift`, a repair round on the routed database that repairs on the extracted wires, moves SRAM clock buffers whose lead is outside 10 to 90 ps, repairs again on new global routes and routes the whole design, and threshold swaps on the routed wires (`scripts/eco_rounds.sh`).
-- Hand-off views of the closed design and of the ECO (`make views`: GDS, LEF, Liberty at SS, TT and FF each written in a session of its own, netlist, SPEF per corner, SDC per mode, pin order), built from run E4's final database and from the ECO stage's first run on it; they carry their misses.
+- Hand-off views of the closed design and of the ECO (`make views`: GDS, LEF, Liberty at SS, TT and FF each written in a session of its own, netlist, SPEF per corner, SDC per mode, pin order), built from run E4's final database and from the ECO stage's second run on it; they carry their misses.
 - The project's own checks, each with a test that shows it failing on a bad input.
 
 Open:
 
 - Closure of the routed design (`signoff/pending`): 16 slew pins (worst 553 ps at SS) and one capacitance pin (`hold17179`, 23.33 fF against 23.04 fF) on run E4. The round repairs them on its global routes, which read the resistance of long lane-to-staging nets low, and they need buffers or larger drivers and therefore a route after the threshold swaps. A fix round of its own on the routed database has not been run (about two hours of detailed routing).
-- The ECO level (`signoff/pending`): hold on a scan link into an added register (-4.5 ps at FF), two slew pins, register clock slew at TT on the leaf driver that took 21 added registers (the stage does not yet spread added registers over leaf drivers), one V1.S.2 marker, and the forked scan chains of the stage's first run on run E4 (fixed in the stage, second run in progress). Release 1.0 has not been run.
+- The ECO level (`signoff/pending`): hold -14.7 ps at FF, mostly on paths of the closed design whose clock skew moved when the stage routed the whole design again, 11 slew pins on lane-to-staging nets, and one V1.S.2 marker, which each whole-design route moves. The stage has no repair after its route apart from threshold swaps; it hangs added registers on the nearest leaf driver of their clock without a load limit (the first run put 21 on one driver and failed clock slew; the second passed).
 - Review findings T4 to T6, whose runs fail against stated rules and stand in `signoff/pending`: the rated line rate in draws that end on a partial line (2.089 cycles a line, `stall_rate`), the latency bound when the final beat closes more than one line in a slot (18 cycles at four lanes, `latency_lines`), and overlapping bindings without a BIND between draws (`overlap`). Branch `respin-2` holds the fixes for `stall_rate` (staging offers a slot's next burst while its last one is sent, 2.000 cycles a line at every lane count, about twice as many AW bursts in a one-slot stream) and `overlap` (a compare of bound ranges on 4 KB pages at BIND). On that branch the bench passes at 2, 3 and 4 lanes apart from `latency_lines`, the function groups of sign-off pass, and the flow's floorplan stage passes at 55.89% of the outline; it has had no layout run, since any RTL change needs the whole flow again (about six hours). `latency_lines` stays open: its eight-line cases need a pipeline two cycles shorter, and its dense layouts at three and four lanes close more lines than the W channel can carry within 16 cycles in any design.
 - Staging is 836 cells above the 13,000 aimed at (`runs/respin-synthesis.rst`).
 - CI passed on a fresh clone of 73e965e with an empty home folder (13 steps) in 34 minutes at lower priority beside run E4's round, and on b802f0d in 30 minutes with the machine otherwise idle. The requirements aim at 20. Global placement takes most of it.
