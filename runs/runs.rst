@@ -356,3 +356,23 @@ Each row is a run of the flow on the full-size design at 0.9375 ns. Setup figure
      - 0
      - 2.15% of instances changed
      - ``eco-dry-run.rst``
+   * - Release 1.0, closed design
+     - commit 30fd68a, run E4
+     - ``signoff run --release``: SIGNOFF FAIL, electrical only
+     - +7.2 (setup)
+     - 0
+     - 2.7 (FF)
+     - -
+     - 0, no open net
+     - 14,079
+     - ``release-1.0.rst``
+   * - Release 1.0, ECO level
+     - commit 30fd68a, ECO stage's second run on run E4
+     - ``signoff run --release``: SIGNOFF FAIL, drc, slack (hold), electrical
+     - +4.2 (setup)
+     - 0
+     - -14.7 (FF)
+     - -
+     - 1 (V1.S.2), no open net
+     - 14,291; 2.28% of instances changed
+     - ``release-1.0.rst``

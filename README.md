@@ -8,6 +8,8 @@ The picture is the routed design of run E4 (`runs/respin-flow.rst`, RTL of ceb37
 
 ## Status
 
+Release 1.0 was made from commit 30fd68a (`runs/release-1.0.rst`): `signoff run --release` on both levels, with CI passing on a fresh clone of that commit. **Neither level is signed off.** `anafi_xfb` ended SIGNOFF FAIL on `electrical` alone (16 slew pins, one capacitance pin). `anafi_xfb_eco` ended SIGNOFF FAIL on `slack` (hold -14.7 ps at FF), `electrical` (11 slew pins) and `drc` (one V1.S.2 marker). Every failing item stands in `signoff/pending` with its figure and cause, and both record checks passed. The figures below come from the runs of that commit's build: run E4 for the closed design and the ECO stage's second run on it.
+
 The design is not signed off. Run E4 took the current RTL (ceb378f) from run E's routed database through one repair round, which repairs on the extracted wires and then again on new global routes before it routes the whole design, and through threshold swaps that need no routing. Its sign-off (`make signoff-base`, flow of a0c1f67, then `signoff run` again with the pending list of 49512fe) ended SIGNOFF OPEN with only `electrical` open. It meets setup at SS (+7.2 ps, output setup +5.3 ps), hold in both modes (+2.7 ps at FF), DRC with no V1.S.2 marker, LVS with no open net, routing, IR drop, clocks, parasitics, placement, structure, equivalence, macros, power, corners, gate simulation, bench, coverage and mutants. It misses the slew limit on 16 pins (worst 553 ps) and the capacitance limit on one pin (23.33 fF against 23.04 fF), both listed in `signoff/pending`. The project's layout figures, scan shift and reset checks pass on it, with every SRAM 16.6 to 47.4 ps ahead of its launching registers.
 
 The ECO level is not signed off either. The ECO stage (stage of 6c70e86) ran on run E4's database (`runs/eco-dry-run.rst`, "Second stage run on run E4"): it changed 2.28% of the instances in sign-off's count, routed the whole design with no violation, and 36 threshold swaps after the route took its setup from -38.4 ps to +3.4 ps. Its sign-off (`signoff run signoff/anafi_xfb_eco.toml`, then the pending list of this commit) leaves `slack`, `electrical` and `drc` open: hold -14.7 ps at FF on 9 endpoints, 11 slew pins (worst 507.6 ps) and one V1.S.2 marker, all listed in `signoff/pending`. Setup (+4.2 ps), clocks, frozen pins, pin order, outline and placement, equivalence, LVS, routing, IR drop, bench, coverage and mutants pass, and the project's scan shift, layout figures and reset checks pass on it. The stage's first run on run E4 forked two scan chains; the stage now walks the chains before it inserts a flop.
@@ -43,6 +45,7 @@ Done:
 - Constraints by mode, read the same way by the flow and sign-off (`constraints/`); the flow from synthesis to GDS (`flow/`, `Makefile`) with a fixed outline, clock gates at the level of the leaf buffers, a buffer tree for `scan_en`, HB delay cells for hold repair, repair after the tree and twice after global route, hold repair in mode `shift`, a repair round on the routed database that repairs on the extracted wires, moves SRAM clock buffers whose lead is outside 10 to 90 ps, repairs again on new global routes and routes the whole design, and threshold swaps on the routed wires (`scripts/eco_rounds.sh`).
 - Hand-off views of the closed design and of the ECO (`make views`: GDS, LEF, Liberty at SS, TT and FF each written in a session of its own, netlist, SPEF per corner, SDC per mode, pin order), built from run E4's final database and from the ECO stage's second run on it; they carry their misses.
 - The project's own checks, each with a test that shows it failing on a bad input.
+- Release 1.0 from 30fd68a: `signoff run --release` on both levels, recorded in `runs/release-1.0.rst` with an excerpt in `runs/excerpts/release-1.0.txt`. Both ended SIGNOFF FAIL on their listed items.
 
 Open:
 
@@ -50,7 +53,7 @@ Open:
 - The ECO level (`signoff/pending`): hold -14.7 ps at FF, mostly on paths of the closed design whose clock skew moved when the stage routed the whole design again, 11 slew pins on lane-to-staging nets, and one V1.S.2 marker, which each whole-design route moves. The stage has no repair after its route apart from threshold swaps; it hangs added registers on the nearest leaf driver of their clock without a load limit (the first run put 21 on one driver and failed clock slew; the second passed).
 - Review findings T4 to T6, whose runs fail against stated rules and stand in `signoff/pending`: the rated line rate in draws that end on a partial line (2.089 cycles a line, `stall_rate`), the latency bound when the final beat closes more than one line in a slot (18 cycles at four lanes, `latency_lines`), and overlapping bindings without a BIND between draws (`overlap`). Branch `respin-2` holds the fixes for `stall_rate` (staging offers a slot's next burst while its last one is sent, 2.000 cycles a line at every lane count, about twice as many AW bursts in a one-slot stream) and `overlap` (a compare of bound ranges on 4 KB pages at BIND). On that branch the bench passes at 2, 3 and 4 lanes apart from `latency_lines`, the function groups of sign-off pass, and the flow's floorplan stage passes at 55.89% of the outline; it has had no layout run, since any RTL change needs the whole flow again (about six hours). `latency_lines` stays open: its eight-line cases need a pipeline two cycles shorter, and its dense layouts at three and four lanes close more lines than the W channel can carry within 16 cycles in any design.
 - Staging is 836 cells above the 13,000 aimed at (`runs/respin-synthesis.rst`).
-- CI passed on a fresh clone of 73e965e with an empty home folder (13 steps) in 34 minutes at lower priority beside run E4's round, and on b802f0d in 30 minutes with the machine otherwise idle. The requirements aim at 20. Global placement takes most of it.
+- CI passed on a fresh clone of 30fd68a with an empty home folder (13 steps) in 28 minutes beside the two release runs, and on 6c70e86 in 24 minutes beside the ECO stage's detailed route. The requirements aim at 20. Global placement takes most of it.
 
 ## Tools
 
