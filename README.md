@@ -53,7 +53,7 @@ Open:
 - The ECO level (`signoff/pending`): hold -14.7 ps at FF, mostly on paths of the closed design whose clock skew moved when the stage routed the whole design again, 11 slew pins on lane-to-staging nets, and one V1.S.2 marker, which each whole-design route moves. The stage has no repair after its route apart from threshold swaps; it hangs added registers on the nearest leaf driver of their clock without a load limit (the first run put 21 on one driver and failed clock slew; the second passed).
 - Review findings T4 to T6, whose runs fail against stated rules and stand in `signoff/pending`: the rated line rate in draws that end on a partial line (2.089 cycles a line, `stall_rate`), the latency bound when the final beat closes more than one line in a slot (18 cycles at four lanes, `latency_lines`), and overlapping bindings without a BIND between draws (`overlap`). Branch `respin-2` holds the fixes for `stall_rate` (staging offers a slot's next burst while its last one is sent, 2.000 cycles a line at every lane count, about twice as many AW bursts in a one-slot stream) and `overlap` (a compare of bound ranges on 4 KB pages at BIND). On that branch the bench passes at 2, 3 and 4 lanes apart from `latency_lines`, the function groups of sign-off pass, and the flow's floorplan stage passes at 55.89% of the outline; it has had no layout run, since any RTL change needs the whole flow again (about six hours). `latency_lines` stays open: its eight-line cases need a pipeline two cycles shorter, and its dense layouts at three and four lanes close more lines than the W channel can carry within 16 cycles in any design.
 - Staging is 836 cells above the 13,000 aimed at (`runs/respin-synthesis.rst`).
-- CI passed on a fresh clone of 30fd68a with an empty home folder (13 steps) in 28 minutes beside the two release runs, and on 6c70e86 in 24 minutes beside the ECO stage's detailed route. The requirements aim at 20. Global placement takes most of it.
+- CI passed on a fresh clone of 1744682 with an empty home folder (13 steps) in 19.8 minutes with the machine otherwise idle, on 30fd68a in 28 minutes beside the two release runs, and on 6c70e86 in 24 minutes beside the ECO stage's detailed route. The requirements aim at 20; global placement takes most of it, so a busy machine takes it over.
 
 ## Tools
 
