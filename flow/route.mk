@@ -41,7 +41,8 @@ ECO_ROUNDS ?= 1
 ECO_ROUTE ?= full
 eco: route
 	$(STAGE) eco $(BUILD)/5_3_eco.odb "$(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef $(FLOW_TCL) \
-		flow/eco_route.tcl flow/eco.tcl flow/eco_vt.tcl flow/eco_vt_check.tcl flow/eco_stuck_pins.txt scripts/eco_rounds.sh" "$(FLOW_SETTINGS) rounds $(ECO_ROUNDS) route $(ECO_ROUTE)" \
+		flow/eco_route.tcl flow/eco.tcl flow/eco_vt.tcl flow/eco_vt_check.tcl flow/eco_stuck_pins.txt flow/eco_fix.tcl \
+		flow/eco_fix_stuck_pins.txt scripts/eco_rounds.sh" "$(FLOW_SETTINGS) rounds $(ECO_ROUNDS) route $(ECO_ROUTE)" \
 		env BUILD=$(BUILD) THREADS=$(ROUTE_THREADS) ROUNDS=$(ECO_ROUNDS) ROUTE=$(ECO_ROUTE) OPENROAD=$(OPENROAD) scripts/eco_rounds.sh
 
 # final views and GDS

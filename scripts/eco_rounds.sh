@@ -4,7 +4,8 @@
 # until setup and hold meet at both corners or ROUNDS rounds have run. The last round's database and SPEF
 # become 5_3_eco after threshold swaps that need no routing (flow/eco_vt.tcl). Each round and the swaps are
 # stages of their own (scripts/stage.sh), keyed on their input database and scripts, so that a later run with
-# more rounds starts after the last round it keeps.
+# more rounds starts after the last round it keeps. A last stage buffers the nets over the slew or capacitance
+# limit in the extracted timing and routes them alone (flow/eco_fix.tcl).
 # When a round's detailed route stops on DRT-1231 (a pin without access point), the session ends with status 3
 # after listing the pin, and a new session routes the round's nets again together with that pin's net, at
 # most ATTEMPTS sessions a round. With ROUTE=full, the first session ends with status 4 after its repair on
@@ -55,6 +56,25 @@ if [ "${1:-}" = swaps ]; then
   exit 0
 fi
 
+# electrical repair: eco_rounds.sh fix INPUT OUTPUT, a new session after each stop on a pin without access point
+if [ "${1:-}" = fix ]; then
+  rm -f "$build/$3".* "$build/${3}"_* "$build/reports/${3}"_* "$build/logs/${3}"_*
+  attempt=1
+  while :; do
+    status=0
+    ECO_INPUT=$2 ECO_OUTPUT=$3 "$openroad" -no_init -exit -threads "$threads" -log "$build/logs/${3}_$attempt.log" \
+      flow/eco_fix.tcl || status=$?
+    if [ $status -eq 0 ]; then
+      exit 0
+    fi
+    if [ $status -ne 3 ] || [ $attempt -ge "$attempts" ]; then
+      echo "eco_rounds: $3 failed with status $status in session $attempt" >&2
+      exit 1
+    fi
+    attempt=$((attempt + 1))
+  done
+fi
+
 last=5_2_route
 summaries=""
 met() {
@@ -85,7 +105,16 @@ scripts/stage.sh eco_vt "$build/5_3_eco_vt.odb" \
 grep -q '^threshold swaps: [0-9][0-9]* cells$' "$build/reports/5_3_eco_vt_summary.txt" ||
   { echo "eco_rounds: no swap count in $build/reports/5_3_eco_vt_summary.txt" >&2; exit 1; }
 
-cp "$build/5_3_eco_vt.odb" "$build/5_3_eco.odb"
-cp "$build/5_3_eco_vt.spef" "$build/5_3_eco.spef"
-cat $summaries "$build/reports/5_3_eco_vt_summary.txt" > "$build/reports/5_3_eco_summary.txt"
-echo "eco_rounds: 5_3_eco is $last with threshold swaps"
+# slew and capacitance repair on the swapped wires (flow/eco_fix.tcl)
+scripts/stage.sh eco_fix "$build/5_3_eco_fix.odb" \
+  "$build/5_3_eco_vt.odb $build/5_3_eco_vt.spef flow/setup.tcl constraints/func.sdc flow/eco_route.tcl flow/eco_fix.tcl \
+  flow/eco_fix_stuck_pins.txt" "func $threads" \
+  "$0" fix 5_3_eco_vt 5_3_eco_fix
+grep -q '^nets without wires after the route: 0$' "$build/reports/5_3_eco_fix_summary.txt" ||
+  { echo "eco_rounds: open nets or no count in $build/reports/5_3_eco_fix_summary.txt" >&2; exit 1; }
+
+cp "$build/5_3_eco_fix.odb" "$build/5_3_eco.odb"
+cp "$build/5_3_eco_fix.spef" "$build/5_3_eco.spef"
+cat $summaries "$build/reports/5_3_eco_vt_summary.txt" "$build/reports/5_3_eco_fix_summary.txt" \
+  > "$build/reports/5_3_eco_summary.txt"
+echo "eco_rounds: 5_3_eco is $last with threshold swaps and the electrical repair"
