@@ -569,6 +569,123 @@ The project's ``make layout-figures`` passes: 64.8% layout utilization, 1.1% SLV
 
 The slew pins and the capacitance pin are what the global-route estimate still misses: the resistance of long lane-to-staging nets reads low on the global routes (330 ps against 671 ps extracted at run E3's worst pin), so the 30% margin did not reach them all. They need buffers or larger drivers, and therefore a route; the threshold swaps cannot fix them. The V1.S.2 markers are gone with the rule taken off the nets into the leaf drivers, which confirms them as the cause.
 
+Run E5: electrical repair after the threshold swaps
+---------------------------------------------------
+
+Run E5 is run E4 with one more stage after the threshold swaps (``flow/eco_fix.tcl``). Every earlier stage kept its key, so the round, its route and the swaps are run E4's.
+
+The nine nets behind run E4's sixteen slew pins and its capacitance pin are routed two to three times their pin span. Most of them cross the staging column, whose macros block M1 to M4, and the router takes them around it or over it on M5 to M7. ``_048524_``, for instance, leaves ``_090046_`` at (162, 48) um, runs south to y = 11 um and west to x = 126 um, climbs the column on M7 and comes back east to ``_090047_`` at (163, 151) um. A global route of the same placement gave these nets 100 to 170 um of guides, mostly on M7, and put their pins at 110 to 190 ps of slew (one at 455 ps). The repair before the detailed route therefore could not see them. The extracted resistance of these nets is 10 to 30% above what the estimate's layer resistances give for the same routed lengths without vias, so the miss is the length of the detailed route, not the resistance per micron.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net (run E4)
+     - Pin span
+     - Global-route guides
+     - Routed
+     - Extracted R, C
+     - Worst pin slew at SS
+   * - ``_048524_``
+     - 103 um
+     - 281 um
+     - 278 um
+     - 5.4 kohm, 46.8 fF
+     - 488 ps
+   * - ``net5671``
+     - 99 um
+     - 112 um
+     - 302 um
+     - 6.9 kohm, 47.7 fF
+     - 552 ps
+   * - ``net6197``
+     - 108 um
+     - 146 um
+     - 285 um
+     - 6.0 kohm, 45.5 fF
+     - 421 ps
+   * - ``net6068``
+     - 120 um
+     - 130 um
+     - 218 um
+     - 5.0 kohm, 38.4 fF
+     - 351 ps
+   * - ``net17162`` (``hold17179``)
+     - 49 um
+     - not measured
+     - 125 um
+     - 2.1 kohm, 22.2 fF
+     - 448 ps, 23.33 fF
+
+The stage reads the extracted timing, takes every net with a pin over 288 ps (the kit's 320 ps less 10%) or over its capacitance limit at SS, and inserts one BUFx4f halfway between the driver and the middle of its loads. Legalization moves the new buffers alone. Only the changed nets are routed again, with every other wire kept.
+
+A first try on run E4's database also took the guides off every kept net, so that the router would leave them alone. Its first two sessions stopped on ``DRT-1231`` at pins of kept nets (``u_staging3.head_entry[3].address[23]$_DFF_P_/SE`` after 15 minutes, ``u_axi_master.window_entry[2].page[11]$_DFF_P_/D`` after 37). The third session, with both nets routed again, ended after 30 passes with 5 markers, two of them shorts between kept nets beside the staging macros' pins, because a kept net that the router rips up near a marker has no guide to route in. That try still left three pins at 326 to 329 ps on ``net7849``, whose buffer legalized onto the column's west edge. The stage therefore keeps every net's guides, routes the nets on those two pins from the first session (``flow/eco_fix_stuck_pins.txt``) and takes the 10% margin.
+
+In run E5 the stage found 40 pins, added 19 buffers and routed 40 nets. The router's first pass left 729 markers, mostly on kept wires that it re-checks, and it reached 0 after six passes in 29.6 minutes at eight threads, peak 34.3 GB, with no ``DRT-1231``. The flow's figures on the extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS at SS
+     - Hold WNS at FF
+     - Pins over the slew or capacitance limit at SS
+   * - run E4, after the threshold swaps
+     - +6.7 ps
+     - +2.7 ps
+     - 17
+   * - run E5, after the electrical repair
+     - +6.4 ps
+     - +2.7 ps
+     - 0
+
+``make signoff-base`` (flow of 52fcfd7) built the final database, the GDS and the views from the repaired database and ran the sign-off beside the project's scripts. That first run ended SIGNOFF FAIL on ``electrical`` alone, because nothing failed under the closed design's two pending rows, which the command reads at its start. With the rows taken out, a second ``signoff run signoff/anafi_xfb.toml --record`` of the same database ended SIGNOFF PASS, 28 checks passed (``excerpts/run-e5-signoff.txt``):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+           slew/func/SS: 0 pins over; worst place7064/A 0.2865 ns (at most 0.32)
+           capacitance/func/SS: 0 pins over; worst _110062_/Y 16.62 fF (at most 23.04)
+   PASS  slack        36 of 36 items passed
+           setup/func/SS 0.007003 ns; output_setup/func/SS 0.005228 ns; hold/func/FF 0.002669 ns
+   SIGNOFF PASS anafi_xfb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off item
+     - Run E4
+     - Run E5
+   * - Setup at SS, between registers and to outputs
+     - +7.2 ps, +5.3 ps
+     - +7.0 ps, +5.2 ps
+   * - Hold at FF, both modes
+     - +2.7 ps
+     - +2.7 ps
+   * - Slew at SS
+     - 16 pins over, worst 553 ps
+     - none over, worst 286.5 ps
+   * - Capacitance at SS
+     - 1 pin, 23.33 fF against 23.04 fF
+     - none over, worst 16.62 fF
+   * - Routing, LVS, DRC (80 windows)
+     - 0 opens, 0 shorts, 0 judged markers
+     - 0 opens, 0 shorts, 0 judged markers
+   * - IR drop VDD, VSS
+     - 1.84%, 1.58%
+     - 1.84%, 1.58%
+   * - Port-register skew at SS, register clock slew at TT
+     - 44.2 ps, 51.7 ps
+     - 44.2 ps, 51.7 ps
+   * - Standard cells, cell area
+     - 78,923, 14,079 um2
+     - 78,942, 14,081 um2
+
+The project's scripts ran on the same database beside the first sign-off run and pass: ``make layout-figures`` (64.8% layout utilization, 1.1% SLVT, register insertion 318.1 ps mean at SS with 88.6 ps of skew, every SRAM 16.6 to 47.4 ps ahead of its launching registers), the scan shift of all 16 chains, the reset checks on the RTL and the netlist, and their bad-input tests. The hand-off views of the closed design were written again from this database.
+
+This is the closed design's database as ``make signoff`` builds it from the flow of 52fcfd7, but the run reused the build folder, whose stages up to the threshold swaps are run E4's under the same keys. ``make signoff`` from a clean checkout was not run. The ECO level was not rebuilt on run E5: its stage routes the whole design of the closed database again (about two hours), and its figures stay those of the stage's second run on run E4.
+
+The stage's route keeps the other wires, but it depends on listing in advance the pins on which the router stops with ``DRT-1231``. A database other than run E4's can stop on new pins, and each stop costs a session of up to 40 minutes before the script routes that pin's net too (four sessions at most).
+
 Branch respin-2 to global route
 -------------------------------
 

@@ -376,3 +376,33 @@ Each row is a run of the flow on the full-size design at 0.9375 ns. Setup figure
      - 1 (V1.S.2), no open net
      - 14,291; 2.28% of instances changed
      - ``release-1.0.rst``
+   * - Electrical repair, first try on run E4
+     - threshold swaps of run E4, kept nets without guides
+     - 8 buffers, route of the changed nets in three sessions (two stops on DRT-1231)
+     - 6.5
+     - 0
+     - 2.7 (FF)
+     - -
+     - 5, two of them shorts of kept nets
+     - not recorded
+     - ``respin-flow.rst``
+   * - Re-spin flow, run E5, electrical repair
+     - threshold swaps of run E4, stage of 52fcfd7
+     - 19 buffers on the nets over 288 ps, route of 40 changed nets with every other wire kept
+     - 6.4
+     - 0
+     - 2.7 (FF)
+     - -
+     - 0
+     - not recorded
+     - ``respin-flow.rst``
+   * - Sign-off of run E5
+     - ``make signoff-base``, flow of 52fcfd7, then ``signoff run`` without the closed design's pending rows
+     - ``signoff run`` of the closed design: SIGNOFF PASS
+     - +7.0 (setup); output setup +5.2
+     - 0
+     - 2.7 (FF)
+     - -
+     - 0 judged, 0 router markers, no open net
+     - 14,081
+     - ``respin-flow.rst``, ``signoff.csv``
