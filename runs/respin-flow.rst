@@ -684,6 +684,8 @@ The project's scripts ran on the same database beside the first sign-off run and
 
 This is the closed design's database as ``make signoff`` builds it from the flow of 52fcfd7, but the run reused the build folder, whose stages up to the threshold swaps are run E4's under the same keys. ``make signoff`` from a clean checkout was not run. The ECO level was not rebuilt on run E5: its stage routes the whole design of the closed database again (about two hours), and its figures stay those of the stage's second run on run E4.
 
+From commit fa24b8f, which records run E5, ``signoff run signoff/anafi_xfb.toml --release`` (six cores, output to a folder of its own) judged the same database with the release bars and ended SIGNOFF PASS, 29 checks passed, in 33 minutes. Its record check compared 24 figures with ``runs/signoff.csv`` and passed (``excerpts/run-e5-release.txt``). CI on a fresh clone of fa24b8f with an empty home folder passed its 13 steps in 19.4 minutes beside that run.
+
 The stage's route keeps the other wires, but it depends on listing in advance the pins on which the router stops with ``DRT-1231``. A database other than run E4's can stop on new pins, and each stop costs a session of up to 40 minutes before the script routes that pin's net too (four sessions at most).
 
 Branch respin-2 to global route

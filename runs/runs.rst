@@ -406,3 +406,13 @@ Each row is a run of the flow on the full-size design at 0.9375 ns. Setup figure
      - 0 judged, 0 router markers, no open net
      - 14,081
      - ``respin-flow.rst``, ``signoff.csv``
+   * - Release check of run E5, closed design
+     - commit fa24b8f, run E5
+     - ``signoff run --release``: SIGNOFF PASS, record 24 of 24
+     - +7.0 (setup)
+     - 0
+     - 2.7 (FF)
+     - -
+     - 0 judged, no open net
+     - 14,081
+     - ``respin-flow.rst``

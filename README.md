@@ -8,7 +8,7 @@ The picture is the routed design of run E5 (`runs/respin-flow.rst`, RTL of ceb37
 
 ## Status
 
-**The closed design `anafi_xfb` is signed off on run E5: `signoff run signoff/anafi_xfb.toml --record` gave SIGNOFF PASS with 28 checks passed** (`runs/respin-flow.rst`, "Run E5", and `runs/excerpts/run-e5-signoff.txt`), and the project's layout figures, scan shift and reset checks pass on the same database. Run E5 is run E4 with one more stage after the threshold swaps (`flow/eco_fix.tcl`, commit 52fcfd7). That stage buffers every net with a pin over 288 ps of slew or over its capacitance limit in the extracted timing and routes only the changed nets, with every other wire kept, which cleared run E4's 16 slew pins and its capacitance pin. The run reused the build folder, whose stages up to the threshold swaps are run E4's under the same content keys. `make signoff` from a clean checkout has not been run on this flow (about eight hours).
+**The closed design `anafi_xfb` is signed off on run E5: `signoff run signoff/anafi_xfb.toml --record` gave SIGNOFF PASS with 28 checks passed** (`runs/respin-flow.rst`, "Run E5", and `runs/excerpts/run-e5-signoff.txt`), and the project's layout figures, scan shift and reset checks pass on the same database. Run E5 is run E4 with one more stage after the threshold swaps (`flow/eco_fix.tcl`, commit 52fcfd7). That stage buffers every net with a pin over 288 ps of slew or over its capacitance limit in the extracted timing and routes only the changed nets, with every other wire kept, which cleared run E4's 16 slew pins and its capacitance pin. From commit fa24b8f, `signoff run signoff/anafi_xfb.toml --release` judged the same database against the release bars and also gave SIGNOFF PASS (29 checks, record 24 of 24, `runs/excerpts/run-e5-release.txt`). The runs reused the build folder, whose stages up to the threshold swaps are run E4's under the same content keys. `make signoff` from a clean checkout has not been run on this flow (about eight hours).
 
 The ECO level `anafi_xfb_eco` is not signed off, and it was not rebuilt on run E5. Its figures are those of the ECO stage's second run on run E4 (stage of 6c70e86, `runs/eco-dry-run.rst`), made before the closed design changed: 2.28% of the instances changed in sign-off's count, setup +4.2 ps, hold -14.7 ps at FF on 9 endpoints, 11 slew pins (worst 507.6 ps) and one V1.S.2 marker, all listed in `signoff/pending`. Clocks, frozen pins, pin order, outline and placement, equivalence, LVS, routing, IR drop, bench, coverage and mutants passed there. `make signoff` now runs the ECO stage on run E5's database, which has not been done.
 
@@ -54,7 +54,7 @@ Open:
 - The ECO level (`signoff/pending`), last built on run E4 and not yet on run E5: hold -14.7 ps at FF, mostly on paths of the closed design whose clock skew moved when the stage routed the whole design again, 11 slew pins on lane-to-staging nets, and one V1.S.2 marker, which each whole-design route moves. The stage has no repair after its route apart from threshold swaps (the closed design's electrical repair, which routes only the changed nets, has not been tried on it); it hangs added registers on the nearest leaf driver of their clock without a load limit (the first run put 21 on one driver and failed clock slew; the second passed).
 - Review findings T4 to T6, whose runs fail against stated rules and stand in `signoff/pending`: the rated line rate in draws that end on a partial line (2.089 cycles a line, `stall_rate`), the latency bound when the final beat closes more than one line in a slot (18 cycles at four lanes, `latency_lines`), and overlapping bindings without a BIND between draws (`overlap`). Branch `respin-2` holds the fixes for `stall_rate` (staging offers a slot's next burst while its last one is sent, 2.000 cycles a line at every lane count, about twice as many AW bursts in a one-slot stream) and `overlap` (a compare of bound ranges on 4 KB pages at BIND). On that branch the bench passes at 2, 3 and 4 lanes apart from `latency_lines`, the function groups of sign-off pass, and the flow's floorplan stage passes at 55.89% of the outline; it has been taken through the flow to global route but not routed, since any RTL change needs the whole flow again (about six hours). On the branch, a leaf buffer for each sink that the tree builder leaves alone, an SRAM clock hookup by distance with at most three SRAM buffers a tree net, and the shift and last hold repairs inside incremental global routing took its global-route figures to -7.3 ps of setup at SS and +8.7 ps of hold at FF (-49.5 and -27.7 ps on its first run); its register skew on global routes is still 121.7 ps against run E's 88.3 ps after the tree. `latency_lines` stays open: its eight-line cases need a pipeline two cycles shorter, and its dense layouts at three and four lanes close more lines than the W channel can carry within 16 cycles in any design.
 - Staging is 836 cells above the 13,000 aimed at (`runs/respin-synthesis.rst`).
-- CI passed on a fresh clone of 1744682 with an empty home folder (13 steps) in 19.8 minutes with the machine otherwise idle, on 30fd68a in 28 minutes beside the two release runs, and on 6c70e86 in 24 minutes beside the ECO stage's detailed route. The requirements aim at 20; global placement takes most of it, so a busy machine takes it over.
+- CI passed on a fresh clone of fa24b8f with an empty home folder (13 steps) in 19.4 minutes beside the release check of run E5, on 1744682 in 19.8 minutes with the machine otherwise idle, on 30fd68a in 28 minutes beside the two release runs, and on 6c70e86 in 24 minutes beside the ECO stage's detailed route. The requirements aim at 20; global placement takes most of it, so a busy machine takes it over.
 
 ## Tools
 
