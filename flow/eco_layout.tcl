@@ -438,12 +438,29 @@ set eco_cells $kept
 note "placement targets: $spares_used spares taken"
 
 # clocks of added and moved registers and gates
+# A register goes to the nearest leaf driver of its clock source that has room. The closed tree's leaf clusters
+# hold up to 32 registers (flow/clock_leaves.tcl); the first run on run E4 took the nearest driver alone and put
+# 21 added registers on one leaf buffer, whose registers then saw 61.8 ps of clock slew at TT against 60 ps.
+set leaf_limit 32
 proc clock_net {source point} {
-  global leaf_drivers
+  global leaf_drivers leaf_limit
   if {![dict exists $leaf_drivers $source]} {
     error "no leaf driver for clock source $source"
   }
-  set driver [nearest [dict get $leaf_drivers $source] $point]
+  set drivers [dict get $leaf_drivers $source]
+  set roomy {}
+  foreach driver $drivers {
+    set output [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]
+    set net [[$driver findITerm $output] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] - 1 < $leaf_limit} {
+      lappend roomy $driver
+    }
+  }
+  if {![llength $roomy]} {
+    note "clock source $source: every leaf driver holds $leaf_limit loads or more, the nearest takes one more"
+    set roomy $drivers
+  }
+  set driver [nearest $roomy $point]
   set output [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]
   return [[$driver findITerm $output] getNet]
 }

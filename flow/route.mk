@@ -159,7 +159,7 @@ test-pin-order:
 # what changed into the closed database. It follows the closed design's sign-off run (scripts/signoff.sh).
 # The stage routes the whole design again and ends with the extracted database in $(ECO_BUILD)/results. Threshold
 # swaps on it, which need no route, write the ECO's final database, netlist, SPEF and GDS to $(ECO_BUILD)/final.
-ECO_THREADS ?= 6
+ECO_THREADS ?= 10
 ECO_BUILD = $(BUILD)/eco
 RUN_ECO_OPENROAD = env BUILD=$(BUILD) THREADS=$(ECO_THREADS) $(OPENROAD) -no_init -exit -threads $(ECO_THREADS)
 
