@@ -3,6 +3,8 @@
 # A whole-design route makes the long lane-to-staging nets two to three times their global-route length around
 # the staging column, so their slew is only seen once extracted. Each such net gets one buffer halfway between
 # its driver and its loads, and only the changed nets are routed again, with every other wire kept.
+# With ECO_FIX_HOLD_MARGIN (ps), hold is also repaired in both modes before the route, and fillers, if any, are
+# taken out first and put back after it. ECO_FIX_STUCK_PINS names the fixed list of stuck pins (see below).
 source flow/setup.tcl
 source flow/eco_route.tcl
 set input $::env(ECO_INPUT)
@@ -79,12 +81,20 @@ foreach pin $violators {
   dict set nets [$net getName] [list $net $sta_net]
 }
 
-if {![dict size $nets]} {
+set hold_margin [expr {[info exists ::env(ECO_FIX_HOLD_MARGIN)] ? $::env(ECO_FIX_HOLD_MARGIN) : ""}]
+if {![dict size $nets] && $hold_margin eq ""} {
   note "nets without wires after the route: [llength [unrouted_nets]]"
   finish_stage $build/$output.odb
   file copy -force $build/$input.spef $build/$output.spef
   close $summary
   exit
+}
+
+set fillers [llength [lmap inst [$block getInsts] {
+  expr {[string match FILLER* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]]
+if {$fillers} {
+  remove_fillers
 }
 
 set before {}
@@ -115,6 +125,37 @@ dict for {name objects} $nets {
   note [format "electrical repair: buffer on %s at (%.1f, %.1f) um" $name $x $y]
 }
 
+# hold in both modes
+# Scan links are timed with the constant moved from scan_en to the scan flops' SE pins, as in mode shift's own
+# repair (flow/shift_repair.tcl), since an ICG whose SE is held at 1 passes no clock edge in OpenSTA.
+proc shift_case {on} {
+  set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
+  if {$on} {
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 $scan_enables
+  } else {
+    unset_case_analysis $scan_enables
+    set_case_analysis 0 [get_ports scan_en]
+  }
+}
+
+proc report_hold {stage} {
+  note [format "%s, fast: hold WNS %.1f ps, TNS %.1f ps" $stage \
+    [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}] \
+    [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene fast] min]}]]
+}
+
+if {$hold_margin ne ""} {
+  global_route -start_incremental
+  repair_hold -hold_margin $hold_margin -setup_margin 0
+  report_hold "hold repair, func"
+  shift_case 1
+  report_hold "hold repair, shift before"
+  repair_hold -hold_margin $hold_margin -setup_margin 0
+  report_hold "hold repair, shift"
+  shift_case 0
+}
+
 # legal sites for the new buffers alone
 set locked {}
 foreach inst [$block getInsts] {
@@ -128,6 +169,9 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+if {$hold_margin ne ""} {
+  global_route -end_incremental
+}
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -142,7 +186,17 @@ foreach inst [$block getInsts] {
     error "electrical repair moved $name"
   }
 }
-note "electrical repair: [expr {[llength [$block getInsts]] - [dict size $before]}] buffers added"
+foreach net [unrouted_nets] {
+  dict set changed [$net getName] $net
+}
+note "electrical repair: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added"
+if {![dict size $changed]} {
+  note "nets without wires after the route: [llength [unrouted_nets]]"
+  file copy -force $build/$input.odb $build/$output.odb
+  file copy -force $build/$input.spef $build/$output.spef
+  close $summary
+  exit
+}
 
 # route of the changed nets alone
 # Every other net keeps its wire, and its guides too, since the detailed router rips up kept wires next to its
@@ -150,7 +204,8 @@ note "electrical repair: [expr {[llength [$block getInsts]] - [dict size $before
 # stop on DRT-1231 at a pin of a kept net whose wire ends off the pin's new access points. The pin is then listed
 # in the stuck file, and the next session routes that pin's net again as well. The fixed list holds the pins
 # found so on run E4.
-foreach net [pin_nets [list flow/eco_fix_stuck_pins.txt $stuck_file]] {
+set fixed_pins [expr {[info exists ::env(ECO_FIX_STUCK_PINS)] ? $::env(ECO_FIX_STUCK_PINS) : "flow/eco_fix_stuck_pins.txt"}]
+foreach net [pin_nets [list $fixed_pins $stuck_file]] {
   dict set changed [$net getName] $net
 }
 note "electrical repair: [dict size $changed] nets routed again"
@@ -187,6 +242,10 @@ if {$open_nets} {
   error "electrical repair left $open_nets nets without wires"
 }
 check_antennas -report_file $reports/${output}_antennas.txt
+if {$fillers} {
+  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+  check_placement -verbose
+}
 global_connect
 finish_stage $build/$output.odb
 
@@ -198,6 +257,11 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/$output.spef
 }
 report_slack "electrical repair, extracted"
+if {$hold_margin ne ""} {
+  shift_case 1
+  report_hold "electrical repair, extracted, shift"
+  shift_case 0
+}
 set_max_transition 320 [current_design]
 note "electrical repair: [llength [electrical_violators $reports/${output}_violators_after.txt]] pins over their limits after the route"
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -corner slow \

@@ -1,9 +1,9 @@
-# final views of the ECO after its threshold swaps: database, DEF and netlist (scripts/eco_layout_swaps.sh)
+# final views of the ECO after its threshold swaps and repair: database, DEF and netlist (scripts/eco_layout_swaps.sh)
 # It also lists the cells of the closed database that the ECO resized and that legalisation moved or turned
 # (reports/eco_resized_moved.toml), for the frozen table's exceptions (scripts/eco_except.py). A cell that
 # moved or turned without a new master is not listed, so the frozen check still finds it.
 source flow/setup.tcl
-read_db $build/swapped.odb
+read_db $build/repaired.odb
 set block [ord::get_db_block]
 
 set closed [open $::env(ECO_CLOSED_PLACEMENT)]

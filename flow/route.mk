@@ -158,7 +158,8 @@ test-pin-order:
 # The changed RTL goes through the flow's own synthesis in a build folder of its own, and the ECO stage copies
 # what changed into the closed database. It follows the closed design's sign-off run (scripts/signoff.sh).
 # The stage routes the whole design again and ends with the extracted database in $(ECO_BUILD)/results. Threshold
-# swaps on it, which need no route, write the ECO's final database, netlist, SPEF and GDS to $(ECO_BUILD)/final.
+# swaps on it, and the electrical and hold repair with a route of the changed nets alone, write the ECO's final
+# database, netlist, SPEF and GDS to $(ECO_BUILD)/final.
 ECO_THREADS ?= 10
 ECO_BUILD = $(BUILD)/eco
 RUN_ECO_OPENROAD = env BUILD=$(BUILD) THREADS=$(ECO_THREADS) $(OPENROAD) -no_init -exit -threads $(ECO_THREADS)
@@ -172,7 +173,8 @@ eco-layout: $(FINISH_TARGET) eco-synth
 		"$(FLOW_SETTINGS)" $(RUN_ECO_OPENROAD) -log $(ECO_BUILD)/logs/eco_layout.log flow/eco_layout.tcl
 	$(STAGE) eco_swaps $(ECO_BUILD)/final/final.odb \
 		"$(ECO_BUILD)/results/final.odb $(ECO_BUILD)/results/final.spef $(BUILD)/results/final.odb $(ECO_BUILD)/reports/eco_removed.toml \
-		$(FLOW_TCL) flow/eco_vt.tcl flow/eco_vt_check.tcl flow/eco_placements.tcl flow/eco_write.tcl scripts/eco_layout_swaps.sh" \
+		$(FLOW_TCL) flow/eco_vt.tcl flow/eco_vt_check.tcl flow/eco_route.tcl flow/eco_fix.tcl scripts/eco_rounds.sh \
+		flow/eco_placements.tcl flow/eco_write.tcl scripts/eco_layout_swaps.sh" \
 		"$(FLOW_SETTINGS)" env THREADS=$(ECO_THREADS) OPENROAD=$(OPENROAD) scripts/eco_layout_swaps.sh $(ECO_BUILD)/results $(ECO_BUILD)/final \
 		$(BUILD)/results/final.odb $(ECO_BUILD)/reports
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
