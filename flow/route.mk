@@ -174,7 +174,7 @@ eco-layout: $(FINISH_TARGET) eco-synth
 	$(STAGE) eco_swaps $(ECO_BUILD)/final/final.odb \
 		"$(ECO_BUILD)/results/final.odb $(ECO_BUILD)/results/final.spef $(BUILD)/results/final.odb $(ECO_BUILD)/reports/eco_removed.toml \
 		$(FLOW_TCL) flow/eco_vt.tcl flow/eco_vt_check.tcl flow/eco_route.tcl flow/eco_fix.tcl scripts/eco_rounds.sh \
-		flow/eco_placements.tcl flow/eco_write.tcl scripts/eco_layout_swaps.sh" \
+		flow/eco_placements.tcl flow/eco_write.tcl scripts/eco_layout_swaps.sh flow/eco_fix_stuck_pins.txt flow/eco_layout_stuck_pins.txt" \
 		"$(FLOW_SETTINGS)" env THREADS=$(ECO_THREADS) OPENROAD=$(OPENROAD) scripts/eco_layout_swaps.sh $(ECO_BUILD)/results $(ECO_BUILD)/final \
 		$(BUILD)/results/final.odb $(ECO_BUILD)/reports
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
