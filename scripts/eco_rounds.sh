@@ -5,7 +5,7 @@
 # become 5_3_eco after threshold swaps that need no routing (flow/eco_vt.tcl). Each round and the swaps are
 # stages of their own (scripts/stage.sh), keyed on their input database and scripts, so that a later run with
 # more rounds starts after the last round it keeps. A last stage buffers the nets over the slew or capacitance
-# limit in the extracted timing and routes them alone (flow/eco_fix.tcl).
+# limit in the extracted timing, repairs hold in both modes and routes the changed nets alone (flow/eco_fix.tcl).
 # When a round's detailed route stops on DRT-1231 (a pin without access point), the session ends with status 3
 # after listing the pin, and a new session routes the round's nets again together with that pin's net, at
 # most ATTEMPTS sessions a round. With ROUTE=full, the first session ends with status 4 after its repair on
@@ -105,11 +105,13 @@ scripts/stage.sh eco_vt "$build/5_3_eco_vt.odb" \
 grep -q '^threshold swaps: [0-9][0-9]* cells$' "$build/reports/5_3_eco_vt_summary.txt" ||
   { echo "eco_rounds: no swap count in $build/reports/5_3_eco_vt_summary.txt" >&2; exit 1; }
 
-# slew and capacitance repair on the swapped wires (flow/eco_fix.tcl)
+# slew, capacitance and hold repair on the swapped wires (flow/eco_fix.tcl)
+# Hold is repaired here in both modes, because the rounds repair in mode func alone and every whole route
+# moves the hold of the scan paths.
 scripts/stage.sh eco_fix "$build/5_3_eco_fix.odb" \
-  "$build/5_3_eco_vt.odb $build/5_3_eco_vt.spef flow/setup.tcl constraints/func.sdc flow/eco_route.tcl flow/eco_fix.tcl \
-  flow/eco_fix_stuck_pins.txt" "func $threads" \
-  "$0" fix 5_3_eco_vt 5_3_eco_fix
+  "$build/5_3_eco_vt.odb $build/5_3_eco_vt.spef flow/setup.tcl constraints/func.sdc \
+  flow/eco_route.tcl flow/eco_fix.tcl flow/eco_fix_stuck_pins.txt" "func $threads hold 5" \
+  env ECO_FIX_HOLD_MARGIN=5 "$0" fix 5_3_eco_vt 5_3_eco_fix
 grep -q '^nets without wires after the route: 0$' "$build/reports/5_3_eco_fix_summary.txt" ||
   { echo "eco_rounds: open nets or no count in $build/reports/5_3_eco_fix_summary.txt" >&2; exit 1; }
 
