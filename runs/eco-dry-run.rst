@@ -267,3 +267,24 @@ Its sign-off (``signoff run signoff/anafi_xfb_eco.toml --record``, the stage of 
 The project's scripts pass on this run: ``make scan-shift`` shifts all 16 chains (0 of 20,150 scan flops off a chain), ``make layout-figures`` passes (every SRAM leads at SS), and the reset check passes on the ECO's RTL and netlist.
 
 Between the two runs hold, slew and the V1.S.2 marker moved with the whole-design route: 2 slew pins and -4.5 ps of hold on the first, 11 pins and -14.7 ps on the second. The added registers' clock loads are still not spread over leaf drivers.
+
+Repair after the swaps, tried on run E4's ECO level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The closed design's electrical repair (``flow/eco_fix.tcl``) routes only the nets that it changes and keeps every other wire. It was tried on the second run's final database with hold repair added in both modes, inside incremental global routing, and the fillers taken out before the route and put back after it. It added 12 slew buffers and 17 hold buffers and routed 70 nets with 0 router markers and no net left without wires. FF hold went from -14.7 to +5.1 ps, setup stayed at +3.4 ps and no pin was left over the slew or capacitance limit. The stage runs this step after its swaps since 3537863, with a hold margin of 5 ps.
+
+The same commit range makes an added register take the nearest leaf driver of its clock that holds fewer than 32 loads, where the first run had put 21 added registers on one driver (99fe90f). Where no driver near it has room, the register still takes the nearest.
+
+ECO stage on run E5's routed database
+-------------------------------------
+
+The stage ran on run E5's final database with the stage of 99fe90f at ten threads (``make eco-layout FINISH_TARGET=``). Its edit, repair and whole-design route took 62.3 minutes:
+
+- 1,691 cells added, 95 removed, 43 resized (9 of them moved), 78 spares taken: 2.17% of the closed design's instances without the spares, 2.26% with them.
+- The 155 added flops went to the chains ten each, five on one chain. Nine added registers of ``lanes[0].shadow_gate``, ``lanes[1].shadow_gate`` and ``u_query.drop_gate`` found no leaf driver with room nearby and took the nearest.
+- Detailed route with 0 violations and no net without wires, 259,965 fillers.
+- Extracted: SS setup -50.5 ps (TNS -259.8 ps), FF hold -5.9 ps.
+
+The swaps' check then stopped the stage: it refuses a swap set that leaves a hold miss deeper than before, and hold read -5.87 ps before and -5.88 ps after 26 swaps. Such a miss is left to the hold repair that follows, so the check now stops only on a loss of 0.5 ps or more (d00f2da). With that, the 26 swaps took setup to +5.1 ps, and the repair found 167 pins over 288 ps or their capacitance limit. It added 29 slew buffers and 6 hold buffers, took hold to +5.0 ps in both modes and routed 68 nets. The router's first session stopped with ``DRT-1231`` on ``u_staging3.head_entry[3].address[23]$_DFF_P_/SE``, one of the two pins of the closed design's list, which the stage had not passed to this step. The second session, with 69 nets, stopped on ``u_slot_counters.slots[1].generated_count[7]$_SDFF_PP0_/SE``. Each session took about half an hour at 34 GB. The third session was ended with the machine, and its result is not known.
+
+The step now routes the nets of the closed design's list and of a list of the ECO level's own (``flow/eco_layout_stuck_pins.txt``, both pins above) from its first session (595a670). The ECO level has not been signed off on run E5, and the build folder of this run was lost with the machine, so the stage runs again on the closed design's rebuilt database.

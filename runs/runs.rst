@@ -416,3 +416,23 @@ Each row is a run of the flow on the full-size design at 0.9375 ns. Setup figure
      - 0 judged, no open net
      - 14,081
      - ``respin-flow.rst``
+   * - ECO stage on run E5
+     - stage of 99fe90f and d00f2da on run E5's final database, ten threads
+     - edit, repair and whole-design route (0 router markers), 26 threshold swaps, last repair of 35 cells whose route stopped twice on DRT-1231 and was ended with the machine
+     - -50.5 routed, +5.1 after the swaps
+     - -259.8 routed
+     - -5.9 (FF) routed, +5.0 in both modes before the last route
+     - -
+     - 0 in the whole-design route; last route not finished
+     - not recorded; 2.17% of instances changed (2.26% with spares)
+     - ``eco-dry-run.rst``
+   * - Re-spin flow, run F (clean checkout)
+     - 595a670, repair round and later stages of 31f689b, eight threads
+     - detailed route done; repair round running when recorded
+     - -109.6 routed, extracted
+     - -561.0
+     - -25.7 (FF, func); shift mode -33.9 (FF) on the global routes
+     - 0 on the first global route (later routes print no usage table)
+     - 0 router markers
+     - not recorded
+     - ``respin-flow.rst``

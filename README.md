@@ -8,9 +8,11 @@ The picture is the routed design of run E5 (`runs/respin-flow.rst`, RTL of ceb37
 
 ## Status
 
-**The closed design `anafi_xfb` is signed off on run E5: `signoff run signoff/anafi_xfb.toml --record` gave SIGNOFF PASS with 28 checks passed** (`runs/respin-flow.rst`, "Run E5", and `runs/excerpts/run-e5-signoff.txt`), and the project's layout figures, scan shift and reset checks pass on the same database. Run E5 is run E4 with one more stage after the threshold swaps (`flow/eco_fix.tcl`, commit 52fcfd7). That stage buffers every net with a pin over 288 ps of slew or over its capacitance limit in the extracted timing and routes only the changed nets, with every other wire kept, which cleared run E4's 16 slew pins and its capacitance pin. From commit fa24b8f, `signoff run signoff/anafi_xfb.toml --release` judged the same database against the release bars and also gave SIGNOFF PASS (29 checks, record 24 of 24, `runs/excerpts/run-e5-release.txt`). The runs reused the build folder, whose stages up to the threshold swaps are run E4's under the same content keys. `make signoff` from a clean checkout has not been run on this flow (about eight hours).
+**The closed design `anafi_xfb` is signed off on run E5: `signoff run signoff/anafi_xfb.toml --record` gave SIGNOFF PASS with 28 checks passed** (`runs/respin-flow.rst`, "Run E5", and `runs/excerpts/run-e5-signoff.txt`), and the project's layout figures, scan shift and reset checks pass on the same database. Run E5 is run E4 with one more stage after the threshold swaps (`flow/eco_fix.tcl`, commit 52fcfd7). That stage buffers every net with a pin over 288 ps of slew or over its capacitance limit in the extracted timing and routes only the changed nets, with every other wire kept, which cleared run E4's 16 slew pins and its capacitance pin. From commit fa24b8f, `signoff run signoff/anafi_xfb.toml --release` judged the same database against the release bars and also gave SIGNOFF PASS (29 checks, record 24 of 24, `runs/excerpts/run-e5-release.txt`). The runs reused the build folder, whose stages up to the threshold swaps are run E4's under the same content keys.
 
-The ECO level `anafi_xfb_eco` is not signed off, and it was not rebuilt on run E5. Its figures are those of the ECO stage's second run on run E4 (stage of 6c70e86, `runs/eco-dry-run.rst`), made before the closed design changed: 2.28% of the instances changed in sign-off's count, setup +4.2 ps, hold -14.7 ps at FF on 9 endpoints, 11 slew pins (worst 507.6 ps) and one V1.S.2 marker, all listed in `signoff/pending`. Clocks, frozen pins, pin order, outline and placement, equivalence, LVS, routing, IR drop, bench, coverage and mutants passed there. `make signoff` now runs the ECO stage on run E5's database, which has not been done.
+Since run E5 the last repair also repairs hold in both modes (31f689b), so this commit's flow is not the one that signed off. `make signoff` from a clean checkout (run F, `runs/respin-flow.rst`) repeated run E's placement and tree exactly, but its global route gave other figures from the same inputs, so it is a run of its own. It had finished detailed routing with 0 markers and was in its repair round when this commit was made, and nothing of it has been signed off.
+
+The ECO level `anafi_xfb_eco` is not signed off. Its stage ran on run E5 up to the route of its last repair, where the router stopped twice on pins without access point and the machine's stop ended it (`runs/eco-dry-run.rst`). Its figures are those of the ECO stage's second run on run E4 (stage of 6c70e86, `runs/eco-dry-run.rst`), made before the closed design changed: 2.28% of the instances changed in sign-off's count, setup +4.2 ps, hold -14.7 ps at FF on 9 endpoints, 11 slew pins (worst 507.6 ps) and one V1.S.2 marker, all listed in `signoff/pending`. Clocks, frozen pins, pin order, outline and placement, equivalence, LVS, routing, IR drop, bench, coverage and mutants passed there. `make signoff` runs the ECO stage on the closed design's database that it builds.
 
 Release 1.0 was made from commit 30fd68a (`runs/release-1.0.rst`) with `signoff run --release` on both levels, before run E5. Both levels ended SIGNOFF FAIL then, `anafi_xfb` on `electrical` alone.
 
@@ -42,7 +44,7 @@ Done:
 - Specification (`doc/specification.rst`), interface (`doc/interface.rst`), integration notes with the pin table (`doc/integration.rst`), review table (`doc/design_review.rst`, rows up to T13) and the Murphi models (`model/`, `doc/models.rst`, `make model`).
 - RTL of every unit at full size (`rtl/`), simulation models of the macros (`sim/`), the self-checking testbench and its reference model (`tb/`). `make bench-lanes` runs every bench run at `NUM_LANES` 2, 3 and 4 with the staging occupancy and draw tag assertions, and the runs that stand in `signoff/pending`.
 - The primitive-drop change as a patch on a copy of the RTL and bench (`eco/`, `make eco-rtl`, `make eco-bench`), specified in both documents, with its own sign-off configuration (`signoff/anafi_xfb_eco.toml`: the same limits, a `[frozen]` table whose exceptions `scripts/eco_except.py` writes from the ECO stage's lists, and the 3% goal). The bench asserts the five-cycle gap between a draw's pending set and its tag at each lane that the change relies on (`make test-tag-gap` shows it failing on a shortened crossbar).
-- Constraints by mode, read the same way by the flow and sign-off (`constraints/`); the flow from synthesis to GDS (`flow/`, `Makefile`) with a fixed outline, clock gates at the level of the leaf buffers, a buffer tree for `scan_en`, HB delay cells for hold repair, repair after the tree and twice after global route, hold repair in mode `shift`, a repair round on the routed database that repairs on the extracted wires, moves SRAM clock buffers whose lead is outside 10 to 90 ps, repairs again on new global routes and routes the whole design, threshold swaps on the routed wires, and a last repair that buffers the nets over the slew or capacitance limit in the extracted timing and routes them alone with every other wire kept (`scripts/eco_rounds.sh`, `flow/eco_fix.tcl`).
+- Constraints by mode, read the same way by the flow and sign-off (`constraints/`); the flow from synthesis to GDS (`flow/`, `Makefile`) with a fixed outline, clock gates at the level of the leaf buffers, a buffer tree for `scan_en`, HB delay cells for hold repair, repair after the tree and twice after global route, hold repair in mode `shift`, a repair round on the routed database that repairs on the extracted wires, moves SRAM clock buffers whose lead is outside 10 to 90 ps, repairs again on new global routes and routes the whole design, threshold swaps on the routed wires, and a last repair that buffers the nets over the slew or capacitance limit in the extracted timing, repairs hold in both modes and routes the changed nets alone with every other wire kept (`scripts/eco_rounds.sh`, `flow/eco_fix.tcl`).
 - Hand-off views of the closed design and of the ECO (`make views`: GDS, LEF, Liberty at SS, TT and FF each written in a session of its own, netlist, SPEF per corner, SDC per mode, pin order), built from run E5's final database and from the ECO stage's second run on run E4; the ECO views carry their misses.
 - The project's own checks, each with a test that shows it failing on a bad input.
 - Closure of the closed design: run E5 SIGNOFF PASS with the project's scripts passing (`runs/respin-flow.rst`).
@@ -50,11 +52,11 @@ Done:
 
 Open:
 
-- `make signoff` from a clean checkout has not been run on the flow that signed off run E5 (about eight hours). The electrical repair's route depends on a list of pins where the router stopped with `DRT-1231` on run E4's database (`flow/eco_fix_stuck_pins.txt`). On another database it can stop on new pins, each costing a session of up to 40 minutes before the script routes that pin's net too, four sessions at most.
-- The ECO level (`signoff/pending`), last built on run E4 and not yet on run E5: hold -14.7 ps at FF, mostly on paths of the closed design whose clock skew moved when the stage routed the whole design again, 11 slew pins on lane-to-staging nets, and one V1.S.2 marker, which each whole-design route moves. The stage has no repair after its route apart from threshold swaps (the closed design's electrical repair, which routes only the changed nets, has not been tried on it); it hangs added registers on the nearest leaf driver of their clock without a load limit (the first run put 21 on one driver and failed clock slew; the second passed).
+- `make signoff` from a clean checkout (run F) has not finished: it takes about eight hours, and the global-route stage does not repeat an earlier run's figures from the same inputs, so the result of a clean build is not known in advance. The last repair's route depends on lists of pins where the router stopped with `DRT-1231` on earlier databases (`flow/eco_fix_stuck_pins.txt`, `flow/eco_layout_stuck_pins.txt`). On another database it can stop on new pins, each costing a session of up to 40 minutes before the script routes that pin's net too, four sessions at most.
+- The ECO level (`signoff/pending`), signed off last on run E4: hold -14.7 ps at FF, mostly on paths of the closed design whose clock skew moved when the stage routed the whole design again, 11 slew pins on lane-to-staging nets, and one V1.S.2 marker, which each whole-design route moves. The stage now repairs slew, capacitance and hold in both modes after its swaps and routes only those nets (tried on run E4's ECO level: FF hold +5.1 ps, no pin over a limit, 0 router markers), and hangs added registers on leaf drivers with fewer than 32 loads. On run E5 it reached +5.1 ps of setup after the swaps and +5.0 ps of hold in both modes before the route of its last repair, which did not end. A V1.S.2 marker can still come back with each whole-design route.
 - Review findings T4 to T6, whose runs fail against stated rules and stand in `signoff/pending`: the rated line rate in draws that end on a partial line (2.089 cycles a line, `stall_rate`), the latency bound when the final beat closes more than one line in a slot (18 cycles at four lanes, `latency_lines`), and overlapping bindings without a BIND between draws (`overlap`). Branch `respin-2` holds the fixes for `stall_rate` (staging offers a slot's next burst while its last one is sent, 2.000 cycles a line at every lane count, about twice as many AW bursts in a one-slot stream) and `overlap` (a compare of bound ranges on 4 KB pages at BIND). On that branch the bench passes at 2, 3 and 4 lanes apart from `latency_lines`, the function groups of sign-off pass, and the flow's floorplan stage passes at 55.89% of the outline; it has been taken through the flow to global route but not routed, since any RTL change needs the whole flow again (about six hours). On the branch, a leaf buffer for each sink that the tree builder leaves alone, an SRAM clock hookup by distance with at most three SRAM buffers a tree net, and the shift and last hold repairs inside incremental global routing took its global-route figures to -7.3 ps of setup at SS and +8.7 ps of hold at FF (-49.5 and -27.7 ps on its first run); its register skew on global routes is still 121.7 ps against run E's 88.3 ps after the tree. `latency_lines` stays open: its eight-line cases need a pipeline two cycles shorter, and its dense layouts at three and four lanes close more lines than the W channel can carry within 16 cycles in any design.
 - Staging is 836 cells above the 13,000 aimed at (`runs/respin-synthesis.rst`).
-- CI passed on a fresh clone of fa24b8f with an empty home folder (13 steps) in 19.4 minutes beside the release check of run E5, on 1744682 in 19.8 minutes with the machine otherwise idle, on 30fd68a in 28 minutes beside the two release runs, and on 6c70e86 in 24 minutes beside the ECO stage's detailed route. The requirements aim at 20; global placement takes most of it, so a busy machine takes it over.
+- CI passed on a fresh clone of fa24b8f with an empty home folder (13 steps) in 19.4 minutes beside the release check of run E5, on 1744682 in 19.8 minutes with the machine otherwise idle, on 30fd68a in 28 minutes beside the two release runs, on 6c70e86 in 24 minutes beside the ECO stage's detailed route, and on 595a670 in 32.3 minutes beside run F's placement and tree. The requirements aim at 20; global placement takes most of it, so a busy machine takes it over.
 
 ## Tools
 
