@@ -52,7 +52,7 @@ Done:
 
 Open:
 
-- `make signoff` from a clean checkout (run F) has not finished: it takes about eight hours, and the global-route stage does not repeat an earlier run's figures from the same inputs, so the result of a clean build is not known in advance. The last repair's route depends on lists of pins where the router stopped with `DRT-1231` on earlier databases (`flow/eco_fix_stuck_pins.txt`, `flow/eco_layout_stuck_pins.txt`). On another database it can stop on new pins, each costing a session of up to 40 minutes before the script routes that pin's net too, four sessions at most.
+- `make signoff` from a clean checkout (run F) has not finished: it takes about eight hours, and the global-route stage's second repair does not repeat itself from the same inputs, even on one machine at a fixed thread count, so the result of a clean build is not known in advance. The last repair's route depends on lists of pins where the router stopped with `DRT-1231` on earlier databases (`flow/eco_fix_stuck_pins.txt`, `flow/eco_layout_stuck_pins.txt`). On another database it can stop on new pins, each costing a session of up to 40 minutes before the script routes that pin's net too, four sessions at most.
 - The ECO level (`signoff/pending`), signed off last on run E4: hold -14.7 ps at FF, mostly on paths of the closed design whose clock skew moved when the stage routed the whole design again, 11 slew pins on lane-to-staging nets, and one V1.S.2 marker, which each whole-design route moves. The stage now repairs slew, capacitance and hold in both modes after its swaps and routes only those nets (tried on run E4's ECO level: FF hold +5.1 ps, no pin over a limit, 0 router markers), and hangs added registers on leaf drivers with fewer than 32 loads. On run E5 it reached +5.1 ps of setup after the swaps and +5.0 ps of hold in both modes before the route of its last repair, which did not end. A V1.S.2 marker can still come back with each whole-design route.
 - Review findings T4 to T6, whose runs fail against stated rules and stand in `signoff/pending`: the rated line rate in draws that end on a partial line (2.089 cycles a line, `stall_rate`), the latency bound when the final beat closes more than one line in a slot (18 cycles at four lanes, `latency_lines`), and overlapping bindings without a BIND between draws (`overlap`). Branch `respin-2` holds the fixes for `stall_rate` (staging offers a slot's next burst while its last one is sent, 2.000 cycles a line at every lane count, about twice as many AW bursts in a one-slot stream) and `overlap` (a compare of bound ranges on 4 KB pages at BIND). On that branch the bench passes at 2, 3 and 4 lanes apart from `latency_lines`, the function groups of sign-off pass, and the flow's floorplan stage passes at 55.89% of the outline; it has been taken through the flow to global route but not routed, since any RTL change needs the whole flow again (about six hours). On the branch, a leaf buffer for each sink that the tree builder leaves alone, an SRAM clock hookup by distance with at most three SRAM buffers a tree net, and the shift and last hold repairs inside incremental global routing took its global-route figures to -7.3 ps of setup at SS and +8.7 ps of hold at FF (-49.5 and -27.7 ps on its first run); its register skew on global routes was 121.7 ps against run E's 88.3 ps after the tree. The tree builder had left seven last-level buffers 33 to 62 um from their sinks, across the SRAM columns. With each of them moved among its sinks (4248f22 on the branch), register skew on global routes is 82.6 ps at SS, but setup TNS went from -139.0 to -586.1 ps and `u_staging0.macro` leads its registers by only 1.1 ps at FF, so that change is not yet taken. `latency_lines` stays open: its eight-line cases need a pipeline two cycles shorter, and its dense layouts at three and four lanes close more lines than the W channel can carry within 16 cycles in any design.
 - Staging is 836 cells above the 13,000 aimed at (`runs/respin-synthesis.rst`).
