@@ -428,10 +428,10 @@ Each row is a run of the flow on the full-size design at 0.9375 ns. Setup figure
      - ``eco-dry-run.rst``
    * - Re-spin flow, run F (clean checkout)
      - 595a670, repair round and later stages of 31f689b, eight threads
-     - repair round and 15 threshold swaps; route of the last repair running when recorded
-     - -109.6 routed, +0.7 after the swaps (extracted)
-     - -561.0 routed, 0 after the swaps
-     - -25.7 (FF, func) routed, +4.7 after the swaps; shift mode -33.9 (FF) on the global routes
+     - repair round, 15 threshold swaps and the last repair (19 cells, 40 nets routed); finish not yet run
+     - -109.6 routed, +0.9 after the last repair (extracted)
+     - -561.0 routed, 0 after the last repair
+     - -25.7 (FF, func) routed, +5.3 after the last repair in both modes; shift mode -33.9 (FF) on the global routes
      - 0 on the first global route (later routes print no usage table)
      - 0 router markers
      - not recorded

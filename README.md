@@ -10,7 +10,7 @@ The picture is the routed design of run E5 (`runs/respin-flow.rst`, RTL of ceb37
 
 **The closed design `anafi_xfb` is signed off on run E5: `signoff run signoff/anafi_xfb.toml --record` gave SIGNOFF PASS with 28 checks passed** (`runs/respin-flow.rst`, "Run E5", and `runs/excerpts/run-e5-signoff.txt`), and the project's layout figures, scan shift and reset checks pass on the same database. Run E5 is run E4 with one more stage after the threshold swaps (`flow/eco_fix.tcl`, commit 52fcfd7). That stage buffers every net with a pin over 288 ps of slew or over its capacitance limit in the extracted timing and routes only the changed nets, with every other wire kept, which cleared run E4's 16 slew pins and its capacitance pin. From commit fa24b8f, `signoff run signoff/anafi_xfb.toml --release` judged the same database against the release bars and also gave SIGNOFF PASS (29 checks, record 24 of 24, `runs/excerpts/run-e5-release.txt`). The runs reused the build folder, whose stages up to the threshold swaps are run E4's under the same content keys.
 
-Since run E5 the last repair also repairs hold in both modes (31f689b), so this commit's flow is not the one that signed off. `make signoff` from a clean checkout (run F, `runs/respin-flow.rst`) repeated run E's placement and tree exactly, but its global route gave other figures from the same inputs, so it is a run of its own. When this commit was made it had passed its repair round (whole-design route with 0 markers) and threshold swaps, at +0.7 ps of setup and +4.7 ps of FF hold in the flow's figures, and its last repair was routing 40 nets. Nothing of it has been signed off.
+Since run E5 the last repair also repairs hold in both modes (31f689b), so this commit's flow is not the one that signed off. `make signoff` from a clean checkout (run F, `runs/respin-flow.rst`) repeated run E's placement and tree exactly, but its global route gave other figures from the same inputs, so it is a run of its own. When this commit was made it had passed its repair round (whole-design route with 0 markers) and threshold swaps, at +0.7 ps of setup and +4.7 ps of FF hold in the flow's figures, and its last repair then routed 40 nets with 0 markers, leaving setup +0.9 ps, FF hold +5.3 ps in both modes and no pin over a limit. Its finish stage was running, and nothing of it has been signed off.
 
 The ECO level `anafi_xfb_eco` is not signed off. Its stage ran on run E5 up to the route of its last repair, where the router stopped twice on pins without access point and the machine's stop ended it (`runs/eco-dry-run.rst`). Its figures are those of the ECO stage's second run on run E4 (stage of 6c70e86, `runs/eco-dry-run.rst`), made before the closed design changed: 2.28% of the instances changed in sign-off's count, setup +4.2 ps, hold -14.7 ps at FF on 9 endpoints, 11 slew pins (worst 507.6 ps) and one V1.S.2 marker, all listed in `signoff/pending`. Clocks, frozen pins, pin order, outline and placement, equivalence, LVS, routing, IR drop, bench, coverage and mutants passed there. `make signoff` runs the ECO stage on the closed design's database that it builds.
 
