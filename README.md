@@ -56,7 +56,7 @@ Open:
 - The ECO level (`signoff/pending`), signed off last on run E4: hold -14.7 ps at FF, mostly on paths of the closed design whose clock skew moved when the stage routed the whole design again, 11 slew pins on lane-to-staging nets, and one V1.S.2 marker, which each whole-design route moves. The stage now repairs slew, capacitance and hold in both modes after its swaps and routes only those nets (tried on run E4's ECO level: FF hold +5.1 ps, no pin over a limit, 0 router markers), and hangs added registers on leaf drivers with fewer than 32 loads. On run E5 it reached +5.1 ps of setup after the swaps and +5.0 ps of hold in both modes before the route of its last repair, which did not end. A V1.S.2 marker can still come back with each whole-design route.
 - Review findings T4 to T6, whose runs fail against stated rules and stand in `signoff/pending`: the rated line rate in draws that end on a partial line (2.089 cycles a line, `stall_rate`), the latency bound when the final beat closes more than one line in a slot (18 cycles at four lanes, `latency_lines`), and overlapping bindings without a BIND between draws (`overlap`). Branch `respin-2` holds the fixes for `stall_rate` (staging offers a slot's next burst while its last one is sent, 2.000 cycles a line at every lane count, about twice as many AW bursts in a one-slot stream) and `overlap` (a compare of bound ranges on 4 KB pages at BIND). On that branch the bench passes at 2, 3 and 4 lanes apart from `latency_lines`, the function groups of sign-off pass, and the flow's floorplan stage passes at 55.89% of the outline; it has been taken through the flow to global route but not routed, since any RTL change needs the whole flow again (about six hours). On the branch, a leaf buffer for each sink that the tree builder leaves alone, an SRAM clock hookup by distance with at most three SRAM buffers a tree net, and the shift and last hold repairs inside incremental global routing took its global-route figures to -7.3 ps of setup at SS and +8.7 ps of hold at FF (-49.5 and -27.7 ps on its first run); its register skew on global routes was 121.7 ps against run E's 88.3 ps after the tree. The tree builder had left seven last-level buffers 33 to 62 um from their sinks, across the SRAM columns. With each of them moved among its sinks (4248f22 on the branch), register skew on global routes is 82.6 ps at SS, but setup TNS went from -139.0 to -586.1 ps and `u_staging0.macro` leads its registers by only 1.1 ps at FF, so that change is not yet taken. `latency_lines` stays open: its eight-line cases need a pipeline two cycles shorter, and its dense layouts at three and four lanes close more lines than the W channel can carry within 16 cycles in any design.
 - Staging is 836 cells above the 13,000 aimed at (`runs/respin-synthesis.rst`).
-- CI passed on a fresh clone of fa24b8f with an empty home folder (13 steps) in 19.4 minutes beside the release check of run E5, on 1744682 in 19.8 minutes with the machine otherwise idle, on 30fd68a in 28 minutes beside the two release runs, on 6c70e86 in 24 minutes beside the ECO stage's detailed route, and on 595a670 in 32.3 minutes beside run F's placement and tree. The requirements aim at 20; global placement takes most of it, so a busy machine takes it over.
+- CI passed on a fresh clone of fa24b8f with an empty home folder (13 steps) in 19.4 minutes beside the release check of run E5, on 1744682 in 19.8 minutes with the machine otherwise idle, on 30fd68a in 28 minutes beside the two release runs, on 6c70e86 in 24 minutes beside the ECO stage's detailed route, on 595a670 in 32.3 minutes beside run F's placement and tree, and on 6099e65 in 30.3 minutes beside its repair round's route. The requirements aim at 20; global placement takes most of it, so a busy machine takes it over.
 
 ## Tools
 
