@@ -74,4 +74,4 @@ max = 16
 
 [[goal]]
 figure = "die_area_um2"
-max = 47950.5
+max = 38500.5
