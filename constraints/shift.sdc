@@ -13,10 +13,11 @@ set_case_analysis 1 [get_ports scan_en]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# The SRAM views are typical only, so their delays get twice the derate of the cells.
+# The SRAM views are typical only. The kit's cells run up to about 1.5 times their typical delay at SS and
+# down to about 0.7 times at FF, so the macros take those bounds at every corner, in place of the OCV derate.
 set srams [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeram7_64x256}]
-set_timing_derate -early -cell_delay 0.90 $srams
-set_timing_derate -late -cell_delay 1.10 $srams
+set_timing_derate -early -cell_delay 0.70 $srams
+set_timing_derate -late -cell_delay 1.53 $srams
 
 # port drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
