@@ -1,7 +1,7 @@
 Anafi-XFB interface
 ===================
 
-Anafi-XFB has one clock (``clk``), one reset input (``rst_n``) and seven links. Every link uses valid/ready handshakes: a transfer happens at a rising edge of ``clk`` at which both valid and ready are high. Every output is driven from a register, except ``axi_wdata``, ``axi_wstrb`` and ``axi_wlast``, which come from one of two registers through a multiplexer with a registered select. Every data input is registered before it is used. The block never drops a transfer that it has accepted.
+Anafi-XFB has one clock (``clk``), one reset input (``rst_n``) and seven links. Every link uses valid/ready handshakes: a transfer happens at a rising edge of ``clk`` at which both valid and ready are high. A valid output stays high, with its payload unchanged, until its transfer. Every output is driven from a register, except ``axi_wdata``, ``axi_wstrb`` and ``axi_wlast``, which come from one of two registers through a multiplexer with a registered select. Every data input is registered before it is used. The block never drops a transfer that it has accepted.
 
 Ports
 -----
@@ -143,9 +143,9 @@ A core sends its captured vertices in chunks. A chunk is one header beat followe
    * - others
      - Reserved, sent as zero and ignored
 
-The chunks of one core arrive in API order, that is in increasing index within a draw and in increasing draw order. A draw's chunks can be spread over any of the cores, and chunks of different cores interleave freely. Draw sequence numbers are compared modulo 1024. A core must not run more than 511 draws or 32,767 chunks ahead of the oldest chunk that has not been drained, so that every comparison is unambiguous.
+The chunks of one core arrive in API order, that is in increasing index within a draw and in increasing draw order. A draw's chunks can be spread over any of the cores, and chunks of different cores interleave freely. Draw sequence numbers are compared modulo 1024. A core must not run ahead of the oldest chunk that has not been drained by more than 511 draw numbers or 32,767 chunks, so that every comparison is unambiguous.
 
-Each core has a 4 KB ring of 256 beats and a table of 256 chunk entries. ``scN_ready`` falls when either is full, and a core can therefore always send a whole chunk of up to 129 beats once the stitcher has drained enough of the ring.
+Each core has a 4 KB ring of 256 beats and a table of 256 chunk entries. ``scN_ready`` falls when either is full and the link's two input registers also hold a beat each, so a core with nothing drained can send 258 data beats. A core can always send a whole chunk of up to 129 beats once the stitcher has drained enough of the ring.
 
 Command link
 ------------
@@ -188,9 +188,11 @@ Bits not listed are reserved and ignored. The two low bits of a base address and
 
 ``BIND`` and ``LAYOUT`` change the settings of a buffer slot. The settings in force when a ``DRAW`` arrives are the ones used for that whole draw, and later ``BIND`` or ``LAYOUT`` commands affect only later draws. ``BIND`` also sets the slot's write offset and both primitive counters to zero, at the start of the next draw. After reset every slot has base 0, size 0, stride 16, offset 0, first dword 0 and 16 dwords, and every counter is zero.
 
-``DRAW`` starts a draw of the given number of chunks, which may be zero. The block drains the draw's chunks with indices 0 to count minus one, in that order, from whichever cores hold them. Vertices per primitive is 1 (points), 2 (lines) or 3 (triangles).
+``DRAW`` starts a draw of the given number of chunks, which may be zero. The block drains the draw's chunks with indices 0 to count minus one, in that order, from whichever cores hold them. Successive ``DRAW`` commands may skip draw numbers. A ``DRAW`` may enable no slot, and its chunks are then drained with no write and no count. Vertices per primitive is 1 (points), 2 (lines) or 3 (triangles).
 
-``LIMIT`` sets the number of cycles that a draw may wait for a chunk before ``TIMEOUT`` is raised. The decoder reads commands in order, so a ``LIMIT`` behind a ``DRAW`` that waits for the pending set is read after it. It takes effect when it is read, without waiting for earlier draws to finish, and holds until the next ``LIMIT`` or reset. After reset the limit is 2\ :sup:`20` cycles. A draw counts a cycle as waiting when it has started, the block issues none of its beats and no staging hold stops the issue. The count restarts at every issued beat and at every draw start, and ``TIMEOUT`` is raised when it reaches or passes the limit, also when a lower limit is set during a wait.
+``LIMIT`` sets the number of cycles that a draw may wait for a chunk before ``TIMEOUT`` is raised. The decoder reads commands in order, so a ``LIMIT`` behind a ``DRAW`` that waits for the pending set is read after it. It takes effect when it is read, without waiting for earlier draws to finish, and holds until the next ``LIMIT`` or reset. After reset the limit is 2\ :sup:`20` cycles. A draw counts a cycle as waiting when it has started, the block issues none of its beats and no staging hold stops the issue. A cycle in which pacing holds the issue counts as waiting, so a limit of one cycle raises ``TIMEOUT`` in a paced draw. The count restarts at every issued beat and at every draw start, and ``TIMEOUT`` is raised when it reaches or passes the limit, also when a lower limit is set during a wait.
+
+With the block otherwise idle and the response link ready, the error packet becomes valid between the limit and the limit plus eight cycles after the later of two cycles: the ``DRAW`` handshake plus one cycle for each data beat of the draw taken (two in a paced draw), and the handshake of the draw's last data beat taken.
 
 ``QUERY`` returns the counters of every slot as they stand after every vertex of every earlier draw has been counted, and before any vertex of a later draw. ``FENCE`` returns once every byte that earlier draws write has been written to L2 and L2 has given its write response.
 
@@ -262,14 +264,14 @@ Query results return in the order of their queries, and fences in the order of t
      - ``WRITE_ERROR``
      - L2 answers a capture burst with a response other than OKAY
 
-A key follows the previous one of its core when it has the same draw and a higher index, or a draw that is 1 to 511 ahead modulo 1024. A chunk with the wrong key is still stored. A short chunk is padded with zero beats to its header's length, and the beats of a long chunk beyond that length are discarded, up to and including its ``scN_last`` beat. A command with an error is discarded whole, up to ``cmd_last``. After an error the block's further output is not specified, except that the error packet is sent. Recovery is by reset.
+A key follows the previous one of its core when it has the same draw and a higher index, or a draw that is 1 to 511 ahead modulo 1024. The first header of a core after reset is accepted with any key. A chunk with the wrong key is still stored. A short chunk is padded with zero beats to its header's length, and the beats of a long chunk beyond that length are discarded, up to and including its ``scN_last`` beat. A command with an error is discarded whole, up to ``cmd_last``. After an error the block's further output is not specified, except that the error packet is sent. Recovery is by reset.
 
 Visibility stream and L2
 ------------------------
 
 The visibility-stream writer sends INCR bursts of one to four beats of 32 bytes (``vis_awsize`` 5, ``vis_awburst`` 1), aligned to 32 bytes, that do not cross a 4 KB boundary. Other bursts are outside this specification. The block forwards each burst to L2 unchanged with ``axi_awid`` 1 and returns its write response on ``vis_b`` in the order the bursts were accepted.
 
-Captured data leaves as INCR bursts of one to four 32-byte lines with ``axi_awid`` 0, ``axi_awsize`` 5 and ``axi_awburst`` 1. A capture burst never crosses a 4 KB boundary, and its lines are consecutive in address. ``axi_wstrb`` marks exactly the bytes that the placement rules write. ``axi_awvalid`` is high with a burst's address no later than the cycle in which ``axi_wvalid`` rises for its first beat, and the block never waits for ``axi_awready`` before asserting ``axi_wvalid``. Bursts send their W beats in AW order without interleaving. ``axi_wdata``, ``axi_wstrb`` and ``axi_wlast`` are undefined while ``axi_wvalid`` is low, and may be unknown after reset until the first beat. ``axi_bready`` is high whenever the block is out of reset. L2 must keep write responses of one ID in order, and can return the two IDs in either order.
+Captured data leaves as INCR bursts of one to four 32-byte lines with ``axi_awid`` 0, ``axi_awsize`` 5 and ``axi_awburst`` 1. A capture burst never crosses a 4 KB boundary, and its lines are consecutive in address. ``axi_wstrb`` marks exactly the bytes that the placement rules write. ``axi_awvalid`` is high with a burst's address no later than the cycle in which ``axi_wvalid`` rises for its first beat, and the block never waits for ``axi_awready`` before asserting ``axi_wvalid``. Bursts send their W beats in AW order without interleaving. ``axi_wdata``, ``axi_wstrb`` and ``axi_wlast`` are undefined while ``axi_wvalid`` is low, and may be unknown after reset until the first beat. L2 must keep write responses of one ID in order, and can return the two IDs in either order.
 
 .. list-table:: Ordering on L2
    :header-rows: 1
@@ -298,16 +300,16 @@ Reset
 
 ``rst_n`` is the reset of the block and of the far end of every link: the shader cores, the command and response partners, the visibility-stream writer and L2 are reset with it, and each starts after reset at a packet boundary with nothing outstanding. ``rst_n`` must be held low for at least 16 rising edges of ``clk``, with ``clk`` running.
 
-Every valid and ready output is low from the fifth rising edge of ``clk`` at which ``rst_n`` is sampled low, and stays low until at least the fourth rising edge at which it is sampled high again. A transfer offered in the first cycle after ``rst_n`` rises is accepted when its ready rises. Reset clears the settings, counters, status, pointers and queues. The contents of the memories are not cleared and are never read before they are written.
+Every valid and ready output is low from the fifth rising edge of ``clk`` at which ``rst_n`` is sampled low. Every ready output rises at the fifth rising edge at which ``rst_n`` is sampled high again, no valid output rises before that edge, and ``axi_bready`` then stays high until the next reset. A transfer offered in the first cycle after ``rst_n`` rises is accepted when its ready rises. Reset clears the settings, counters, status, pointers and queues. The contents of the memories are not cleared and are never read before they are written.
 
 Performance
 -----------
 
 The block has ``NUM_LANES`` packer lanes (2, 3 or 4, fixed when it is built). With all four cores streaming, enabled slots that together take the whole vertex and number no more than the lanes, and L2 always ready, the block writes one 32-byte line every two cycles, which is 16 bytes per cycle, and the visibility stream uses the remaining W beats. A draw that enables more slots than there are lanes is drained at half that rate, one beat every two cycles, so with its slots taking the whole vertex the block writes one 32-byte line every four cycles. Capture-to-write latency, from the handshake of a draw's final data beat to the W handshake of that draw's last line, with every earlier chunk drained, the block otherwise idle and L2 ready, is at most 16 cycles for a draw that enables no more slots than there are lanes. A draw that enables more slots than lanes is drained at half rate, so the beats of its final chunk fall behind the link by one cycle each, and its latency is at most 17 cycles plus the number of beats of its final chunk ahead of the final beat.
 
-In a stream of draws whose data already waits in the rings, a draw of one vertex takes at most eight cycles, a draw of zero chunks adds at most eight cycles, and draws of two vertices or more lose no cycle to the start of the next draw.
+In a stream of draws that are not paced and whose data already waits in the rings, a draw of one vertex takes at most eight cycles, a draw of zero chunks adds at most eight cycles, and draws of two vertices or more lose no cycle to the start of the next draw. A paced draw of v vertices takes at most 8v + 1 cycles. A ``QUERY``, a ``FENCE`` and a draw that follows a ``BIND`` each start at least 16 cycles after the previous one of them, so a stream of one-vertex or two-vertex draws with a ``BIND`` before each takes 16 cycles a draw.
 
-When L2 holds ``axi_wready`` low while lines are queued, the queued lines of each buffer slot leave at one line every two cycles or faster once ``axi_wready`` rises. A slot that goes on streaming keeps its queued lines until its stream pauses, at the line rate it had before the stall. With one slot enabled, the block takes shader-core beats again no later than 144 cycles after ``axi_wready`` rises.
+When L2 holds ``axi_wready`` low while lines are queued, the queued lines leave once ``axi_wready`` rises. With one or two slots holding queued lines, the lines of each slot leave at one line every two cycles or faster, and with three or four the W channel carries one line a cycle. A slot that goes on streaming keeps its queued lines until its stream pauses, at the line rate it had before the stall. With one slot enabled, the block takes shader-core beats again no later than 144 cycles after ``axi_wready`` rises.
 
 Primitive drop in the ECO design
 --------------------------------
