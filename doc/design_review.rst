@@ -46,7 +46,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A chunk sent out of order makes the stitcher wait for ever, and the status query behind it is never reached.
      - high
      - The ingress checks each core's order, a stale chunk and a draw without progress for 2\ :sup:`20` cycles are errors, and each error sends one unsolicited error packet. Recovery is by reset.
-     - ``errors`` (the timeout case is listed in ``signoff/pending`` while no run reaches it)
+     - ``errors,timeout``
    * - R8
      - An 8-bit chunk index wraps in a draw of 257 chunks, and chunk 256 is drained as chunk 0.
      - high

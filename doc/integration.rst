@@ -79,7 +79,7 @@ The block's supply pins are its M9 straps. The chip connects to them from above 
 
 The pitch is one seventh of the chip's bump pitch of 50 um. VSS bumps stand at multiples of 50 um from the die origin and VDD bumps 25 um off in both axes, so every bump lands on the centre of a strap of its own rail. On the final floorplan there are 24 M9 straps of each net, 31 M8 straps of VDD and 30 of VSS. Below M8 the block has its own grid (M7 straps on a 10.8 um pitch, M5 and M6 straps, M1 and M2 rails, and an M5 grid over each SRAM).
 
-The static IR drop of the block is judged with the chip's supply entering at these feed points. Each bump feeds every M9 strap of its rail that lies within its 16 um pad, through three points 6 um apart along the strap, and a bump with no such strap feeds nothing. On the final floorplan that is 16 VDD bumps with 120 feed points and 20 VSS bumps with 140 feed points. ``scripts/power_sources.tcl`` writes the points into the sign-off configuration. The block must stay within 3% on each rail from these points, so the chip's drop up to the bumps comes on top and must be budgeted at the chip level. The block's figure takes 3 mW in each SRAM, the specification's assumption, in place of a figure from the SRAM views, which are typical only, so it is an estimate.
+The static IR drop of the block is judged with the chip's supply entering at these feed points. Each bump feeds every M9 strap of its rail that lies within its 16 um pad, through three points 6 um apart along the strap, and a bump with no such strap feeds nothing. A point that would fall beyond the end of its strap is placed 0.5 um inside that end, so each bump on the die's south edge feeds two points on each strap. On the final floorplan that is 16 VDD bumps with 120 feed points and 20 VSS bumps with 140 feed points. ``scripts/power_sources.tcl`` writes the points into the sign-off configuration. The block must stay within 3% on each rail from these points, so the chip's drop up to the bumps comes on top and must be budgeted at the chip level. The block's figure takes 3 mW in each SRAM, the specification's assumption, in place of a figure from the SRAM views, which are typical only, so it is an estimate.
 
 Clock and reset
 ---------------
