@@ -283,8 +283,11 @@ module xfb_cmd_decode #(
   wire [15:0] edit_first;
   wire [15:0] edit_count;
   wire [3:0] edit_rebound;
+  wire [3:0] bind_hit;
 
   wire [1:0] layout_slot = action_data[5:4];
+  wire [37:0] bind_base = action_data[39:2];
+  wire bind_empty = bind_size == 30'd0;
 
   genvar slot;
 
@@ -340,6 +343,17 @@ module xfb_cmd_decode #(
         end
       end
 
+      // a range starts before another one ends when base + size - start - 1 is not negative, and taking that
+      // sign from one three-term sum keeps each test to a single carry chain
+      /* verilator lint_off UNUSEDSIGNAL */
+      wire [39:0] reach_sum = {2'b00, base} + {10'd0, size} + {2'b11, ~bind_base};
+      wire [39:0] cover_sum = {2'b00, bind_base} + {10'd0, bind_size} + {2'b11, ~base};
+      /* verilator lint_on UNUSEDSIGNAL */
+      wire reaches = !reach_sum[39];
+      wire covers = !cover_sum[39];
+
+      assign bind_hit[slot] = reaches && covers && size != 30'd0 && !bind_empty;
+
       always @(posedge clk) begin
         if (reset)
           rebound <= 1'b0;
@@ -358,6 +372,58 @@ module xfb_cmd_decode #(
       assign edit_rebound[slot] = rebound;
     end
   endgenerate
+
+  // pair overlap flags, loaded when either slot is bound
+  wire [15:0] overlap_rows;
+
+  genvar other;
+
+  generate
+    for (slot = 0; slot < 4; slot = slot + 1) begin : pairs
+      for (other = 0; other < 4; other = other + 1) begin : pair
+        if (other == slot) begin : same
+          assign overlap_rows[slot*4+other] = 1'b0;
+        end
+
+        if (other > slot) begin : flag
+          reg overlap;
+          wire load = execute_bind && (bind_slot == slot || bind_slot == other);
+
+          always @(posedge clk) begin
+            if (reset)
+              overlap <= 1'b0;
+            else if (load)
+              overlap <= bind_slot == slot ? bind_hit[other] : bind_hit[slot];
+          end
+
+          assign overlap_rows[slot*4+other] = overlap;
+          assign overlap_rows[other*4+slot] = overlap;
+        end
+      end
+    end
+  endgenerate
+
+  // slots used since the last barrier
+  reg [3:0] used_slots;
+  wire [3:0] draw_enable = action_data[7:4];
+  wire [3:0] draw_conflict;
+
+  generate
+    for (slot = 0; slot < 4; slot = slot + 1) begin : conflicts
+      assign draw_conflict[slot] = draw_enable[slot] && (overlap_rows[slot*4+:4] & used_slots) != 4'd0;
+    end
+  endgenerate
+
+  // lines of an earlier draw may still be queued for a slot whose range overlaps one of this draw's slots, so
+  // such a draw raises the barrier as a rebinding draw does
+  wire draw_barrier = |edit_rebound || |draw_conflict;
+
+  always @(posedge clk) begin
+    if (reset)
+      used_slots <= 4'd0;
+    else if (execute_draw)
+      used_slots <= draw_barrier ? draw_enable : used_slots | draw_enable;
+  end
 
   // pending set
   reg [3:0] pend_enable_bits;
@@ -430,7 +496,7 @@ module xfb_cmd_decode #(
   wire [2:0] enabled_slots = {2'b00, action_data[4]} + {2'b00, action_data[5]} + {2'b00, action_data[6]} + {2'b00, action_data[7]};
   wire draw_paced = NUM_LANES < 4 && enabled_slots > NUM_LANES[2:0];
 
-  wire [37:0] new_item = {draw_paced, new_kind, action_data[25:16], action_data[47:32], action_data[15:8], |edit_rebound};
+  wire [37:0] new_item = {draw_paced, new_kind, action_data[25:16], action_data[47:32], action_data[15:8], draw_barrier};
 
   reg [37:0] item0;
   reg [37:0] item1;
