@@ -42,11 +42,15 @@
   "seconds": 10,
   "plusargs": [
    "+test=workload",
-   "+test=latency,four_slots",
+   "+test=latency,four_slots,latency_lines",
    "+test=order,short_draws",
-   "+test=layouts",
+   "+test=layouts,stall_rate",
    "+test=hazard,aw_after_w,vis_share",
-   "+test=rebind",
+   "+test=vis_four",
+   "+test=vis_one",
+   "+test=vis_alone",
+   "+test=gap_strides",
+   "+test=rebind,overlap",
    "+test=backpressure",
    "+test=errors,timeout",
    "+test=reset",

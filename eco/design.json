@@ -42,11 +42,15 @@
   "seconds": 10,
   "plusargs": [
    "+test=workload",
-   "+test=latency,four_slots",
+   "+test=latency,four_slots,latency_lines",
    "+test=order,short_draws",
-   "+test=layouts,drop_bound,drop_overrun,drop_leftover,drop_slots",
+   "+test=layouts,drop_bound,drop_overrun,drop_leftover,drop_slots,stall_rate",
    "+test=hazard,aw_after_w,vis_share",
-   "+test=rebind,drop_bind,drop_query",
+   "+test=vis_four",
+   "+test=vis_one",
+   "+test=vis_alone",
+   "+test=gap_strides",
+   "+test=rebind,drop_bind,drop_query,overlap",
    "+test=backpressure",
    "+test=errors,timeout",
    "+test=reset,drop_reset",

@@ -287,6 +287,7 @@ module anafi_xfb_tb #(
   logic [39:0] plan_address [$];
   int plan_length [$];
   bit vis_auto = 0;
+  int vis_auto_length = -1;
   longint vis_auto_base = 40'h80_0000_0000;
   longint vis_auto_span = 1 << 20;
   int vis_strobe_mode = 0;
@@ -356,6 +357,16 @@ module anafi_xfb_tb #(
   logic w_prev_wait = 0;
   logic [288:0] w_prev_payload;
   int capture_run = 0;
+  int capture_run_peak = 0;
+
+  // A visibility burst counts as waiting from this many cycles after its last beat was taken on vis_w, which
+  // covers the input register and the grant.
+  localparam int VIS_SETTLE = 6;
+
+  // W cycles with L2 ready and no beat while a visibility burst waits
+  bit check_w_idle = 0;
+  int w_idle_cycles = 0;
+  longint w_idle_first = -1;
   longint capture_bytes = 0;
   longint throughput_cycle [$];
   longint throughput_bytes [$];
@@ -446,7 +457,9 @@ module anafi_xfb_tb #(
     return policy - 4;
   endfunction
 
-  function automatic int send_draw(logic [3:0] enabled, int per_primitive, int chunks, int vertices_min, int vertices_max, int policy);
+  // last_vertices, when set, is the vertex count of the final chunk
+  function automatic int send_draw(logic [3:0] enabled, int per_primitive, int chunks, int vertices_min, int vertices_max, int policy,
+                                   int last_vertices = 0);
     int draw;
     int draw_core;
     placement_t writes [$];
@@ -464,6 +477,8 @@ module anafi_xfb_tb #(
       int core;
       core_beat_t beat;
       vertices = range(vertices_min, vertices_max);
+      if (last_vertices > 0 && index == chunks - 1)
+        vertices = last_vertices;
       core = pick_core(policy, draw_core);
       beat = '0;
       beat.data = chunk_header(draw_sequence, index, vertices, index == chunks - 1);
@@ -656,6 +671,11 @@ module anafi_xfb_tb #(
   function automatic void plan_vis_random(longint base, longint span);
     logic [39:0] address;
     int length;
+    // one length, each burst in a 128-byte block of its own so that none is cut at 4 KB
+    if (vis_auto_length >= 0) begin
+      plan_vis(40'(base + ((longint'(rnd()) % (span / 128)) * 128)), vis_auto_length);
+      return;
+    end
     length = range(0, 3);
     address = 40'(base + ((longint'(rnd()) % (span / 32)) * 32));
     if (address[11:0] + 32 * (length + 1) > 4096)
@@ -905,10 +925,12 @@ module anafi_xfb_tb #(
       // W beats follow AW order, so capture beats are counted when their AW is granted
       if (axi_awid == 0 && !error_mode) begin
         if (vis_forward_aw < vis_count && vis_wdone_cycle[vis_forward_aw] >= 0 &&
-            cycle > vis_wdone_cycle[vis_forward_aw] + 6)
+            cycle > vis_wdone_cycle[vis_forward_aw] + VIS_SETTLE)
           capture_run += int'(axi_awlen) + 1;
         else
           capture_run = 0;
+        if (capture_run > capture_run_peak)
+          capture_run_peak = capture_run;
         if (capture_run > 8)
           fail($sformatf("visibility burst %0d waits behind %0d consecutive capture beats", vis_forward_aw,
                          capture_run));
@@ -921,6 +943,14 @@ module anafi_xfb_tb #(
       pend_hazard_first.push_back(vis_l2_done);
       l2_aw_taken++;
       l2_handshake_cycle = cycle;
+    end
+
+    // idle W beside a waiting visibility burst
+    if (check_w_idle && axi_wready && !axi_wvalid && vis_forward_w < vis_count &&
+        vis_wdone_cycle[vis_forward_w] >= 0 && cycle > vis_wdone_cycle[vis_forward_w] + VIS_SETTLE) begin
+      if (w_idle_cycles == 0)
+        w_idle_first = cycle;
+      w_idle_cycles++;
     end
 
     // data channel
@@ -1223,6 +1253,7 @@ module anafi_xfb_tb #(
     l2_b_gap = '{0, 0};
     l2_error_vis_percent = 0;
     vis_auto = 0;
+    vis_auto_length = -1;
     vis_auto_base = 40'h80_0000_0000;
     vis_auto_span = 1 << 20;
     vis_strobe_mode = 0;
@@ -1233,6 +1264,10 @@ module anafi_xfb_tb #(
     throughput_cycle.delete();
     throughput_bytes.delete();
     capture_bytes = 0;
+    capture_run_peak = 0;
+    check_w_idle = 0;
+    w_idle_cycles = 0;
+    w_idle_first = -1;
     quiet_checks = 0;
     wide_bases = 0;
     l2_aw_after_w = 0;
@@ -2433,6 +2468,71 @@ module anafi_xfb_tb #(
     end
   endtask
 
+  // One slot takes the whole vertex into records that leave a gap, so a vertex makes two or three lines
+  // that do not all follow each other. The drain must still take one beat a cycle.
+  task automatic run_gap_strides();
+    int strides [6] = '{18, 20, 22, 24, 26, 28};
+    int latency_strides [4] = '{19, 20, 21, 22};
+    pace_all(100);
+    l2_b_min = '{2, 2};
+    l2_b_max = '{6, 6};
+    draw_sequence = range(0, 1023);
+    foreach (strides[k]) begin
+      int low;
+      int high;
+      real vertex_cycles;
+      throughput_cycle.delete();
+      throughput_bytes.delete();
+      capture_bytes = 0;
+      record_throughput = 1;
+      send_bind(0, slot_region(0) + 40'h80_0000 + 40'(k * 32'h1_0000), 32'h0010_0000);
+      send_layout(0, strides[k], 0, 0, 16);
+      round_robin = 3;
+      void'(send_draw(4'h1, 1, 8, 32, 32, 1));
+      send_query();
+      send_fence();
+      wait_done(20000);
+      record_throughput = 0;
+
+      low = throughput_cycle.size() / 10;
+      high = throughput_cycle.size() * 9 / 10;
+      vertex_cycles = real'(throughput_cycle[high] - throughput_cycle[low]) * 64.0 /
+                      real'(throughput_bytes[high] - throughput_bytes[low]);
+      $display("gap_strides: stride %0d dwords, %0d capture W beats, %0.3f cycles a vertex", strides[k],
+               throughput_cycle.size(), vertex_cycles);
+      $display("FIGURE gap_vertex_cycles_%0d %0.3f", strides[k], vertex_cycles);
+      if (vertex_cycles > 4.0 * 1.01 || vertex_cycles < 4.0 * 0.99)
+        fail($sformatf("gap_strides: %0.3f cycles a 64-byte vertex at stride %0d, rated 4.0", vertex_cycles,
+                       strides[k]));
+    end
+
+    // nine vertices in one chunk from a base 28 bytes into a line
+    l2_b_min = '{2, 2};
+    l2_b_max = '{4, 4};
+    foreach (latency_strides[k]) begin
+      int draw;
+      int latency;
+      send_bind(0, slot_region(0) + 40'h90_0000 + 40'(k * 32'h1000) + 40'd28, 32'h0010_0000);
+      send_layout(0, latency_strides[k], 0, 0, 16);
+      hold_cores(1);
+      draw = send_draw(4'h1, 1, 1, 9, 9, 4 + k);
+      repeat (60) @(posedge clk);
+      hold_cores(0);
+      while (acked_versions != total_versions)
+        @(posedge clk);
+      send_query();
+      send_fence();
+      wait_done(5000);
+      latency = int'(draw_last_write[draw] - draw_final_cycle[draw]);
+      $display("gap_strides: stride %0d dwords from 28 bytes into a line, 9 vertices: %0d cycles, bound 16",
+               latency_strides[k], latency);
+      $display("FIGURE gap_latency_cycles_%0d %0d", latency_strides[k], latency);
+      if (latency > 16)
+        fail($sformatf("gap_strides: capture-to-write latency of %0d cycles at stride %0d, budget 16", latency,
+                       latency_strides[k]));
+    end
+  endtask
+
   // Two slots are bound over overlapping ranges before D1. D1 writes through one of them and D2 through the
   // other while L2 is stalled. Rule 0 sends D2 right behind D1, rule 1 puts a BIND of D2's slot between them,
   // and rule 2 sends D2 only after the response of a FENCE behind D1.
@@ -2497,6 +2597,47 @@ module anafi_xfb_tb #(
       fail("overlap: the ranges share no dword");
     if (stale > 0)
       fail($sformatf("overlap: %0d of %0d dwords written by D1 and then D2 through another slot keep D1's data",
+                     stale, shared));
+    apply_reset(16);
+    default_settings();
+    repeat (2) @(posedge clk);
+
+    // Slots 3 and 0 over one range from one pair of BINDs, draw A through slot 3 and draw B through slot 0 with
+    // no command between, while L2 holds AW from before A until 259 cycles after both DRAWs were taken.
+    pace_all(100);
+    l2_b_min = '{2, 2};
+    l2_b_max = '{12, 12};
+    count_overtakes = 1;
+    overtaken_dwords = 0;
+    pace_hold[P_L2_AW] = 1;
+    send_bind(3, 40'h10_0000_0034, 32'h0010_0000);
+    send_bind(0, 40'h10_0000_0034, 32'h0010_0000);
+    send_layout(3, 5, 1, 3, 1);
+    send_layout(0, 5, 1, 3, 1);
+    round_robin = 3;
+    void'(send_draw(4'h8, 3, 2, 3, 3, 1));
+    void'(send_draw(4'h1, 2, 2, 32, 32, 1, 3));
+    wait_commands();
+    repeat (259) @(posedge clk);
+    pace_hold[P_L2_AW] = 0;
+    send_query();
+    send_fence();
+    wait_done(20000);
+    shared = 0;
+    stale = 0;
+    foreach (dword_tail[d])
+      if (dword_head[d] != dword_tail[d]) begin
+        shared++;
+        if (!memory_writer.exists(d) || memory_writer[d] != dword_tail[d])
+          stale++;
+      end
+    $display("overlap: slots 3 and 0 bound over one range, %0d writes of draw A reached L2 after draw B's, and %0d of %0d shared dwords keep A's data",
+             overtaken_dwords, stale, shared);
+    $display("FIGURE overlap_two_binds_stale_dwords %0d", stale);
+    if (shared != 6)
+      fail($sformatf("overlap: draws A and B share %0d dwords, the case makes 6", shared));
+    if (stale > 0)
+      fail($sformatf("overlap: %0d of %0d dwords written by draw A through slot 3 and then draw B through slot 0 keep A's data",
                      stale, shared));
     apply_reset(16);
     default_settings();
@@ -2676,6 +2817,110 @@ module anafi_xfb_tb #(
     if (share < (1.0 - 1.0 / line_cycles) - 0.01)
       fail($sformatf("vis_share: the visibility stream took %0.3f of the W beats, the remaining share is %0.3f", share,
                      1.0 - 1.0 / line_cycles));
+  endtask
+
+  // One slot takes the whole vertex from a line-aligned base, so every capture line is full, and the
+  // visibility writer always has bursts of one length waiting.
+  task automatic vis_beside_capture(string name, int length, output real line_cycles, output real share);
+    int low;
+    int high;
+    int vis_beats;
+    longint first_cycle;
+    longint last_cycle;
+    pace_all(100);
+    l2_b_min = '{1, 1};
+    l2_b_max = '{1, 1};
+    draw_sequence = range(0, 1023);
+    record_throughput = 1;
+    check_w_idle = 1;
+    vis_auto = 1;
+    vis_auto_length = length - 1;
+    send_bind(0, slot_region(0) + 40'h78_0000, 32'h0100_0000);
+    send_layout(0, 16, 0, 0, 16);
+    round_robin = 3;
+    void'(send_draw(4'h1, 1, 19, 32, 32, 1, 24));
+
+    // the rings take the cores' beats faster than a slow drain, so the writer keeps going until capture ends
+    while (acked_versions != total_versions)
+      @(posedge clk);
+    vis_auto = 0;
+    send_query();
+    send_fence();
+    wait_done(40000);
+
+    low = throughput_cycle.size() / 10;
+    high = throughput_cycle.size() * 9 / 10;
+    first_cycle = throughput_cycle[low];
+    last_cycle = throughput_cycle[high];
+    vis_beats = 0;
+    foreach (vis_beat_cycle[i])
+      if (vis_beat_cycle[i] > first_cycle && vis_beat_cycle[i] <= last_cycle)
+        vis_beats++;
+    line_cycles = real'(last_cycle - first_cycle) * 32.0 / real'(throughput_bytes[high] - throughput_bytes[low]);
+    share = real'(vis_beats) / real'(last_cycle - first_cycle);
+    $display("%s: cycles %0d to %0d, %0d capture lines, %0d visibility beats in bursts of %0d, longest capture run %0d beats, %0d idle W cycles beside a waiting burst",
+             name, first_cycle, last_cycle, high - low, vis_beats, length, capture_run_peak, w_idle_cycles);
+    $display("FIGURE %s_line_cycles %0.3f", name, line_cycles);
+    $display("FIGURE %s_share %0.3f", name, share);
+
+    // 1% covers the edges of the window
+    if (line_cycles > 2.0 * 1.01 || line_cycles < 2.0 * 0.99)
+      fail($sformatf("%s: %0.3f cycles a capture line beside bursts of %0d visibility beats, rated 2.0", name,
+                     line_cycles, length));
+  endtask
+
+  task automatic run_vis_four();
+    real line_cycles;
+    real share;
+    vis_beside_capture("vis_four", 4, line_cycles, share);
+    $display("FIGURE vis_four_capture_run %0d", capture_run_peak);
+    if (share < (1.0 - 1.0 / line_cycles) - 0.01)
+      fail($sformatf("vis_four: the visibility stream took %0.3f of the W beats, the remaining share is %0.3f", share,
+                     1.0 - 1.0 / line_cycles));
+  endtask
+
+  task automatic run_vis_one();
+    real line_cycles;
+    real share;
+    vis_beside_capture("vis_one", 1, line_cycles, share);
+    if (share < 0.5 - 0.01)
+      fail($sformatf("vis_one: the visibility stream took %0.3f of the W beats beside capture, at least 0.5", share));
+    if (w_idle_cycles > 0)
+      fail($sformatf("vis_one: W idle with L2 ready in %0d cycles while a visibility burst waited, the first in cycle %0d",
+                     w_idle_cycles, w_idle_first));
+  endtask
+
+  // capture idle, so every W beat is the visibility stream's
+  task automatic run_vis_alone();
+    pace_all(100);
+    l2_b_min = '{1, 1};
+    l2_b_max = '{1, 1};
+    record_throughput = 1;
+    check_w_idle = 1;
+    for (int length = 1; length <= 4; length++) begin
+      int low;
+      int high;
+      real beat_cycles;
+      vis_beat_cycle.delete();
+      w_idle_cycles = 0;
+      for (int i = 0; i < 300; i++)
+        plan_vis(40'h90_0006_0000 + 40'(length * 32'h1_0000) + 40'(i * 128), length - 1);
+      wait_done(20000);
+
+      // the first and last tenth of the beats leave out the start and the end
+      low = vis_beat_cycle.size() / 10;
+      high = vis_beat_cycle.size() * 9 / 10;
+      beat_cycles = real'(vis_beat_cycle[high] - vis_beat_cycle[low]) / real'(high - low);
+      $display("vis_alone: 300 bursts of %0d beats, %0.3f cycles a W beat, %0d idle W cycles while a burst waited",
+               length, beat_cycles, w_idle_cycles);
+      $display("FIGURE vis_alone_beat_cycles_%0d %0.3f", length, beat_cycles);
+      if (beat_cycles > 1.01)
+        fail($sformatf("vis_alone: %0.3f cycles a W beat in bursts of %0d beats with capture idle, rated 1.0",
+                       beat_cycles, length));
+      if (w_idle_cycles > 0)
+        fail($sformatf("vis_alone: W idle with L2 ready in %0d cycles while a burst of %0d beats waited, the first in cycle %0d",
+                       w_idle_cycles, length, w_idle_first));
+    end
   endtask
 
   // Like wait_done, but the test ends with one failure when the AXI write channels stop, so that the
@@ -3210,6 +3455,10 @@ module anafi_xfb_tb #(
         "overlap": run_overlap();
         "short_draws": run_short_draws();
         "vis_share": run_vis_share();
+        "vis_four": run_vis_four();
+        "vis_one": run_vis_one();
+        "vis_alone": run_vis_alone();
+        "gap_strides": run_gap_strides();
         "reset": run_reset();
         "mixed": run_mixed();
         "aw_after_w": run_aw_after_w();
