@@ -115,7 +115,7 @@
    endclass
 --- a/tb/anafi_xfb_tb.sv
 +++ b/tb/anafi_xfb_tb.sv
-@@ -3077,6 +3077,277 @@
+@@ -3322,6 +3322,277 @@
      end
    endtask
  
@@ -393,7 +393,7 @@
  `ifdef STAGING_OCCUPANCY
    // staging occupancy against the specification's worst cases
    // The counts are read inside the design, so only make bench-lanes compiles this check. Sign-off builds
-@@ -3213,6 +3484,13 @@
+@@ -3462,6 +3733,13 @@
          "reset": run_reset();
          "mixed": run_mixed();
          "aw_after_w": run_aw_after_w();
