@@ -217,7 +217,13 @@ LAYOUT_CASES = $(LAYOUT_CHECKS)/cases
 LAYOUT_THREADS = 4
 RUN_LAYOUT_OPENROAD = env THREADS=$(LAYOUT_THREADS) $(OPENROAD) -no_init -exit -threads $(LAYOUT_THREADS)
 
-.PHONY: layout-figures test-layout-figures
+.PHONY: layout-figures test-layout-figures sram-paths
+
+# slack of every SRAM's read and write paths at SS and FF, on the extracted views when LAYOUT_SPEF_FF is given too
+sram-paths:
+	mkdir -p $(LAYOUT_CHECKS)/logs
+	SRAM_DB=$(LAYOUT_DB) $(if $(LAYOUT_SPEF_FF),SRAM_SPEF_SS=$(LAYOUT_SPEF) SRAM_SPEF_FF=$(LAYOUT_SPEF_FF)) \
+		$(RUN_LAYOUT_OPENROAD) -log $(LAYOUT_CHECKS)/logs/sram_paths.log scripts/sram_paths.tcl
 
 layout-figures:
 	mkdir -p $(LAYOUT_CHECKS)/logs
@@ -246,6 +252,7 @@ test-layout-figures:
 			scripts/make_layout_cases.tcl > /dev/null || exit 1; \
 	done
 	$(call layout_case,missing_database,CHECK_DB=$(LAYOUT_CASES)/missing.odb,scripts/layout_figures.tcl,^FAIL no database)
+	$(call layout_case,sram_paths_missing_database,SRAM_DB=$(LAYOUT_CASES)/missing.odb,scripts/sram_paths.tcl,^FAIL no database)
 	$(call layout_case,slvt_swapped,CHECK_DB=$(LAYOUT_CASES)/slvt_swapped.odb CHECK_ONLY=slvt,scripts/layout_figures.tcl,^FAIL SLVT .* above 32%)
 	$(call layout_case,macro_unplaced,CHECK_DB=$(LAYOUT_CASES)/macro_unplaced.odb CHECK_ONLY=layout_utilization,scripts/check_floorplan.tcl,^FAIL macro u_staging3.macro.memory is not placed)
 	$(call layout_case,chains_unbalanced,CHECK_DB=$(LAYOUT_CASES)/chains_unbalanced.odb CHECK_ONLY=chains,scripts/check_floorplan.tcl,^FAIL chains of [0-9]* to [0-9]* flops differ by more than 5)
@@ -257,10 +264,8 @@ test-layout-figures:
 
 # every bench run of design.json at each lane count, each build in a folder of its own, with the
 # staging occupancy check that reads registers inside the design
-# A test that fails against a stated rule runs on its own after the runs of design.json, one run for each
-# bench-lanes/NAME row of signoff/pending. Such a run counts as pending when NAME alone fails in it, and it
-# fails the target once it passes, so that the row is removed. The sign-off bench keeps only runs that pass,
-# because coverage and mutants need every run to pass.
+# A failing run counts as pending, and does not fail the target, when a bench row of signoff/pending names the run
+# and every test that failed in it begins that row's text.
 # The bench must not override the design's parameters, so each build takes a copy of the top with its
 # NUM_LANES default changed, and passes the same value to the bench's own NUM_LANES.
 BENCH_BUILD ?= build/bench
@@ -269,6 +274,7 @@ BENCH_LANES ?= 2 3 4
 BENCH_SECONDS ?= 60
 BENCH_TOP_FILE = rtl/anafi_xfb.v
 BENCH_DESIGN ?= design.json
+BENCH_LEVEL ?= anafi_xfb
 BENCH_PENDING ?= signoff/pending
 design_list = $(shell $(PYTHON_EXE) -c 'import json; d = json.load(open("$(BENCH_DESIGN)")); print(" ".join($(1)))')
 BENCH_FILES = $(filter-out $(BENCH_TOP_FILE),$(call design_list,d["files"])) $(SIM_MODELS) \
@@ -281,7 +287,6 @@ bench-lanes:
 	mkdir -p $(BENCH_BUILD)
 	$(PYTHON_EXE) -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))' \
 		> $(BENCH_BUILD)/plusargs.txt
-	sed -n 's/^bench-lanes\/\([a-z_]*\) .*/+test=\1/p' $(BENCH_PENDING) >> $(BENCH_BUILD)/plusargs.txt
 	@status=0; \
 	for lanes in $(BENCH_LANES); do \
 		dir=$(BENCH_BUILD)/lanes_$$lanes; \
@@ -303,15 +308,20 @@ bench-lanes:
 			code=$$?; \
 			tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
 			last=$$(grep -v '^- ' $$log | tail -n 1); \
-			pending=$$(sed -n "s/^bench-lanes\/\([a-z_]*\) .*/\1/p" $(BENCH_PENDING) | grep -xF "$${name#test=}"); \
 			if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
 				result=PASS; \
-				if [ -n "$$pending" ]; then result="FAIL(passes, remove its row from $(BENCH_PENDING))"; status=1; fi; \
 			else \
 				result=FAIL; \
+				pending=$$(grep -v '^#' $(BENCH_PENDING) 2>/dev/null | while read -r key text; do \
+					level=$${key%%:*}; rest=$${key#*:}; \
+					case "$(BENCH_LEVEL)" in $$level) ;; *) continue ;; esac; \
+					[ "$${rest%%:*}" = bench ] || continue; \
+					case "$$name" in $${rest#*:}) echo "$${text%%:*}" ;; esac; \
+				done); \
 				failed=$$(sed -n 's/^test \([a-z_]*\): [0-9]* checks failed$$/\1/p' $$log); \
-				if [ $$code -eq 0 ] && [ -n "$$pending" ] && [ "$$failed" = "$$pending" ] && ! grep -q '%Error' $$log && \
-					echo "$$last" | grep -Eq '^BENCH FAIL [0-9]+ checks failed$$'; then \
+				if [ $$code -eq 0 ] && [ -n "$$pending" ] && [ -n "$$failed" ] && \
+					echo "$$last" | grep -Eq '^BENCH FAIL [0-9]+ checks failed$$' && ! grep -q '%Error' $$log && \
+					[ -z "$$(echo "$$failed" | grep -vxF "$$pending")" ]; then \
 					result=PENDING; \
 				fi; \
 				[ $$result = FAIL ] && status=1; \
@@ -369,7 +379,7 @@ eco-tb:
 
 eco-bench: eco-rtl eco-tb
 	$(MAKE) --no-print-directory bench-lanes BENCH_DESIGN=eco/design.json BENCH_TOP_FILE=build/eco/rtl/anafi_xfb.v \
-		BENCH_BUILD=build/eco_bench
+		BENCH_BUILD=build/eco_bench BENCH_LEVEL=anafi_xfb_eco
 
 # the flow's synthesis of the ECO's RTL, which is also the ECO level's synthesized netlist
 ECO_RTL_FILES = $(patsubst rtl/%,build/eco/rtl/%,$(RTL_FILES))

@@ -53,6 +53,8 @@ if [ "$mode" != eco ]; then
   base_pid=$!
 
   step views-base make views-base FINISH_TARGET=
+  step sram-paths make sram-paths LAYOUT_DB=$final/final.odb LAYOUT_SPEF=$build/views/anafi_xfb_ss.spef \
+    LAYOUT_SPEF_FF=$build/views/anafi_xfb_ff.spef
   step layout-figures make layout-figures LAYOUT_DB=$final/final.odb LAYOUT_SPEF=$build/views/anafi_xfb_ss.spef
   step layout-figures-fail make test-layout-figures LAYOUT_DB=$final/final.odb
   step scan-shift make scan-shift NETLIST=$final/final.v
