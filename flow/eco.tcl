@@ -389,9 +389,10 @@ if {!$resume} {
   }
 }
 
-# The nets on pins that the router found without access point, in this round or in earlier runs, are routed
-# again from the start.
-set stuck [pin_nets [list flow/eco_stuck_pins.txt $stuck_file]]
+# The nets on pins that the router found without access point in this round, or in an earlier run of the same
+# database (ECO_STUCK_PINS), are routed again from the start.
+set stuck_lists [expr {[info exists ::env(ECO_STUCK_PINS)] ? $::env(ECO_STUCK_PINS) : ""}]
+set stuck [pin_nets [concat [split [string trim $stuck_lists]] [list $stuck_file]]]
 foreach net $stuck {
   dict set rerouted [$net getName] $net
 }

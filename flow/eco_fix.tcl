@@ -202,9 +202,9 @@ if {![dict size $changed]} {
 # Every other net keeps its wire, and its guides too, since the detailed router rips up kept wires next to its
 # markers. Without guides such a net was left shorted beside the staging macros' pins on run E4. The router can
 # stop on DRT-1231 at a pin of a kept net whose wire ends off the pin's new access points. The pin is then listed
-# in the stuck file, and the next session routes that pin's net again as well. The fixed list holds the pins
-# found so on run E4. ECO_FIX_STUCK_PINS may name several such lists, separated by spaces.
-set fixed_pins [expr {[info exists ::env(ECO_FIX_STUCK_PINS)] ? $::env(ECO_FIX_STUCK_PINS) : "flow/eco_fix_stuck_pins.txt"}]
+# in the stuck file, and the next session routes that pin's net again as well. ECO_FIX_STUCK_PINS may name
+# lists of such pins found on an earlier run of the same database, separated by spaces.
+set fixed_pins [expr {[info exists ::env(ECO_FIX_STUCK_PINS)] ? $::env(ECO_FIX_STUCK_PINS) : ""}]
 foreach net [pin_nets [concat [split [string trim $fixed_pins]] [list $stuck_file]]] {
   dict set changed [$net getName] $net
 }

@@ -894,7 +894,7 @@ foreach net [$block getNets] {
 # place, stopped on DRT-1231 at untouched pins after an hour or more in each of three sessions on the base
 # design's repair rounds, and a route from no wires stopped on none. Routing is not frozen.
 set stuck_file $eco/eco_stuck_pins.txt
-set rerouted [lsort -unique [concat $rerouted [pin_nets [list flow/eco_stuck_pins.txt $stuck_file]]]]
+set rerouted [lsort -unique [concat $rerouted [pin_nets [list $stuck_file]]]]
 set markers [route_changed_nets $rerouted $reports/eco_route_drc.rpt $stuck_file full]
 note "global and detailed route of the whole design, [llength $rerouted] nets of them changed"
 note "detailed route: $markers violations"

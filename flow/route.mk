@@ -41,8 +41,8 @@ ECO_ROUNDS ?= 1
 ECO_ROUTE ?= full
 eco: route
 	$(STAGE) eco $(BUILD)/5_3_eco.odb "$(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef $(FLOW_TCL) \
-		flow/eco_route.tcl flow/eco.tcl flow/eco_vt.tcl flow/eco_vt_check.tcl flow/eco_stuck_pins.txt flow/eco_fix.tcl \
-		flow/eco_fix_stuck_pins.txt scripts/eco_rounds.sh" "$(FLOW_SETTINGS) rounds $(ECO_ROUNDS) route $(ECO_ROUTE)" \
+		flow/eco_route.tcl flow/eco.tcl flow/eco_vt.tcl flow/eco_vt_check.tcl flow/eco_fix.tcl \
+		scripts/eco_rounds.sh" "$(FLOW_SETTINGS) rounds $(ECO_ROUNDS) route $(ECO_ROUTE)" \
 		env BUILD=$(BUILD) THREADS=$(ROUTE_THREADS) ROUNDS=$(ECO_ROUNDS) ROUTE=$(ECO_ROUTE) OPENROAD=$(OPENROAD) scripts/eco_rounds.sh
 
 # final views and GDS
@@ -169,12 +169,12 @@ RUN_ECO_OPENROAD = env BUILD=$(BUILD) THREADS=$(ECO_THREADS) $(OPENROAD) -no_ini
 eco-layout: $(FINISH_TARGET) eco-synth
 	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/results
 	$(STAGE) eco_layout $(ECO_BUILD)/results/final.odb \
-		"$(BUILD)/results/final.odb $(NETLIST) $(ECO_NETLIST) $(FLOW_TCL) flow/eco_cones.tcl flow/eco_route.tcl flow/eco_stuck_pins.txt flow/eco_layout.tcl" \
+		"$(BUILD)/results/final.odb $(NETLIST) $(ECO_NETLIST) $(FLOW_TCL) flow/eco_cones.tcl flow/eco_route.tcl flow/eco_layout.tcl" \
 		"$(FLOW_SETTINGS)" $(RUN_ECO_OPENROAD) -log $(ECO_BUILD)/logs/eco_layout.log flow/eco_layout.tcl
 	$(STAGE) eco_swaps $(ECO_BUILD)/final/final.odb \
 		"$(ECO_BUILD)/results/final.odb $(ECO_BUILD)/results/final.spef $(BUILD)/results/final.odb $(ECO_BUILD)/reports/eco_removed.toml \
 		$(FLOW_TCL) flow/eco_vt.tcl flow/eco_vt_check.tcl flow/eco_route.tcl flow/eco_fix.tcl scripts/eco_rounds.sh \
-		flow/eco_placements.tcl flow/eco_write.tcl scripts/eco_layout_swaps.sh flow/eco_fix_stuck_pins.txt flow/eco_layout_stuck_pins.txt" \
+		flow/eco_placements.tcl flow/eco_write.tcl scripts/eco_layout_swaps.sh" \
 		"$(FLOW_SETTINGS)" env THREADS=$(ECO_THREADS) OPENROAD=$(OPENROAD) scripts/eco_layout_swaps.sh $(ECO_BUILD)/results $(ECO_BUILD)/final \
 		$(BUILD)/results/final.odb $(ECO_BUILD)/reports
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \

@@ -32,7 +32,6 @@ else
   cp "$folder/routed.spef" "$folder/swapped.spef"
 fi
 BUILD=$folder THREADS=$threads OPENROAD=$openroad ECO_FIX_HOLD_MARGIN=5 \
-  ECO_FIX_STUCK_PINS="flow/eco_fix_stuck_pins.txt flow/eco_layout_stuck_pins.txt" \
   scripts/eco_rounds.sh fix swapped repaired
 grep -q '^nets without wires after the route: 0$' "$folder/reports/repaired_summary.txt" ||
   { echo "eco_layout_swaps: open nets or no count in $folder/reports/repaired_summary.txt" >&2; exit 1; }

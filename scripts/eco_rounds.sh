@@ -88,7 +88,7 @@ round=1
 while [ $round -le "$rounds" ]; do
   output=5_3_eco_$round
   scripts/stage.sh eco_round_$round "$build/$output.odb" \
-    "$build/$last.odb $build/$last.spef flow/setup.tcl constraints/func.sdc flow/eco.tcl flow/eco_route.tcl flow/eco_stuck_pins.txt" \
+    "$build/$last.odb $build/$last.spef flow/setup.tcl constraints/func.sdc flow/eco.tcl flow/eco_route.tcl" \
     "func $threads $route" "$0" round $last $output func $round
   last=$output
   summaries="$summaries $build/reports/${output}_summary.txt"
@@ -110,7 +110,7 @@ grep -q '^threshold swaps: [0-9][0-9]* cells$' "$build/reports/5_3_eco_vt_summar
 # moves the hold of the scan paths.
 scripts/stage.sh eco_fix "$build/5_3_eco_fix.odb" \
   "$build/5_3_eco_vt.odb $build/5_3_eco_vt.spef flow/setup.tcl constraints/func.sdc \
-  flow/eco_route.tcl flow/eco_fix.tcl flow/eco_fix_stuck_pins.txt" "func $threads hold 5" \
+  flow/eco_route.tcl flow/eco_fix.tcl" "func $threads hold 5" \
   env ECO_FIX_HOLD_MARGIN=5 "$0" fix 5_3_eco_vt 5_3_eco_fix
 grep -q '^nets without wires after the route: 0$' "$build/reports/5_3_eco_fix_summary.txt" ||
   { echo "eco_rounds: open nets or no count in $build/reports/5_3_eco_fix_summary.txt" >&2; exit 1; }
