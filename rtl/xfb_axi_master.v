@@ -65,7 +65,10 @@ module xfb_axi_master (
 
   localparam WINDOW = 16;
   localparam VIS_PENDING = 32;
-  localparam VIS_BEATS = 4;
+  // a beat is counted from the cycle after its write to its push, the length
+  // of its burst plus one, and vis_wready is registered, so bursts of four
+  // beats need six entries to be taken one beat a cycle
+  localparam VIS_BEATS = 6;
   localparam STREAK = 8;
   localparam SOURCE_VIS = 3'd4;
 
@@ -175,28 +178,36 @@ module xfb_axi_master (
   end
 
   // visibility write data buffer
-  reg [1:0] vis_read_pointer;
-  reg [1:0] vis_write_pointer;
+  // beats that granted bursts have reserved stay in the buffer until they are
+  // pushed, and the next burst is granted once all of its beats are in
+  reg [2:0] vis_read_pointer;
+  reg [2:0] vis_write_pointer;
   reg [2:0] vis_beats;
+  reg [2:0] vis_unreserved;
   wire [256*VIS_BEATS-1:0] vis_buffer_data;
   wire [32*VIS_BEATS-1:0] vis_buffer_strobe;
 
   wire vis_write = vis_wvalid && vis_wready;
   wire vis_pop;
+  wire grant_vis;
+  wire [1:0] vis_length;
   wire [2:0] vis_beats_next = vis_beats + {2'd0, vis_write} - {2'd0, vis_pop};
+  wire [2:0] vis_reserved = grant_vis ? {1'b0, vis_length} + 3'd1 : 3'd0;
 
   always @(posedge clk) begin
     if (reset) begin
-      vis_read_pointer <= 2'd0;
-      vis_write_pointer <= 2'd0;
+      vis_read_pointer <= 3'd0;
+      vis_write_pointer <= 3'd0;
       vis_beats <= 3'd0;
+      vis_unreserved <= 3'd0;
       vis_wready <= 1'b0;
     end else begin
       if (vis_write)
-        vis_write_pointer <= vis_write_pointer + 2'd1;
+        vis_write_pointer <= vis_write_pointer == VIS_BEATS - 1 ? 3'd0 : vis_write_pointer + 3'd1;
       if (vis_pop)
-        vis_read_pointer <= vis_read_pointer + 2'd1;
+        vis_read_pointer <= vis_read_pointer == VIS_BEATS - 1 ? 3'd0 : vis_read_pointer + 3'd1;
       vis_beats <= vis_beats_next;
+      vis_unreserved <= vis_unreserved + {2'd0, vis_write} - vis_reserved;
       vis_wready <= vis_beats_next < VIS_BEATS;
     end
   end
@@ -329,9 +340,12 @@ module xfb_axi_master (
   reg [7:0] candidate_end;
   reg [1:0] round_robin;
   wire hazard;
-  wire candidate_load = !candidate_valid || grant_capture || hazard;
+  wire pick_valid;
+  // a blocked candidate gives way only to another slot
+  wire candidate_load = !candidate_valid || grant_capture || (hazard && pick_valid);
 
   wire [3:0] eligible;
+  wire [3:0] linked;
   wire [7:0] clipped_length;
 
   generate
@@ -343,6 +357,7 @@ module xfb_axi_master (
 
       assign eligible[s] = burst_valid[s] && !(candidate_valid && candidate_slot == s) && (!barrier_active || remaining != 7'd0);
       assign clipped_length[2*s +: 2] = clip ? room : length;
+      assign linked[s] = length != 2'd0;
     end
   endgenerate
 
@@ -353,7 +368,7 @@ module xfb_axi_master (
   wire [2:0] rotated_eligible = eligible_twice[2:0];
   wire [1:0] pick_offset = rotated_eligible[0] ? 2'd0 : (rotated_eligible[1] ? 2'd1 : (rotated_eligible[2] ? 2'd2 : 2'd3));
   wire [1:0] pick = round_robin + 2'd1 + pick_offset;
-  wire pick_valid = eligible != 4'd0;
+  assign pick_valid = eligible != 4'd0;
   wire [34:0] pick_address = burst_address[35*pick +: 35];
   wire [1:0] pick_length = clipped_length[2*pick +: 2];
 
@@ -380,8 +395,16 @@ module xfb_axi_master (
   always @(posedge candidate_clock) begin
     candidate_slot <= pick;
     candidate_address <= pick_address;
-    candidate_length <= pick_length;
-    candidate_end <= {1'b0, pick_address[6:0]} + {6'd0, pick_length};
+  end
+
+  // a waiting candidate takes the lines that its slot links on meanwhile
+  wire [1:0] held_length = clipped_length[2*candidate_slot +: 2];
+  wire [1:0] length_next = candidate_load ? pick_length : held_length;
+  wire [6:0] line_next = candidate_load ? pick_address[6:0] : candidate_address[6:0];
+
+  always @(posedge clk) begin
+    candidate_length <= length_next;
+    candidate_end <= {1'b0, line_next} + {6'd0, length_next};
   end
 
   // hazard compare and grant, stage b
@@ -403,15 +426,16 @@ module xfb_axi_master (
   reg [2:0] job_source [0:1];
   reg [1:0] job_length [0:1];
   reg [1:0] job_valid;
+  reg [1:0] beat_count;
+  wire w_queue_full;
   reg aw_queue_full;
   reg [3:0] streak;
   reg [7:0] capture_granted;
   reg [7:0] capture_responded;
 
-  wire vis_job = (job_valid[0] && job_source[0] == SOURCE_VIS) || (job_valid[1] && job_source[1] == SOURCE_VIS);
   wire [3:0] vis_head = window_sent[3:0];
-  wire [1:0] vis_length = window_length[2*vis_head +: 2];
-  wire vis_waiting = window_sent != window_tail && !vis_job && vis_beats > {1'b0, vis_length};
+  assign vis_length = window_length[2*vis_head +: 2];
+  wire vis_waiting = window_sent != window_tail && vis_unreserved > {1'b0, vis_length};
   wire issue_room = !aw_queue_full && !job_valid[1];
   // fewer than 128 capture bursts without a response keep the fence compare unambiguous
   wire [7:0] capture_outstanding = capture_granted - capture_responded;
@@ -419,7 +443,16 @@ module xfb_axi_master (
   wire [4:0] streak_after = {1'b0, streak} + {3'd0, candidate_length} + 5'd1;
 
   assign grant_capture = candidate_valid && !hazard && issue_room && capture_room && (!vis_waiting || streak_after <= STREAK);
-  wire grant_vis = vis_waiting && issue_room && !grant_capture;
+
+  // a burst loading into the empty candidate register is granted in the next
+  // cycle, and a waiting visibility burst lets it go first while the W queue
+  // has a beat for that cycle or the burst links more than one line. for a
+  // single line with one beat or none queued the visibility burst goes,
+  // because W would idle otherwise.
+  wire capture_loading = !candidate_valid && pick_valid && streak < STREAK;
+  wire capture_backlog = (eligible & linked) != 4'd0;
+  wire w_covered = job_valid[0] && (beat_count != job_length[0] || w_queue_full);
+  assign grant_vis = vis_waiting && issue_room && !grant_capture && !(capture_loading && (w_covered || capture_backlog));
   wire issue = grant_capture || grant_vis;
 
   always @(posedge clk) begin
@@ -519,9 +552,6 @@ module xfb_axi_master (
   assign axi_awburst = 2'b01;
 
   // granted bursts in address order
-  reg [1:0] beat_count;
-  wire w_queue_full;
-
   wire w_push = job_valid[0] && !w_queue_full;
   wire w_last = beat_count == job_length[0];
   wire job_done = w_push && w_last;

@@ -35,7 +35,10 @@ module xfb_staging #(
   localparam MARGIN = 8;
   localparam HEAD_DEPTH = 4;
   localparam MACRO_DEPTH = 64;
-  localparam SIDE_DEPTH = 8;
+  // hold rises on the first side entry, because the stitcher must pause for
+  // the macro to drain at all when its lines come faster than one in two cycles
+  localparam SIDE_HOLD = 0;
+  localparam SIDE_DEPTH = SIDE_HOLD + MARGIN;
 
   genvar i;
   integer k;
@@ -76,7 +79,8 @@ module xfb_staging #(
 
   // routing
   wire macro_idle = macro_count == 7'd0 && !read_pending;
-  wire head_room = head_count + {2'b00, read_pending} < HEAD_DEPTH;
+  // a line popped this cycle frees its entry at the same edge
+  wire head_room = head_count + {2'b00, read_pending} < HEAD_DEPTH || beat_pop;
   wire to_head = in_valid && macro_idle && head_room;
   wire to_macro = in_valid && !to_head;
   wire macro_read = !in_valid && macro_count != 7'd0 && head_room;
@@ -106,12 +110,14 @@ module xfb_staging #(
   wire [6*SIDE_DEPTH-1:0] side_row;
   wire [35*SIDE_DEPTH-1:0] side_address;
   wire [8*SIDE_DEPTH-1:0] side_strobe;
+  wire [SIDE_DEPTH-1:0] side_sequential;
 
   generate
     for (i = 0; i < SIDE_DEPTH; i = i + 1) begin : side_entry
       reg [5:0] row;
       reg [34:0] address;
       reg [7:0] strobe;
+      reg sequential;
       wire entry_clock;
 
       xfb_clock_gate entry_gate (
@@ -125,17 +131,20 @@ module xfb_staging #(
         row <= macro_write_pointer + 6'd1;
         address <= in_address;
         strobe <= in_dword_strobe;
+        sequential <= in_sequential;
       end
 
       assign side_row[6*i +: 6] = row;
       assign side_address[35*i +: 35] = address;
       assign side_strobe[8*i +: 8] = strobe;
+      assign side_sequential[i] = sequential;
     end
   endgenerate
 
   // refilled line
   // a row without a side entry is a full line that follows the line before
-  // it. a line with an entry never continues the burst of the line before it.
+  // it. a line with an entry keeps the compare with its previous line, which
+  // is the line before it in the head queue too.
   reg [34:0] last_address;
   reg [5:0] side_head_row;
   reg [34:0] refill_address;
@@ -159,6 +168,7 @@ module xfb_staging #(
     for (k = 0; k < SIDE_DEPTH; k = k + 1) begin
       refill_address = refill_address | (side_address[35*k +: 35] & {35{side_read_select[k] && side_hit}});
       refill_strobe = refill_strobe | (side_strobe[8*k +: 8] & {8{side_read_select[k] && side_hit}});
+      refill_sequential = refill_sequential | (side_sequential[k] && side_read_select[k] && side_hit);
     end
   end
 
@@ -260,10 +270,7 @@ module xfb_staging #(
   end
 
   // head line
-  wire head_empty = head_count == 3'd0;
   wire [HEAD_DEPTH-1:0] second_select = {head_read_select[HEAD_DEPTH-2:0], head_read_select[HEAD_DEPTH-1]};
-  wire [HEAD_DEPTH-1:0] third_select = {second_select[HEAD_DEPTH-2:0], second_select[HEAD_DEPTH-1]};
-  wire [HEAD_DEPTH-1:0] fourth_select = {third_select[HEAD_DEPTH-2:0], third_select[HEAD_DEPTH-1]};
 
   always @(posedge clk) begin
     if (reset) begin
@@ -277,33 +284,45 @@ module xfb_staging #(
     end
   end
 
-  reg [34:0] front_address;
   reg [7:0] front_strobe;
   reg [255:0] front_data;
 
   always @(*) begin
-    front_address = 35'd0;
     front_strobe = 8'd0;
     front_data = 256'd0;
     for (k = 0; k < HEAD_DEPTH; k = k + 1) begin
-      front_address = front_address | (head_address[35*k +: 35] & {35{head_read_select[k]}});
       front_strobe = front_strobe | (head_strobe[8*k +: 8] & {8{head_read_select[k]}});
       front_data = front_data | (head_data[256*k +: 256] & {256{head_read_select[k]}});
     end
   end
 
   // burst descriptor
-  // an idle staging presents the arriving line at once, since it lands in
-  // the head queue at the same edge.
-  reg [2:0] taken_count;
+  // the burst opens at the first line not yet taken, so the next burst is
+  // offered while the lines of the one before it are popped. an arriving
+  // line is offered at once when every line in the head queue is taken,
+  // since it lands in the offered entry at the same edge.
+  reg [2:0] offer_count;
+  reg [HEAD_DEPTH-1:0] offer_select;
+  reg [34:0] offer_address;
 
-  wire bypass = to_head && head_empty;
-  wire run_one = head_count > 3'd1 && (head_link & second_select) != 4'd0;
-  wire run_two = run_one && head_count > 3'd2 && (head_link & third_select) != 4'd0;
-  wire run_three = run_two && head_count > 3'd3 && (head_link & fourth_select) != 4'd0;
+  wire [HEAD_DEPTH-1:0] offer_second = {offer_select[HEAD_DEPTH-2:0], offer_select[HEAD_DEPTH-1]};
+  wire [HEAD_DEPTH-1:0] offer_third = {offer_second[HEAD_DEPTH-2:0], offer_second[HEAD_DEPTH-1]};
+  wire [HEAD_DEPTH-1:0] offer_fourth = {offer_third[HEAD_DEPTH-2:0], offer_third[HEAD_DEPTH-1]};
 
-  assign burst_valid = taken_count == 3'd0 && (!head_empty || bypass);
-  assign burst_address = head_empty ? in_address : front_address;
+  always @(*) begin
+    offer_address = 35'd0;
+    for (k = 0; k < HEAD_DEPTH; k = k + 1)
+      offer_address = offer_address | (head_address[35*k +: 35] & {35{offer_select[k]}});
+  end
+
+  wire offer_empty = offer_count == 3'd0;
+  wire bypass = to_head && offer_empty;
+  wire run_one = offer_count > 3'd1 && (head_link & offer_second) != 4'd0;
+  wire run_two = run_one && offer_count > 3'd2 && (head_link & offer_third) != 4'd0;
+  wire run_three = run_two && offer_count > 3'd3 && (head_link & offer_fourth) != 4'd0;
+
+  assign burst_valid = !offer_empty || bypass;
+  assign burst_address = offer_empty ? in_address : offer_address;
   assign burst_length = run_three ? 2'd3 : (run_two ? 2'd2 : (run_one ? 2'd1 : 2'd0));
   assign beat_data = front_data;
 
@@ -313,13 +332,24 @@ module xfb_staging #(
     end
   endgenerate
 
+  // taken lines stay in the head queue until they are popped
+  wire [2:0] offer_taken = burst_take ? {1'b0, burst_take_length} + 3'd1 : 3'd0;
+
   always @(posedge clk) begin
-    if (reset)
-      taken_count <= 3'd0;
-    else if (burst_take)
-      taken_count <= {1'b0, burst_take_length} + 3'd1;
-    else if (beat_pop)
-      taken_count <= taken_count - 3'd1;
+    if (reset) begin
+      offer_count <= 3'd0;
+      offer_select <= {{HEAD_DEPTH-1{1'b0}}, 1'b1};
+    end else begin
+      offer_count <= offer_count + {2'b00, fill} - offer_taken;
+      if (burst_take) begin
+        case (burst_take_length)
+          2'd0: offer_select <= offer_second;
+          2'd1: offer_select <= offer_third;
+          2'd2: offer_select <= offer_fourth;
+          default: offer_select <= offer_select;
+        endcase
+      end
+    end
   end
 
   // lines not yet taken into a burst, counting one that arrives this cycle
@@ -341,7 +371,7 @@ module xfb_staging #(
     if (reset)
       hold <= 1'b0;
     else
-      hold <= macro_count_next > MACRO_DEPTH - MARGIN || side_count_next > SIDE_DEPTH - MARGIN;
+      hold <= macro_count_next > MACRO_DEPTH - MARGIN || side_count_next > SIDE_HOLD;
   end
 
 endmodule
