@@ -65,9 +65,7 @@ module xfb_axi_master (
 
   localparam WINDOW = 16;
   localparam VIS_PENDING = 32;
-  // a beat is counted from the cycle after its write to its push, the length
-  // of its burst plus one, and vis_wready is registered, so bursts of four
-  // beats need six entries to be taken one beat a cycle
+  // a beat stays counted for its burst length plus one cycle and vis_wready is registered, so four beats need six
   localparam VIS_BEATS = 6;
   localparam STREAK = 8;
   localparam SOURCE_VIS = 3'd4;
