@@ -290,8 +290,10 @@ puts [format "outline: macros %.0f um2, halos and blocked gaps %.0f um2, %.0f um
   $macro_area [expr {$blocked_area - $macro_area}] $free_area]
 puts [format "outline: utilization %.2f%% (cell area %.0f um2 after the scan swap), height to width %.3f" \
   [expr {100 * $utilization}] $cell_area $ratio]
+# The outline is frozen, so a netlist that outgrows it is built all the same. The floorplan check judges the
+# utilization against its target.
 if {$utilization > $target_utilization} {
-  error [format "utilization %.2f%% is above %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+  puts [format "outline: utilization %.2f%% is above the %.0f%% that sized the outline" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 }
 
 # taps

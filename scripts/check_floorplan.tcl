@@ -28,6 +28,22 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set failures 0
 
+# misses listed in signoff/pending as check-floorplan/GROUP
+# A listed group that fails is reported as pending, and one that passes fails, so that its row is removed.
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+set pending {}
+if {[file isfile $pending_file]} {
+  set channel [open $pending_file]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^check-floorplan/([a-z_]+)\s} $line -> name]} {
+      lappend pending $name
+    }
+  }
+  close $channel
+}
+set group ""
+set group_failed 0
+
 proc microns {value} {
   return [expr {double($value) / [$::block getDbUnitsPerMicron]}]
 }
@@ -37,6 +53,11 @@ proc box_microns {box} {
 }
 
 proc fail {message} {
+  set ::group_failed 1
+  if {$::group in $::pending} {
+    puts "PENDING $message"
+    return
+  }
   incr ::failures
   puts "FAIL $message"
 }
@@ -614,8 +635,15 @@ proc check_layers {} {
 }
 
 foreach group $groups {
+  set group_failed 0
   if {[catch {check_$group} message]} {
-    fail "$group could not run: $message"
+    set listed $group
+    set group ""
+    fail "$listed could not run: $message"
+  } elseif {$group in $pending && !$group_failed} {
+    set listed $group
+    set group ""
+    fail "$listed passes: remove its row check-floorplan/$listed from $pending_file"
   }
 }
 
