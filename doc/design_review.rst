@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later from the plan alone. After the re-spin of the staging units and the lanes, the changed specification was reviewed once more by a reviewer who had only the requirements and the specification (rows T3 to T8), and again after the change to the AXI and ingress port registers and the specification of the primitive-drop change (rows T9 to T13). Rows T1 and T2 came from the stitcher model and the lanes' own checks during the re-spin. A row whose fix reads open is not yet fixed. Its covering test shows the miss, which stands in ``signoff/pending``, and runs in ``make bench-lanes`` only, because coverage and mutants need every run of the sign-off bench to pass. Each finding below was worked through as a concrete case. The covering test is a run of the top-level testbench (``+test=NAME``), a Murphi model (``make model``) or a flow run recorded in ``runs/``.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later from the plan alone. After the re-spin of the staging units and the lanes, the changed specification was reviewed once more by a reviewer who had only the requirements and the specification (rows T3 to T8), and again after the change to the AXI and ingress port registers and the specification of the primitive-drop change (rows T9 to T13). Rows T1 and T2 came from the stitcher model and the lanes' own checks during the re-spin. A row whose fix reads open is not yet fixed. Its covering run is in the sign-off bench and fails, and the miss stands in ``signoff/pending``. Each finding below was worked through as a concrete case. The covering test is a run of the top-level testbench (``+test=NAME``), a Murphi model (``make model``) or a flow run recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +30,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R4
      - Alternating capture and visibility bursts give capture at most half the W beats, about 2.07 cycles a line against 2.0, and waiting for full bursts pushes latency to about 25 cycles.
      - high
-     - Capture has priority whenever a line is ready, bursts take the lines already queued, and a waiting visibility burst goes first after at most eight capture beats.
-     - ``workload`` (``line_cycles``), ``latency`` (``latency_cycles``)
+     - Capture takes W whenever a line is ready, and a waiting visibility burst goes after at most eight consecutive capture beats. It is held back for one cycle only for a capture burst that loads into an empty candidate register while W has a beat for the next cycle or more than one line is offered. A waiting candidate takes the lines that its slot links on meanwhile, staging offers a slot's next burst while the last one is sent, and visibility bursts go back to back from a data buffer of six beats. The runs pass: 2.000 cycles a line in the workload and beside one-beat or four-beat visibility bursts, with a visibility share of 0.500, 1.000 cycle a beat for visibility bursts alone, 3.995 to 4.002 cycles a vertex at strides of 18 to 28 dwords, and a latency of 13 cycles (15 at four lanes).
+     - ``workload`` (``line_cycles``), ``latency`` (``latency_cycles``, one and four buffers), ``vis_four``, ``vis_one``, ``vis_alone``, ``gap_strides``
    * - R5
      - A core drained while its chunk arrives needs a write and a read per beat on one port, 3.0 cycles a line, and its last beat is read too late for the latency budget.
      - high
@@ -115,18 +115,18 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - T4
      - After a long ``axi_wready`` stall leaves lines in the staging macro, a slot taking a line every two cycles keeps the single port busy with arrivals, refills get only the remaining cycles, and each partial line that enters the macro raises hold until it reaches the head queue. With a base 16 bytes off a line the reviewer estimates about 60% of the rated throughput until the stream pauses.
      - medium
-     - open. The rate does not fall after a stall. With one slot taking the whole vertex in draws of 16 vertices from a base 16 bytes off a line, the run measures 2.089 cycles a line before a W stall of 1,000 cycles and 2.086 from its end to the end of the stream, at every lane count. Queued lines leave at 1.90 cycles a line, and the cores are taken again 52 cycles after ``axi_wready`` rises. The interface document now gives the recovery (Performance, 144 cycles with one slot) and the specification the drain in bursts of two lines. The rated 2.0 is still missed in this stream, stall or not, because the partial line of each draw end enters the macro behind the two or three lines waiting in F and holds the stitcher until it is refilled, 1 to 5 cycles a draw.
-     - ``stall_rate`` (``make bench-lanes``)
+     - Staging offers a slot's next burst while the beats of the last one are popped, counts a line popped in the same cycle as room in F, and links a refilled partial line that follows the line before it. Hold rises on the first side-table entry, because the single-port macro cannot empty at a line every two cycles unless the stitcher pauses. With one slot taking the whole vertex in draws of 16 vertices from a base 16 bytes off a line, the run measures 2.000 cycles a line before a W stall of 1,000 cycles and 1.995 after it, at every lane count, and passes.
+     - ``stall_rate``
    * - T5
      - The latency bounds hold only for some layouts. Four slots that each close two lines on the final beat put eight lines on W and finish at cycle 18, and layouts that close more than one line a cycle leave tens of lines queued at the final beat.
      - medium
-     - open. Four slots that each close two lines on the final beat take 18 cycles at ``NUM_LANES`` 4 (bound 16), with one vertex and with seven, and 21 cycles with one vertex paced at 2 and 3 lanes (bound 20). A layout that closes two lines a beat in as many slots as lanes takes 16 cycles at 2 lanes, 34 at 3 and 46 at 4. The bound is kept as the requirements give it, and the specification names the layouts that exceed it.
-     - ``latency_lines`` (``make bench-lanes``), and ``latency`` for the layouts within the bound
+     - open. A paced draw of one vertex whose final beat closes two lines in each of four slots takes 21 cycles at 2 and 3 lanes (bound 20), and a layout that closes two lines a beat in as many slots as lanes takes 30 cycles at 3 lanes and 45 at 4 (bound 16). The bound is kept as the requirements give it, and the specification names the layouts that exceed it.
+     - ``latency_lines``, and ``latency`` for the layouts within the bound
    * - T6
      - Two slots bound before draw D1 over overlapping ranges, D1 writing through one and D2 through the other: D2 follows no BIND, so no barrier orders the slots, and during an L2 stall D2's line can leave before D1's line to the same address, against the interface document's rule that the later draw's data remains.
      - medium
-     - open. With no ``BIND`` between the draws and L2 stalled, 128 of 367 dwords that both draws write keep D1's data at every lane count, against the interface document's rule, which stands. Only a ``BIND`` raises the rebinding barrier. With a ``BIND`` of D2's slot between the draws, or D2 sent after the response of a ``FENCE`` behind D1, every such dword keeps D2's data. A decoder that compares each new binding with the other three slots over three cycles and raises the barrier at every draw while two ranges overlap passes ``overlap`` at every lane count, but it takes 729 cells in the command decoder, which brings the flow's synthesis to about 56.3% of the fixed outline's room against 56%, and the workload's line rate to 2.001 cycles at two lanes. It is not in the RTL, and a cheaper exact compare was not found.
-     - ``overlap`` (``make bench-lanes``)
+     - The decoder keeps a flag for each pair of slots whose bound ranges share a dword, loaded at every ``BIND`` of either slot, and the set of slots enabled by draws since the last barrier. A draw raises the rebinding barrier when a ``BIND`` came since the previous draw, or when one of its slots overlaps a different slot in that set. With no ``BIND`` between the draws and L2 stalled, no dword that both draws write keeps D1's data in either case of the run, at every lane count, and the run passes.
+     - ``overlap``
    * - T7
      - The progress limit was not specified closely enough to test: a LIMIT behind a DRAW that waits for the pending set is not read, a lowered limit during a wait had no defined outcome, and which cycles count as waiting was not stated.
      - medium

@@ -241,7 +241,7 @@ The timing models are written by OpenSTA's ``write_timing_model``, one corner in
 
 The models leave out the following, which the chip must take from elsewhere:
 
-- On-chip variation (5% on cells and nets, 10% on the SRAMs) and the block's clock uncertainty do not enter the models.
+- On-chip variation (5% on cells and nets), the derates of the SRAMs (1.53 late and 0.70 early) and the block's clock uncertainty do not enter the models.
 - The port budgets are in the written SDC files only.
 - The models are written with ideal input transitions, because OpenSTA counts the clock port's driving cell into every arc. On the routed layout of the first full pass (Runs, First full pass) at SS, a ``BUFx2_ASAP7_75t_L`` driving ``clk`` added about 55 ps to every clock-to-output arc and to the insertion delays, and moved setup and hold by about 40 ps.
 - Every setup and hold check is a single value, independent of the input transition.
@@ -251,7 +251,7 @@ The models leave out the following, which the chip must take from elsewhere:
 Estimates
 ---------
 
-The SRAMs have only a typical Liberty view, which is used at every corner. The following figures therefore rest on it and are estimates: the static IR drop, which takes 3 mW in each SRAM in place of a figure from the views, the internal setup and hold slack of paths through the SRAMs, and, through the typical pin capacitance of the SRAMs' clock pins, the clock-tree insertion delays in the timing models at SS and FF.
+The SRAMs have only a typical Liberty view, which is used at every corner with the macros derated by 1.53 late and 0.70 early, the spread of the kit's own cells between TT and the slow and fast corners. The following figures therefore rest on it and are estimates: the static IR drop, which takes 3 mW in each SRAM in place of a figure from the views, the internal setup and hold slack of paths through the SRAMs, and, through the typical pin capacitance of the SRAMs' clock pins, the clock-tree insertion delays in the timing models at SS and FF.
 
 Pin order
 ---------

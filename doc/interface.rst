@@ -278,9 +278,11 @@ Captured data leaves as INCR bursts of one to four 32-byte lines with ``axi_awid
 
    * - Case
      - Outcome
-   * - Two capture writes to one byte (a buffer rebound over memory that an earlier draw wrote, or two slots bound over one range in different draws)
-     - The later draw's data remains. All capture bursts use one ID, and a draw that rebinds a slot holds its lines until every line staged before it has been sent.
-   * - Two slots bound over one range within one draw
+   * - Two capture writes to one byte in different draws (a buffer rebound over memory that an earlier draw wrote)
+     - The later draw's data remains. All capture bursts use one ID, and a draw that follows a ``BIND`` holds its lines until every line staged before it has been sent.
+   * - Two slots bound over overlapping ranges, a draw through each
+     - The draws are ordered and the later draw's data remains, with no ``BIND`` needed between them.
+   * - Two slots bound over overlapping ranges within one draw
      - Not specified.
    * - A capture write to bytes of a visibility burst accepted earlier on ``vis_aw``
      - The capture data remains. The capture burst is not sent until the visibility burst's write response has returned from L2.
@@ -305,7 +307,7 @@ Every valid and ready output is low from the fifth rising edge of ``clk`` at whi
 Performance
 -----------
 
-The block has ``NUM_LANES`` packer lanes (2, 3 or 4, fixed when it is built). With all four cores streaming, enabled slots that together take the whole vertex and number no more than the lanes, and L2 always ready, the block writes one 32-byte line every two cycles, which is 16 bytes per cycle, and the visibility stream uses the remaining W beats. A draw that enables more slots than there are lanes is drained at half that rate, one beat every two cycles, so with its slots taking the whole vertex the block writes one 32-byte line every four cycles. Capture-to-write latency, from the handshake of a draw's final data beat to the W handshake of that draw's last line, with every earlier chunk drained, the block otherwise idle and L2 ready, is at most 16 cycles for a draw that enables no more slots than there are lanes. A draw that enables more slots than lanes is drained at half rate, so the beats of its final chunk fall behind the link by one cycle each, and its latency is at most 17 cycles plus the number of beats of its final chunk ahead of the final beat.
+The block has ``NUM_LANES`` packer lanes (2, 3 or 4, fixed when it is built). With all four cores streaming, enabled slots that number no more than the lanes, and L2 always ready, the block drains one beat a cycle, which is 16 captured bytes a cycle or a 64-byte vertex every four cycles, for every stride, offset, first dword and base, as long as the enabled slots together make no more than one line a cycle. With packed records that together take the whole vertex, from a line-aligned base, that is one 32-byte line every two cycles. The visibility stream uses the W beats that capture leaves, and every W beat when capture is idle. A draw that enables more slots than there are lanes is drained at half that rate, one beat every two cycles, so with such records it writes one 32-byte line every four cycles. Capture-to-write latency, from the handshake of a draw's final data beat to the W handshake of that draw's last line, with every earlier chunk drained, the block otherwise idle and L2 ready, is at most 16 cycles for a draw that enables no more slots than there are lanes. A draw that enables more slots than lanes is drained at half rate, so the beats of its final chunk fall behind the link by one cycle each, and its latency is at most 17 cycles plus the number of beats of its final chunk ahead of the final beat.
 
 In a stream of draws that are not paced and whose data already waits in the rings, a draw of one vertex takes at most eight cycles, a draw of zero chunks adds at most eight cycles, and draws of two vertices or more lose no cycle to the start of the next draw. A paced draw of v vertices takes at most 8v + 1 cycles. A ``QUERY``, a ``FENCE`` and a draw that follows a ``BIND`` each start at least 16 cycles after the previous one of them, so a stream of one-vertex or two-vertex draws with a ``BIND`` before each takes 16 cycles a draw.
 

@@ -18,7 +18,7 @@ Clocks, modes and reset
    * - Uncertainty
      - 30 ps setup, 8 ps hold, in both modes
    * - Corners
-     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C), 5% OCV on cells and nets, TT for power
+     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C), 5% OCV on cells and nets, the SRAMs derated as in Memories, TT for power
    * - Reset
      - ``rst_n``, active low, asynchronous to ``clk``
    * - Scan
@@ -62,7 +62,7 @@ Units
      - capture and visibility arbitration, hazard window, write-response queues, fences, rebinding barrier
    * - ``xfb_cmd_decode``
      - 1
-     - command framing and checks, editing and pending settings sets, command items with the pacing mark
+     - command framing and checks, editing and pending settings sets, range overlap flags, command items with the pacing and barrier marks
    * - ``xfb_query``
      - 1
      - status register, query snapshots, fence and error packets on the response link
@@ -72,7 +72,7 @@ Units
 Size
 ----
 
-The plan gave about 48,000 standard cells. The flow's synthesis gives 70,190 standard cells at ``NUM_LANES`` 2, 72,651 at 3 and 76,111 at 4 (runs, Re-spin synthesis), so the block is built with 2 lanes, the value nearest the plan, and the planned size is corrected to the split below. A lane with two contexts costs about 3,700 cells more than a lane with one, so two lanes save only about 6,000 cells against four.
+The plan gave about 48,000 standard cells. The flow's synthesis gives 70,190 standard cells at ``NUM_LANES`` 2, 72,651 at 3 and 76,111 at 4 (runs, Re-spin synthesis), so the block is built with 2 lanes, the value nearest the plan, and the planned size is corrected to the split below. A lane with two contexts costs about 3,700 cells more than a lane with one, so two lanes save only about 6,000 cells against four. The RTL has grown since that synthesis, by the command decoder's overlap flags, two more entries of the visibility data buffer and a follow bit in each side-table entry, and the flow has not yet synthesized it, so the counts below are those of the earlier netlist.
 
 .. list-table:: Cells by unit at ``NUM_LANES`` 2 (hierarchical count, so the total differs from the flat synthesis)
    :header-rows: 1
@@ -131,7 +131,7 @@ Memories
      - 4
      - one per slot, a FIFO of up to 64 lines behind the head queue
 
-Every macro has a single port and sits behind a wrapper (``xfb_sram_256x64``, ``xfb_sram_256x32``, ``xfb_sram_64x256``). Simulation uses the project's own models, which write the data and return the read word one cycle after the address. The Liberty views of the macros are typical only, so every timing figure through a macro carries a 10% derate and is an estimate.
+Every macro has a single port and sits behind a wrapper (``xfb_sram_256x64``, ``xfb_sram_256x32``, ``xfb_sram_64x256``). Simulation uses the project's own models, which write the data and return the read word one cycle after the address. The Liberty views of the macros are typical only. The kit's own cells run about 1.3 to 1.5 times slower at SS and 0.7 to 0.8 times as fast at FF as at TT (a median of 1.39 and 0.755 over every delay table entry of the LVT, RVT and SLVT libraries), so the constraints of both modes derate the macros by 1.53 late and 0.70 early at every corner, in place of the OCV derate. Every timing figure through a macro is therefore an estimate. The slacks of each macro's read and write paths at SS and FF are reported on their own by the SRAM path report (``make sram-paths``).
 
 The chunk-buffer port is shared by the ingress writes and the stitcher's reads, and reads win. A chunk's beats lie back to back in the ring, so a chunk's start is the ring write pointer when its header arrives and is not stored. A beat becomes readable in the cycle it enters the ingress write register, and the stitcher's read of it comes one cycle later, when the beat is being written to the macro or has just been written. The ingress keeps a copy of the last beat written and returns that copy when the read asks for it, instead of reading the macro. Each beat then uses the port once, and a chunk drained while it arrives runs at one beat a cycle. Ring pointers have a wrap bit, so a full ring differs from an empty one.
 
@@ -181,6 +181,8 @@ Pacing
 ~~~~~~
 
 A draw that enables more slots than ``NUM_LANES`` is paced. The decoder marks the draw's item, and while a paced draw is drained the stitcher issues no beat in the cycle after a beat. The crossbar presents each paced beat to every lane twice, first for context 0 and in the next cycle, marked as the repeat, for context 1. A lane with one context ignores the repeat. The last beat of a paced draw carries no tag, and no tag is issued in the cycle after it, so the next tag enters the lanes one cycle after the repeat of that beat at the earliest. Both rules are needed so that every line of the paced draw has left the lanes when the next tag leaves them, as described below. A draw that is not paced drains one beat a cycle with no bubble at chunk switches, and none at draw switches when the earlier draw has at least two vertices.
+
+A draw drains at the rate in the table below for every stride, offset, first dword and base, as long as its enabled slots together make no more than one line a cycle. The column of cycles for each 32-byte line holds for packed records from a line-aligned base.
 
 .. list-table:: Capture rate, enabled slots together taking the whole vertex
    :header-rows: 1
@@ -252,20 +254,26 @@ Each slot's staging keeps its lines in arrival order in a head queue F of four l
      - ``macro_count``
    * - Side table
      - 8 (``SIDE_DEPTH``)
-     - macro row (6 bits), line address (35), dword strobes (8)
+     - macro row (6 bits), line address (35), dword strobes (8), follow bit (1)
      - ``side_count``
 
-A line from the lane goes to F when the macro holds no line, no refill read is pending and F has room. Otherwise it is written to the macro. Lines are refilled from the macro into F in order. The macro has a single port and a line from the lane always wins it, because the lane cannot be stalled, so a refill read waits for a cycle without an arriving line. The read is issued only while F has room for one more line beyond those in it and the one being refilled, and its data is written into F one cycle after the address. Room is counted from registered counts, so a line that leaves F frees its entry from the next cycle on.
+A line from the lane goes to F when the macro holds no line, no refill read is pending and F has room. Otherwise it is written to the macro. Lines are refilled from the macro into F in order. The macro has a single port and a line from the lane always wins it, because the lane cannot be stalled, so a refill read waits for a cycle without an arriving line. F has room when its lines and a pending refill number fewer than four, or when one of its lines is popped in the same cycle, because the popped entry is free at the same edge. A refill read is issued only while F has room, and its data is written into F one cycle after the address.
 
-F is written at its write pointer and read through a 4:1 multiplexer at its read pointer, and it never shifts. Each entry has a clock gate of its own. Every clock-gate enable in staging comes from the unit's registers, or from the lane's registered ``in_valid``, through a few gates, and none depends on the AXI master's pop or take in the same cycle. The strobes of a line cover whole dwords, so staging keeps one strobe a dword, taken from ``in_strobe[4k]`` for dword k, and widens it again on ``beat_strobe``. The link bit of a line is set when its address is the address of the line before it plus one and it does not start a 4 KB page.
+F is written at its write pointer and read through a 4:1 multiplexer at its read pointer, and it never shifts. Each entry has a clock gate of its own. Every clock-gate enable in staging comes through a few gates from the unit's registers, the lane's registered ``in_valid`` and the AXI master's pop, which the master decodes from its job and W queue registers. No enable depends on the master's take in the same cycle. The strobes of a line cover whole dwords, so staging keeps one strobe a dword, taken from ``in_strobe[4k]`` for dword k, and widens it again on ``beat_strobe``. The link bit of a line is set when its address is the address of the line before it plus one and it does not start a 4 KB page.
 
-A line written to the macro opens a side-table entry when it is partial or does not follow the line before it. Such a line has its link bit clear when it is refilled, so it never continues the burst of the line before it. Entries are kept in row order. When a line is refilled, its row is compared with the row of the oldest entry. On a match the line takes its address and strobes from that entry, which is then freed. Otherwise the line is a full line that follows the line before it, and its address is the address of the last line written into F plus one. The free entry at the tail of the side table is written on every macro write and kept only for a line that opens an entry, so the address compare stays out of the clock-gate enables.
+A line written to the macro opens a side-table entry when it is partial or does not follow the line before it. The entry keeps the line's row, address and strobes, and its follow bit, the compare of its address with the line before it. Entries are kept in row order. When a line is refilled, its row is compared with the row of the oldest entry. On a match the line takes its address, strobes and follow bit from that entry, which is then freed, so a refilled partial line that follows the line before it is linked into that line's burst. Otherwise the line is a full line that follows the line before it, and its address is the address of the last line written into F plus one. The free entry at the tail of the side table is written on every macro write and kept only for a line that opens an entry, so the address compare stays out of the clock-gate enables.
 
-A capture burst holds the line at the head of F and the linked lines behind it that are already in F, one to four, so it never crosses a 4 KB boundary and never waits for the macro. When F, the macro and the refill read are all empty, an arriving line is presented as a burst in the same cycle, since it lands in F at the same edge. ``lines_queued`` counts the lines of a slot that are not yet taken into a burst, including a line that arrives in the current cycle. All capture bursts use AXI ID 0, so L2 completes them in order. Lines of one binding never overlap, so the order between slots matters only across a rebinding. A draw that rebinds a slot holds every line staged after its tag until every line staged before it has been sent.
+A capture burst opens at the first line in F that no burst has taken yet and holds the linked lines behind it that are already in F, one to four, so it never crosses a 4 KB boundary and never waits for the macro. Taken lines stay in F until their beats are popped, so a slot's next burst is offered while the beats of the one before it are sent. When every line in F has been taken, a line that arrives into F is offered as a burst in the same cycle, since it lands in F at the same edge. ``lines_queued`` counts the lines of a slot that are not yet taken into a burst, including a line that arrives in the current cycle. All capture bursts use AXI ID 0, so L2 completes them in order.
 
-Staging raises its registered hold when, after the current cycle's arrivals, refills and releases, the macro will have fewer than eight free rows or the side table will have fewer than eight free entries. The stitcher stops issuing beats while any hold is high. Eight is the margin. Seven beats can still reach the lanes after the last cycle with hold low, the beat issued in that cycle and one in each of the six registers between issue and the staging input (the stitcher model's counterexample, Anafi-XFB protocol models, shows all seven). Their 112 bytes close at most six lines of one slot, four full lines and one partial line at each of at most two vertex ends, and a lane with two contexts can hold two more lines in its spill entries. A cycle with hold low therefore starts with at most 56 lines in the macro and an empty side table, and the eight lines that can still arrive fit in both. Every arriving line may need a side-table entry, so eight entries is the smallest side table that never refuses a line, and the stitcher is held for as long as a line with an entry waits in the macro. A stage added between the stitcher and the staging input needs a larger margin.
+Lines of one binding never overlap, so the order between slots matters only where two bound ranges overlap. The decoder keeps a flag for each pair of slots, set when both sizes are non-zero and the two ranges (base to base plus size) share a dword. A ``BIND`` of a slot loads the flags of its three pairs from a compare of the new range with the ranges of the other slots, so a draw reads registered flags only. The decoder also keeps the set of slots enabled by draws since the last barrier. A draw raises the rebinding barrier when a ``BIND`` came since the previous draw, or when one of its enabled slots overlaps a different slot in that set. A draw that raises the barrier replaces the set with its own enabled slots, and any other draw adds its slots to the set. The barrier holds every line staged after the draw's tag until every line staged before it has been sent. Only a ``BIND`` clears a slot's write offset and counters.
 
-After L2 has held W, the lines queued in a slot's macro leave in bursts of two lines, one burst every four cycles, which is also the rate at which a streaming slot receives lines. A slot that goes on streaming therefore keeps the lines queued during the stall until its stream pauses, and its line rate is the same as before the stall. The stitcher stays held after the stall until every line with a side-table entry has been refilled into F, at most 64 lines at two cycles each, and the head queue, the registered hold and the ingress take 16 cycles more.
+Staging raises its registered hold when, after the current cycle's arrivals, refills and releases, the macro will have fewer than eight free rows or the side table will hold any entry. The stitcher stops issuing beats while any hold is high. Eight is the margin. Seven beats can still reach the lanes after the last cycle with hold low, the beat issued in that cycle and one in each of the six registers between issue and the staging input (the stitcher model's counterexample, Anafi-XFB protocol models, shows all seven). Their 112 bytes close at most six lines of one slot, four full lines and one partial line at each of at most two vertex ends, and a lane with two contexts can hold two more lines in its spill entries. A cycle with hold low therefore starts with at most 56 lines in the macro and an empty side table, and the eight lines that can still arrive fit in both. A stage added between the stitcher and the staging input needs a larger margin.
+
+The hold on the first side-table entry is needed because the macro has a single port. While the macro holds lines, every arriving line must pass through it as well, and a refill read gets only a cycle without an arriving line, so at a line every two cycles or faster the macro cannot empty unless the stitcher pauses. A line with an entry (partial, or not following the line before it) holds the stitcher until it has been refilled, and that is the pause. With one slot streaming after a W stall, a hold from the first entry gives 1.995 cycles a line, a hold from the second 1.994 with one entry more, a hold from the third 2.066 and one from the ninth 2.070. The side table has the hold threshold plus the margin, because every line that can still arrive after the last cycle with hold low may need an entry:
+
+``SIDE_DEPTH`` = ``SIDE_HOLD`` + ``MARGIN`` = 0 + 8 = 8 entries
+
+After L2 has held W, a slot that goes on streaming receives a line every two cycles and refills a line from the macro in each cycle without an arrival. It therefore keeps the lines queued during the stall until its stream pauses, and its line rate is the same as before the stall. The stitcher stays held after the stall until every line with a side-table entry has been refilled into F, at most 64 lines at two cycles each, and the head queue, the registered hold and the ingress take 16 cycles more.
 
 .. list-table::
    :header-rows: 1
@@ -275,15 +283,31 @@ After L2 has held W, the lines queued in a slot's macro leave in bursts of two l
      - Reason
    * - ``head_count``
      - 4
-     - a line enters F only while F has room for it, counting a pending refill
+     - a line enters F only while F has room for it, counting a pending refill and a line popped in the same cycle
    * - ``macro_count``
      - 64
      - at most 56 lines in a cycle with hold low, and at most eight more lines
    * - ``side_count``
      - 8
-     - empty in a cycle with hold low, and at most eight more lines
+     - empty in a cycle with hold low, since hold rises on the first entry, and at most eight more lines
 
-Visibility bursts use AXI ID 1. A visibility burst enters the 16-entry hazard window when it is accepted on ``vis_aw`` and leaves it at its L2 write response. A capture burst whose range overlaps a valid entry neither requests nor holds the W channel, so the visibility burst ahead of it always proceeds. A visibility burst is granted only when all its beats are inside the block. Capture has priority on W whenever a line is ready, and a waiting visibility burst goes first after eight consecutive capture beats. Write responses go to a queue for each source, so a stalled ``vis_bready`` never stops ``axi_bready``.
+Visibility bursts use AXI ID 1. A visibility burst enters the 16-entry hazard window when it is accepted on ``vis_aw`` and leaves it at its L2 write response. Its beats wait in the visibility data buffer, and it is granted only when all its beats are inside the block and not reserved by a visibility burst granted before it, so visibility bursts go back to back. Write responses go to a queue for each source, so a stalled ``vis_bready`` never stops ``axi_bready``.
+
+The capture candidate register holds the burst of one slot, picked round robin among the slots that offer one. A candidate that waits takes the lines that its slot links on in the meantime, within the barrier's clip and the 4 KB page. A candidate whose range overlaps a valid window entry is not granted, and it stays in the register unless another slot offers a burst to take its place. It never holds back the visibility grant, so the visibility burst ahead of it always proceeds.
+
+Capture takes W whenever a line is ready, within the eight-beat rule. While a visibility burst waits, a capture burst is granted only when the run of capture beats since the last visibility grant stays at eight or fewer with it. A waiting visibility burst is therefore sent after at most eight consecutive capture beats. In a cycle without a capture grant the waiting visibility burst is granted, unless all of the following hold, in which case it is held back for that one cycle:
+
+- the candidate register is empty and a capture burst is loading into it, which can be granted in the next cycle
+- fewer than eight capture beats have been sent since the last visibility grant
+- the bursts already granted still have a beat for W in the next cycle, or a slot that can load offers a burst of more than one line
+
+With a single line loading and nothing else for W the visibility burst goes, so W does not idle beside it.
+
+The visibility data buffer has six entries (``VIS_BEATS``). A burst of n beats is granted at the earliest in the cycle after its last beat is written and pushes one beat a cycle from the cycle after that, so each beat is held for n + 1 cycles after its write. ``vis_wready`` is registered, so a freed entry is written again one cycle after its push at the earliest. An entry is then busy for n + 2 cycles from one write to the next, and one beat a cycle needs n + 2 entries:
+
+``VIS_BEATS`` = 4 + 2 = 6 entries for bursts of four beats
+
+Five entries give 1.25 cycles a beat with four-beat bursts.
 
 The W channel is fed from a two-entry queue. A beat is pushed into the entry at the write pointer when the queue is not full, and ``axi_wdata``, ``axi_wstrb`` and ``axi_wlast`` show the entry at the read pointer, so ``axi_wready`` moves only the pointers, the valid flags and ``axi_wvalid``. A first beat of a burst waits at the head with ``axi_wvalid`` low until the burst has entered the AW output register, so ``axi_awvalid`` is high with its address no later than the beat is shown, and the W channel never waits for ``axi_awready``, which L2 may hold until it sees ``axi_wvalid``. The AW channel keeps an output register with a skid register behind it. The skid register takes every granted burst, and the output register has a plain load enable, because its load depends on ``axi_awready``. The shader-core ingress keeps ``scN_valid`` out of its data gates in the same way. The main register is clocked when it is free (empty, or its beat is taken in this cycle) and either the skid holds a beat or ``scN_ready`` is high. The skid register is clocked when ``scN_ready`` is high and the main register is not free. Only the valid flags follow ``scN_valid``, so a cycle without a beat loads a register that is then marked empty, and a held beat is never overwritten.
 
@@ -292,9 +316,11 @@ A fence records how many lines each slot holds when its tag arrives. It is answe
 Throughput
 ----------
 
-A vertex is 64 bytes, four beats of 16 bytes. The stitcher drains one beat a cycle with no bubble at chunk switches or after a draw of two vertices or more, which is 16 bytes a cycle, or one 32-byte line every two cycles when the enabled slots together take the whole vertex. Each core's link can deliver one beat a cycle, so with four cores streaming the drain rate is the limit. A chunk header is consumed at the ingress and never reaches the beat pipeline.
+A vertex is 64 bytes, four beats of 16 bytes. The stitcher drains one beat a cycle with no bubble at chunk switches or after a draw of two vertices or more, which is 16 bytes a cycle, or one 32-byte line every two cycles with packed records from a line-aligned base that together take the whole vertex. Each core's link can deliver one beat a cycle, so with four cores streaming the drain rate is the limit. A chunk header is consumed at the ingress and never reaches the beat pipeline.
 
-On the W channel capture then uses one beat in two, and the visibility-stream writer takes the remaining beats. Capture has priority whenever a line is ready, so capture is never held for more than the length of the one visibility burst (at most four beats) that had the channel when its line formed. The flop queues absorb that wait.
+On the W channel capture uses one beat for each line that it writes, one beat in two with packed records, and the visibility-stream writer takes the remaining beats, or every beat when capture is idle. Capture takes W whenever a line is ready, within the eight-beat rule given under Staging and the AXI master. With packed records the flop queues absorb the waits for visibility bursts, and capture keeps one line every two cycles beside them.
+
+The eight-beat rule leaves capture at least eight of every twelve W beats beside four-beat visibility bursts that always wait. One slot whose records leave gaps does not reach that rate beside such bursts, because its lines spill into the staging macro while visibility bursts hold W, and the single port of the macro then limits the slot to half a line a cycle. At a stride of 22 dwords, 2.75 lines a vertex, the eight-beat rule would allow 4.125 cycles a vertex, and the slot drains at 5.7. This is a limit of the design. The figure was measured in a simulation outside the testbench's runs, and no bench run covers the case.
 
 Latency
 -------
