@@ -115,12 +115,12 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - T4
      - After a long ``axi_wready`` stall leaves lines in the staging macro, a slot taking a line every two cycles keeps the single port busy with arrivals, refills get only the remaining cycles, and each partial line that enters the macro raises hold until it reaches the head queue. With a base 16 bytes off a line the reviewer estimates about 60% of the rated throughput until the stream pauses.
      - medium
-     - Staging offers a slot's next burst while the beats of the last one are popped, counts a line popped in the same cycle as room in F, and links a refilled partial line that follows the line before it. Hold rises on the first side-table entry, because the single-port macro cannot empty at a line every two cycles unless the stitcher pauses. With one slot taking the whole vertex in draws of 16 vertices from a base 16 bytes off a line, the run measures 2.000 cycles a line before a W stall of 1,000 cycles and 1.995 after it, at every lane count, and passes.
+     - Staging offers a slot's next burst while the beats of the last one are popped, counts a line popped in the same cycle as room in F, and links a refilled partial line that follows the line before it. Hold rises on the first side-table entry, because the single-port macro cannot empty at a line every two cycles unless the stitcher pauses. With one slot taking the whole vertex in draws of 16 vertices from a base 16 bytes off a line, the run measures 2.000 cycles a line before a W stall of 1,000 cycles and 1.995 after it, at every lane count, and passes. Queued lines leave at 1.15 cycles a line, and the cores are taken again 33 cycles after ``axi_wready`` rises.
      - ``stall_rate``
    * - T5
      - The latency bounds hold only for some layouts. Four slots that each close two lines on the final beat put eight lines on W and finish at cycle 18, and layouts that close more than one line a cycle leave tens of lines queued at the final beat.
      - medium
-     - open. A paced draw of one vertex whose final beat closes two lines in each of four slots takes 21 cycles at 2 and 3 lanes (bound 20), and a layout that closes two lines a beat in as many slots as lanes takes 30 cycles at 3 lanes and 45 at 4 (bound 16). The bound is kept as the requirements give it, and the specification names the layouts that exceed it.
+     - open. Four slots that each close two lines on the final beat take 18 cycles at ``NUM_LANES`` 4 (bound 16), with one vertex and with seven, and 21 cycles with one vertex paced at 2 and 3 lanes (bound 20). A layout that closes two lines a beat in as many slots as lanes takes 14 cycles at 2 lanes, 30 at 3 and 45 at 4 (bound 16). The bound is kept as the requirements give it, and the specification names the layouts that exceed it.
      - ``latency_lines``, and ``latency`` for the layouts within the bound
    * - T6
      - Two slots bound before draw D1 over overlapping ranges, D1 writing through one and D2 through the other: D2 follows no BIND, so no barrier orders the slots, and during an L2 stall D2's line can leave before D1's line to the same address, against the interface document's rule that the later draw's data remains.
