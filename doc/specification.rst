@@ -72,7 +72,7 @@ Units
 Size
 ----
 
-The plan gave about 48,000 standard cells. The flow's synthesis gives 70,190 standard cells at ``NUM_LANES`` 2, 72,651 at 3 and 76,111 at 4 (runs, Re-spin synthesis), so the block is built with 2 lanes, the value nearest the plan, and the planned size is corrected to the split below. A lane with two contexts costs about 3,700 cells more than a lane with one, so two lanes save only about 6,000 cells against four. The RTL has grown since that synthesis, by the command decoder's overlap flags, two more entries of the visibility data buffer and a follow bit in each side-table entry, and the flow has not yet synthesized it, so the counts below are those of the earlier netlist.
+The plan gave about 48,000 standard cells. The flow's synthesis gives 70,190 standard cells at ``NUM_LANES`` 2, 72,651 at 3 and 76,111 at 4 (runs, Re-spin synthesis), so the block is built with 2 lanes, the value nearest the plan, and the planned size is corrected to the split below. A lane with two contexts costs about 3,700 cells more than a lane with one, so two lanes save only about 6,000 cells against four. The RTL has grown since that synthesis, by the command decoder's overlap flags, two more entries of the visibility data buffer and a follow bit in each side-table entry, and the counts below are those of the earlier netlist.
 
 .. list-table:: Cells by unit at ``NUM_LANES`` 2 (hierarchical count, so the total differs from the flat synthesis)
    :header-rows: 1
