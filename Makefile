@@ -316,7 +316,7 @@ bench-lanes:
 					level=$${key%%:*}; rest=$${key#*:}; \
 					case "$(BENCH_LEVEL)" in $$level) ;; *) continue ;; esac; \
 					[ "$${rest%%:*}" = bench ] || continue; \
-					case "$$name" in $${rest#*:}) echo "$${text%%:*}" ;; esac; \
+					pattern=$${rest#*:}; case "$$name" in $${pattern#run/}) echo "$${text%%:*}" ;; esac; \
 				done); \
 				failed=$$(sed -n 's/^test \([a-z_]*\): [0-9]* checks failed$$/\1/p' $$log); \
 				if [ $$code -eq 0 ] && [ -n "$$pending" ] && [ -n "$$failed" ] && \

@@ -44,12 +44,8 @@
    "+test=workload",
    "+test=latency,four_slots,latency_lines",
    "+test=order,short_draws",
-   "+test=layouts,stall_rate",
-   "+test=hazard,aw_after_w,vis_share",
-   "+test=vis_four",
-   "+test=vis_one",
-   "+test=vis_alone",
-   "+test=gap_strides",
+   "+test=layouts,stall_rate,gap_strides",
+   "+test=hazard,aw_after_w,vis_share,vis_four,vis_one,vis_alone",
    "+test=rebind,overlap",
    "+test=backpressure",
    "+test=errors,timeout",

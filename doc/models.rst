@@ -45,7 +45,7 @@ A vertex is one 16-byte record, so a line holds two vertices and every draw end 
    Hazard window                   16 bursts     1 burst
    Visibility bursts without vis_b 32            2
    Visibility burst length         1 to 4 beats  1 or 2 beats
-   Visibility data buffer          4 beats       2 beats
+   Visibility data buffer          6 beats       2 beats
    Capture burst                   1 to 4 lines  1 or 2 lines
    Capture beats before a grant    8             2
    Staging queue                   64 lines      3 lines
@@ -141,7 +141,7 @@ Writing the models required the following rules, which the specification did not
 - Query and fence responses carry their tags. The order of a query result against a fence response is free.
 - The fence keeps a mark per slot (lines staged before its tag) and is answered when every slot has that many lines with write responses. A single count over all slots is not enough, because lines of different slots leave staging out of their staging order.
 - A capture burst is granted only while the master can still track its write response. A capture burst is granted only if it keeps the run of capture beats within the limit of eight while a visibility burst waits, otherwise the visibility burst goes first.
-- The visibility data buffer holds at least one longest burst (four beats), because a burst is granted only with all its beats inside the block.
+- The visibility data buffer holds at least one longest burst, because a burst is granted only with all its beats inside the block. The model's two beats are that bound. The RTL's six beats (Anafi-XFB specification, AXI master) also let bursts follow each other one beat a cycle, which the model does not check.
 - Ring space is freed one beat at a time as the stitcher drains it. The beat pipeline stops when a slot's staging queue cannot take two more lines (a flushed partial line and a new one). In the RTL the stitcher stops issuing beats instead, and staging has room for the lines still in flight.
 - The stitcher sees the staging hold register in the cycle in which it is high, with no register of its own in between. An item in a cycle of its own waits for hold to be low like a beat, although a tag makes no line.
 - The first beat of a paced draw may follow the last beat of a draw that is not paced in the next cycle, because that beat passes the lanes once.

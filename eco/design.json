@@ -44,12 +44,8 @@
    "+test=workload",
    "+test=latency,four_slots,latency_lines",
    "+test=order,short_draws",
-   "+test=layouts,drop_bound,drop_overrun,drop_leftover,drop_slots,stall_rate",
-   "+test=hazard,aw_after_w,vis_share",
-   "+test=vis_four",
-   "+test=vis_one",
-   "+test=vis_alone",
-   "+test=gap_strides",
+   "+test=layouts,drop_bound,drop_overrun,drop_leftover,drop_slots,stall_rate,gap_strides",
+   "+test=hazard,aw_after_w,vis_share,vis_four,vis_one,vis_alone",
    "+test=rebind,drop_bind,drop_query,overlap",
    "+test=backpressure",
    "+test=errors,timeout",
