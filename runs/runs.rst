@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run of the flow on the full-size design at 0.9375 ns. Setup figures are at the SS corner and hold figures at the FF corner, with 5% OCV, 10% on the SRAMs and 30 ps (setup) or 8 ps (hold) of uncertainty. Before the clock tree, clocks are ideal. Overflow is the global router's total, and the DRC count is the detailed router's. After the clock tree, clocks are propagated.
+Each row is a run of the flow on the full-size design at 0.9375 ns. Setup figures are at the SS corner and hold figures at the FF corner, with 5% OCV and 30 ps (setup) or 8 ps (hold) of uncertainty. The SRAMs take 10% in place of the OCV derate up to run F, and 1.53 late and 0.70 early from run G on. Before the clock tree, clocks are ideal. Overflow is the global router's total, and the DRC count is the detailed router's. After the clock tree, clocks are propagated.
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +428,7 @@ Each row is a run of the flow on the full-size design at 0.9375 ns. Setup figure
      - ``eco-dry-run.rst``
    * - Re-spin flow, run F (clean checkout)
      - 595a670, repair round and later stages of 31f689b, eight threads
-     - repair round, 15 threshold swaps and the last repair (19 cells, 40 nets routed); finish not yet run
+     - repair round, 15 threshold swaps and the last repair (19 cells, 40 nets routed); the machine stopped during the finish stage, and its databases were lost with it
      - -109.6 routed, +0.9 after the last repair (extracted)
      - -561.0 routed, 0 after the last repair
      - -25.7 (FF, func) routed, +5.3 after the last repair in both modes; shift mode -33.9 (FF) on the global routes
@@ -436,3 +436,13 @@ Each row is a run of the flow on the full-size design at 0.9375 ns. Setup figure
      - 0 router markers
      - not recorded
      - ``respin-flow.rst``
+   * - Repaired RTL, run G (clean checkout)
+     - 6af39d4, twelve threads
+     - detailed routing, running when recorded
+     - -29.0 after the tree, -49.9 after global-route repair
+     - -133.2 after the tree, -203.4 after global-route repair
+     - 15.0 after the tree, -16.1 after global-route repair (FF)
+     - 0
+     - not yet routed
+     - 12,780 after the scan swap (58.8% of the outline)
+     - ``repaired-rtl.rst``

@@ -8,55 +8,59 @@ The picture is the routed design of run E5 (`runs/respin-flow.rst`, RTL of ceb37
 
 ## Status
 
-**The closed design `anafi_xfb` is signed off on run E5: `signoff run signoff/anafi_xfb.toml --record` gave SIGNOFF PASS with 28 checks passed** (`runs/respin-flow.rst`, "Run E5", and `runs/excerpts/run-e5-signoff.txt`), and the project's layout figures, scan shift and reset checks pass on the same database. Run E5 is run E4 with one more stage after the threshold swaps (`flow/eco_fix.tcl`, commit 52fcfd7). That stage buffers every net with a pin over 288 ps of slew or over its capacitance limit in the extracted timing and routes only the changed nets, with every other wire kept, which cleared run E4's 16 slew pins and its capacitance pin. From commit fa24b8f, `signoff run signoff/anafi_xfb.toml --release` judged the same database against the release bars and also gave SIGNOFF PASS (29 checks, record 24 of 24, `runs/excerpts/run-e5-release.txt`). The runs reused the build folder, whose stages up to the threshold swaps are run E4's under the same content keys.
+**Neither level is signed off.** A level is signed off when `make signoff` from a clean checkout gives SIGNOFF PASS at both levels and the project's scripts pass. No such run has finished on the RTL of this commit, and each miss below stands in `signoff/pending`.
 
-Since run E5 the last repair also repairs hold in both modes (31f689b), so this commit's flow is not the one that signed off. `make signoff` from a clean checkout (run F, `runs/respin-flow.rst`) repeated run E's placement and tree exactly, but its global route gave other figures from the same inputs, so it is a run of its own. When this commit was made it had passed its repair round (whole-design route with 0 markers) and threshold swaps, at +0.7 ps of setup and +4.7 ps of FF hold in the flow's figures, and its last repair then routed 40 nets with 0 markers, leaving setup +0.9 ps, FF hold +5.3 ps in both modes and no pin over a limit. Its finish stage was running, and nothing of it has been signed off.
+- The closed design `anafi_xfb` has not been laid out to the end with this RTL. Run G, `make signoff` from a clean checkout of 6af39d4 at twelve threads (`runs/repaired-rtl.rst`), was in detailed routing when this commit was made. After the global-route stage's repair it stood at -49.9 ps of setup at SS (TNS -203.4 ps) and -16.1 ps of hold at FF in the flow's estimate, with no overflow.
+- The ECO level `anafi_xfb_eco` has not been built on a database of this RTL.
+- The bench run `latency,four_slots,latency_lines` fails on `latency_lines`. Four slots that each close two lines on the final beat take 18 cycles at `NUM_LANES` 4 (bound 16) and 21 cycles in a paced draw at 2 and 3 lanes (bound 20). A layout that closes two lines a beat in every slot takes 30 cycles at 3 lanes and 45 at 4. While a run fails, `signoff` measures neither coverage nor mutants, so both read OPEN.
+- The frozen outline holds 58.8% of cells after the scan swap, against the 56% that sized it (12,780 um2 of cells, 676 um2 more than at the freeze). The floorplan check lists it as pending.
+- One slot whose records leave gaps, beside visibility bursts that always wait, drains at 5.7 cycles a vertex at stride 22, where the eight-beat rule allows 4.125, because the slot spills into the single-port staging macro. This was seen in a simulation outside the bench, and no bench run covers it.
+- The flow's synthesis gives 74,058 standard cells against the planned 48,000, and staging takes 13,944 cells in the project's unit count against the 13,000 aimed at.
 
-The ECO level `anafi_xfb_eco` is not signed off. Its stage ran on run E5 up to the route of its last repair, where the router stopped twice on pins without access point and the machine's stop ended it (`runs/eco-dry-run.rst`). Its figures are those of the ECO stage's second run on run E4 (stage of 6c70e86, `runs/eco-dry-run.rst`), made before the closed design changed: 2.28% of the instances changed in sign-off's count, setup +4.2 ps, hold -14.7 ps at FF on 9 endpoints, 11 slew pins (worst 507.6 ps) and one V1.S.2 marker, all listed in `signoff/pending`. Clocks, frozen pins, pin order, outline and placement, equivalence, LVS, routing, IR drop, bench, coverage and mutants passed there. `make signoff` runs the ECO stage on the closed design's database that it builds.
+Every timing figure through an SRAM is an estimate, since the macro views are typical only. The macros are derated 1.53 late and 0.70 early at every corner, which bounds the kit's own cells between TT and SS or FF (runs up to F used 1.10 and 0.90). `make sram-paths` reports the read and write path slacks of each macro on their own.
 
-Release 1.0 was made from commit 30fd68a (`runs/release-1.0.rst`) with `signoff run --release` on both levels, before run E5. Both levels ended SIGNOFF FAIL then, `anafi_xfb` on `electrical` alone.
+Function figures come from `make bench-lanes` and `signoff run --only design,bench,coverage,mutants` on this commit. Layout figures of this RTL come from run G (`runs/repaired-rtl.rst`). The last layout that `signoff` judged is run E5 (`runs/respin-flow.rst`), built from the former RTL (ceb378f) with the former SRAM derate, a bench without the runs that failed then, and a build folder reused from run E4. Its figures are given for comparison only.
 
-Functional figures come from the sign-off of run E5 and from CI on a fresh clone of db258e3 (`signoff run --only lock,design,bench,coverage,mutants`), whose RTL and bench behaviour this commit keeps. The visibility stream's share of W beats is 0.5 at 2.000 cycles a capture line (`bench_vis_share`), and draws of one vertex take 7.75 cycles (`bench_draw_cycles_one_vertex`).
-
-| Target (specification) | Measured | Source |
+| Target (specification) | This RTL | Run E5, former RTL (comparison) |
 | --- | --- | --- |
-| Clock 0.9375 ns, setup at SS with 5% OCV and 30 ps uncertainty | WNS +7.0 ps between registers, output setup +5.2 ps (met) | sign-off of run E5 |
-| Hold at SS and FF with 8 ps uncertainty | met, FF +2.7 ps in both modes | sign-off of run E5 |
-| Slew, capacitance and fanout | met: worst slew 286.5 ps at SS against 320 ps, worst capacitance 16.62 fF against 23.04 fF; fanout passes (run E4 had 16 slew pins and one capacitance pin over) | sign-off of run E5 |
-| Register clock slew within 60 ps at TT, port-register skew | 51.7 ps; port-register skew 44.2 ps at SS against 46.9 ps; register insertion 318.1 ps mean at SS, skew 88.6 ps | sign-off of run E5, `make layout-figures` |
-| SRAM clock 0 to 100 ps ahead of its launching registers | 16.6 to 47.4 ps at SS | `make layout-figures` on run E5 |
-| Static IR drop within 3% per rail at 3 mW per SRAM | VDD 1.84%, VSS 1.58% | sign-off of run E5 |
-| DRC, routing and LVS | 0 judged markers in 80 of 396 windows; no open net, no short; 0 router markers | sign-off of run E5 |
-| Throughput, at most 2.0 cycles per 32-byte line (slots no more than lanes) | 2.000 (`bench_line_cycles`) | `signoff` bench, db258e3 and run E5 |
-| Four slots enabled, 4.0 cycles a line at 2 lanes | 4.001 (`bench_line_cycles_four_slots`) | `signoff` bench, db258e3 |
-| Capture-to-write latency, at most 16 cycles (draws not paced) | 15 (`bench_latency_cycles`); paced draws 17 against their own bound | `signoff` bench, db258e3 |
-| About 48,000 cells (plan) | 70,190 standard cells at `NUM_LANES` 2 in the flow's synthesis, 78,942 after layout; the plan is corrected in the specification (Size) | `runs/respin-synthesis.rst`, `make layout-figures` on run E5 |
-| Outline at 56% after macros, halos and blocked gaps, aspect 1:1 to 1.4:1, die at most 47,950.5 um2 | 55.68%; core 173.448 x 217.08 um (1.252), die 175.608 x 219.24 um = 38,500 um2 | floorplan stage, run C |
-| Coverage and mutants | 100% lines and branches; mutants 100%, control mutants 95% (survivor 105, reasoned harmless) | sign-off of run E5 |
-| SLVT at most 32% of cells, full scan in 16 chains | 1.1% of 78,942 cells; 16 chains, every chain shifts in gate simulation | `make layout-figures`, `make scan-shift` on run E5 |
-| Primitive-drop ECO, same targets, under 3% of instances changed | 2.28% of instances in sign-off; setup +4.2 ps at SS; hold -14.7 ps at FF, 11 slew pins and one V1.S.2 marker (missed); 16 scan chains shift; bench 12 of 12 runs at `NUM_LANES` 2, 3 and 4 | sign-off of the ECO level of run E4 (second stage run, before run E5), `make scan-shift`, `make eco-bench` |
-| No control output unknown after reset | passes on the RTL and on run E5's netlist | `make x-check`, `make x-check-gate` |
+| Clock 0.9375 ns, setup at SS with 5% OCV and 30 ps uncertainty | -49.9 ps after global-route repair (run G, flow's estimate) | WNS +7.0 ps, sign-off |
+| Hold at SS and FF with 8 ps uncertainty | FF -16.1 ps after global-route repair (run G, flow's estimate) | FF +2.7 ps in both modes, sign-off |
+| Slew, capacitance and fanout | not measured | worst slew 286.5 ps against 320 ps |
+| Register clock slew within 60 ps, port-register skew | 57.2 ps at SS after the tree; register skew 104.0 ps at SS | 51.7 ps at TT; port-register skew 44.2 ps |
+| SRAM clock 0 to 100 ps ahead of its launching registers (estimate) | 12.2 to 40.8 ps at SS, 6.6 to 28.2 ps at FF after the tree | 16.6 to 47.4 ps at SS |
+| Static IR drop within 3% per rail at 3 mW per SRAM | not measured | VDD 1.84%, VSS 1.58% |
+| DRC, routing and LVS | not measured | no marker, no open net |
+| Throughput, at most 2.0 cycles per 32-byte line | 2.000 (`bench_line_cycles`) | 2.000 |
+| One slot beside visibility bursts, 2.0 cycles a line, visibility in the beats left | 2.000 and a share of 0.500 with four-beat and with one-beat bursts; the writer alone 1.000 cycle a beat | 3.017 and 0.663; 2.000 and 0.250; 1.333 to 2.000 cycles a beat |
+| Any stride, 4 cycles a 64-byte vertex | 3.995 to 4.002 at strides 18 to 28 (`gap_strides`) | 4.049 to 6.745 |
+| Four slots enabled, 4.0 cycles a line at 2 lanes | 4.001 | 4.001 |
+| Capture-to-write latency, at most 16 cycles (draws not paced) | 13 at 2 and 3 lanes, 15 at 4; `latency_lines` misses (above) | 15 |
+| Overlapping bindings, later draw's data remains | 0 stale dwords (`overlap`) | 128 of 367 stale |
+| About 48,000 cells (plan) | 74,058 in synthesis, 84,432 after global route | 70,190 in synthesis, 78,942 after layout |
+| Outline at 56%, die at most 38,500.5 um2 | 58.8% (pending); die 175.608 x 219.24 um = 38,500 um2 | 55.7%; the same die |
+| Coverage and mutants | not measured while `latency_lines` fails | 100% lines and branches; mutants 100%, control 95% |
+| SLVT at most 32% of cells, 16 scan chains | not measured | 1.1%; 16 chains shift |
+| Primitive-drop ECO, same targets, under 3% of instances changed | not built | ECO level of run E4: 2.28%, hold and slew missed |
+| No control output unknown after reset | passes on the RTL (`make x-check`, CI) | passes on RTL and netlist |
 
 ## What is done and what is open
 
 Done:
 
-- Specification (`doc/specification.rst`), interface (`doc/interface.rst`), integration notes with the pin table (`doc/integration.rst`), review table (`doc/design_review.rst`, rows up to T13) and the Murphi models (`model/`, `doc/models.rst`, `make model`).
-- RTL of every unit at full size (`rtl/`), simulation models of the macros (`sim/`), the self-checking testbench and its reference model (`tb/`). `make bench-lanes` runs every bench run at `NUM_LANES` 2, 3 and 4 with the staging occupancy and draw tag assertions, and the runs that stand in `signoff/pending`.
-- The primitive-drop change as a patch on a copy of the RTL and bench (`eco/`, `make eco-rtl`, `make eco-bench`), specified in both documents, with its own sign-off configuration (`signoff/anafi_xfb_eco.toml`: the same limits, a `[frozen]` table whose exceptions `scripts/eco_except.py` writes from the ECO stage's lists, and the 3% goal). The bench asserts the five-cycle gap between a draw's pending set and its tag at each lane that the change relies on (`make test-tag-gap` shows it failing on a shortened crossbar).
-- Constraints by mode, read the same way by the flow and sign-off (`constraints/`); the flow from synthesis to GDS (`flow/`, `Makefile`) with a fixed outline, clock gates at the level of the leaf buffers, a buffer tree for `scan_en`, HB delay cells for hold repair, repair after the tree and twice after global route, hold repair in mode `shift`, a repair round on the routed database that repairs on the extracted wires, moves SRAM clock buffers whose lead is outside 10 to 90 ps, repairs again on new global routes and routes the whole design, threshold swaps on the routed wires, and a last repair that buffers the nets over the slew or capacitance limit in the extracted timing, repairs hold in both modes and routes the changed nets alone with every other wire kept (`scripts/eco_rounds.sh`, `flow/eco_fix.tcl`).
-- Hand-off views of the closed design and of the ECO (`make views`: GDS, LEF, Liberty at SS, TT and FF each written in a session of its own, netlist, SPEF per corner, SDC per mode, pin order), built from run E5's final database and from the ECO stage's second run on run E4; the ECO views carry their misses.
-- The project's own checks, each with a test that shows it failing on a bad input.
-- Closure of the closed design: run E5 SIGNOFF PASS with the project's scripts passing (`runs/respin-flow.rst`).
-- Release 1.0 from 30fd68a: `signoff run --release` on both levels, recorded in `runs/release-1.0.rst` with an excerpt in `runs/excerpts/release-1.0.txt`. Both ended SIGNOFF FAIL on their listed items.
+- Specification (`doc/specification.rst`), interface (`doc/interface.rst`), integration notes with the pin table (`doc/integration.rst`), review table (`doc/design_review.rst`) and the Murphi models (`model/`, `doc/models.rst`, `make model`).
+- RTL of every unit at full size (`rtl/`), simulation models of the macros (`sim/`), the self-checking testbench and its reference model (`tb/`). `make bench-lanes` runs every bench run at `NUM_LANES` 2, 3 and 4 with the staging occupancy and draw tag assertions.
+- The primitive-drop change as a patch on a copy of the RTL and bench (`eco/`, `make eco-rtl`, `make eco-bench`), specified in both documents, with its own sign-off configuration (`signoff/anafi_xfb_eco.toml`: the same limits, a `[frozen]` table whose exceptions `scripts/eco_except.py` writes from the ECO stage's lists, and the 3% goal).
+- Constraints by mode, read the same way by the flow and sign-off (`constraints/`); the flow from synthesis to GDS (`flow/`, `Makefile`) with a fixed outline, clock gates at the level of the leaf buffers, a buffer tree for `scan_en`, HB delay cells for hold repair, repair after the tree and twice after global route, hold repair in mode `shift`, a repair round on the routed database that repairs on the extracted wires and routes the whole design again, threshold swaps on the routed wires, and a last repair of slew, capacitance and hold in both modes that routes the changed nets alone (`scripts/eco_rounds.sh`, `flow/eco_fix.tcl`).
+- Hand-off views (`make views`: GDS, LEF, Liberty at SS, TT and FF each written in a session of its own, netlist, SPEF per corner, SDC per mode, pin order).
+- The project's own checks, each with a test that shows it failing on a bad input, and the SRAM path report (`make sram-paths`).
+- Release 1.0 from 30fd68a (`runs/release-1.0.rst`), made on the former RTL; both levels ended SIGNOFF FAIL then.
 
 Open:
 
-- `make signoff` from a clean checkout (run F) has not finished: it takes about eight hours, and the global-route stage's second repair does not repeat itself from the same inputs, even on one machine at a fixed thread count, so the result of a clean build is not known in advance. The last repair's route depends on lists of pins where the router stopped with `DRT-1231` on earlier databases (`flow/eco_fix_stuck_pins.txt`, `flow/eco_layout_stuck_pins.txt`). On another database it can stop on new pins, each costing a session of up to 40 minutes before the script routes that pin's net too, four sessions at most.
-- The ECO level (`signoff/pending`), signed off last on run E4: hold -14.7 ps at FF, mostly on paths of the closed design whose clock skew moved when the stage routed the whole design again, 11 slew pins on lane-to-staging nets, and one V1.S.2 marker, which each whole-design route moves. The stage now repairs slew, capacitance and hold in both modes after its swaps and routes only those nets (tried on run E4's ECO level: FF hold +5.1 ps, no pin over a limit, 0 router markers), and hangs added registers on leaf drivers with fewer than 32 loads. On run E5 it reached +5.1 ps of setup after the swaps and +5.0 ps of hold in both modes before the route of its last repair, which did not end. A V1.S.2 marker can still come back with each whole-design route.
-- Review findings T4 to T6, whose runs fail against stated rules and stand in `signoff/pending`: the rated line rate in draws that end on a partial line (2.089 cycles a line, `stall_rate`), the latency bound when the final beat closes more than one line in a slot (18 cycles at four lanes, `latency_lines`), and overlapping bindings without a BIND between draws (`overlap`). Branch `respin-2` holds the fixes for `stall_rate` (staging offers a slot's next burst while its last one is sent, 2.000 cycles a line at every lane count, about twice as many AW bursts in a one-slot stream) and `overlap` (a compare of bound ranges on 4 KB pages at BIND). On that branch the bench passes at 2, 3 and 4 lanes apart from `latency_lines`, the function groups of sign-off pass, and the flow's floorplan stage passes at 55.89% of the outline; it has been taken through the flow to global route but not routed, since any RTL change needs the whole flow again (about six hours). On the branch, a leaf buffer for each sink that the tree builder leaves alone, an SRAM clock hookup by distance with at most three SRAM buffers a tree net, and the shift and last hold repairs inside incremental global routing took its global-route figures to -7.3 ps of setup at SS and +8.7 ps of hold at FF (-49.5 and -27.7 ps on its first run); its register skew on global routes was 121.7 ps against run E's 88.3 ps after the tree. The tree builder had left seven last-level buffers 33 to 62 um from their sinks, across the SRAM columns. With each of them moved among its sinks (4248f22 on the branch), register skew on global routes is 82.6 ps at SS, but setup TNS went from -139.0 to -586.1 ps and `u_staging0.macro` leads its registers by only 1.1 ps at FF, so that change is not yet taken. `latency_lines` stays open: its eight-line cases need a pipeline two cycles shorter, and its dense layouts at three and four lanes close more lines than the W channel can carry within 16 cycles in any design.
-- Staging is 836 cells above the 13,000 aimed at (`runs/respin-synthesis.rst`).
-- CI passed on a fresh clone of fa24b8f with an empty home folder (13 steps) in 19.4 minutes beside the release check of run E5, on 1744682 in 19.8 minutes with the machine otherwise idle, on 30fd68a in 28 minutes beside the two release runs, on 6c70e86 in 24 minutes beside the ECO stage's detailed route, on 595a670 in 32.3 minutes beside run F's placement and tree, and on 6099e65 in 30.3 minutes beside its repair round's route. The requirements aim at 20; global placement takes most of it, so a busy machine takes it over.
+- The layout and sign-off of both levels with this RTL (run G, above). A clean build takes about eight hours at eight threads, more than one working session, and the global-route stage's second repair does not repeat itself from the same inputs, so the result of a clean build is not known in advance. The routes can stop on pins without access point (`DRT-1231`), and each stop costs a session of up to 40 minutes before the script routes that pin's net too. The lists of such pins found on run E4 and E5 are kept in `flow/run_e/`, which the flow of 770f8cf reads and the current flow does not.
+- The ECO level, whose last sign-off on run E4 missed hold at FF by 14.7 ps, 11 slew pins and one V1.S.2 marker (`runs/eco-dry-run.rst`). The stage has since gained a last repair of slew, capacitance and hold in both modes, which has not reached a sign-off.
+- `latency_lines`, the outline's utilization, the gap-layout rate beside visibility bursts and the cell count, listed under Status.
+- CI passed its 13 steps on a fresh clone of 87e8b4b with an empty home folder in 36.1 minutes, beside run G's placement and tree. The requirements aim at 20 minutes; global placement takes most of it, so a busy machine takes it over.
 
 ## Tools
 
