@@ -250,7 +250,9 @@ module xfb_cmd_decode #(
 
   wire execute_bind = action_valid && action == ACTION_BIND;
   wire execute_layout = action_valid && action == ACTION_LAYOUT && !layout_bad;
-  wire execute_draw = action_valid && action == ACTION_DRAW && !draw_bad && !pend_busy && item_room;
+  wire flags_settled;
+  wire any_rebound;
+  wire execute_draw = action_valid && action == ACTION_DRAW && !draw_bad && !pend_busy && item_room && (flags_settled || any_rebound);
   wire execute_query = action_valid && action == ACTION_QUERY && item_room;
   wire execute_fence = action_valid && action == ACTION_FENCE && item_room;
   wire execute_limit = action_valid && action == ACTION_LIMIT;
@@ -283,11 +285,8 @@ module xfb_cmd_decode #(
   wire [15:0] edit_first;
   wire [15:0] edit_count;
   wire [3:0] edit_rebound;
-  wire [3:0] bind_hit;
 
   wire [1:0] layout_slot = action_data[5:4];
-  wire [37:0] bind_base = action_data[39:2];
-  wire bind_empty = bind_size == 30'd0;
 
   genvar slot;
 
@@ -343,17 +342,6 @@ module xfb_cmd_decode #(
         end
       end
 
-      // a range starts before another one ends when base + size - start - 1 is not negative, and taking that
-      // sign from one three-term sum keeps each test to a single carry chain
-      /* verilator lint_off UNUSEDSIGNAL */
-      wire [39:0] reach_sum = {2'b00, base} + {10'd0, size} + {2'b11, ~bind_base};
-      wire [39:0] cover_sum = {2'b00, bind_base} + {10'd0, bind_size} + {2'b11, ~base};
-      /* verilator lint_on UNUSEDSIGNAL */
-      wire reaches = !reach_sum[39];
-      wire covers = !cover_sum[39];
-
-      assign bind_hit[slot] = reaches && covers && size != 30'd0 && !bind_empty;
-
       always @(posedge clk) begin
         if (reset)
           rebound <= 1'b0;
@@ -373,35 +361,73 @@ module xfb_cmd_decode #(
     end
   endgenerate
 
-  // pair overlap flags, loaded when either slot is bound
-  wire [15:0] overlap_rows;
+  // pair overlap flags
+  // a BIND marks the three pairs of its slot stale, and one comparator settles the lowest stale pair each
+  // cycle from the bound ranges. a pair compared in the cycle of a BIND to one of its slots stays stale.
+  // pairs 0 to 5 are slots 0-1, 0-2, 0-3, 1-2, 1-3 and 2-3.
+  reg [5:0] pair_stale;
+  reg [5:0] pair_overlap;
+  wire [5:0] pair_mark;
 
-  genvar other;
+  assign pair_mark[0] = execute_bind && (bind_slot == 2'd0 || bind_slot == 2'd1);
+  assign pair_mark[1] = execute_bind && (bind_slot == 2'd0 || bind_slot == 2'd2);
+  assign pair_mark[2] = execute_bind && (bind_slot == 2'd0 || bind_slot == 2'd3);
+  assign pair_mark[3] = execute_bind && (bind_slot == 2'd1 || bind_slot == 2'd2);
+  assign pair_mark[4] = execute_bind && (bind_slot == 2'd1 || bind_slot == 2'd3);
+  assign pair_mark[5] = execute_bind && (bind_slot == 2'd2 || bind_slot == 2'd3);
 
-  generate
-    for (slot = 0; slot < 4; slot = slot + 1) begin : pairs
-      for (other = 0; other < 4; other = other + 1) begin : pair
-        if (other == slot) begin : same
-          assign overlap_rows[slot*4+other] = 1'b0;
-        end
+  wire [5:0] pair_pick = pair_stale & ~(pair_stale - 6'd1);
+  wire [2:0] left_hot = {pair_pick[5], pair_pick[4] || pair_pick[3], pair_pick[2] || pair_pick[1] || pair_pick[0]};
+  wire [2:0] right_hot = {pair_pick[5] || pair_pick[4] || pair_pick[2], pair_pick[3] || pair_pick[1], pair_pick[0]};
 
-        if (other > slot) begin : flag
-          reg overlap;
-          wire load = execute_bind && (bind_slot == slot || bind_slot == other);
+  reg [37:0] left_base;
+  reg [29:0] left_size;
+  reg [37:0] right_base;
+  reg [29:0] right_size;
+  integer source;
 
-          always @(posedge clk) begin
-            if (reset)
-              overlap <= 1'b0;
-            else if (load)
-              overlap <= bind_slot == slot ? bind_hit[other] : bind_hit[slot];
-          end
-
-          assign overlap_rows[slot*4+other] = overlap;
-          assign overlap_rows[other*4+slot] = overlap;
-        end
-      end
+  always @(*) begin
+    left_base = 38'd0;
+    left_size = 30'd0;
+    right_base = 38'd0;
+    right_size = 30'd0;
+    for (source = 0; source < 3; source = source + 1) begin
+      left_base = left_base | ({38{left_hot[source]}} & edit_base[38*source +: 38]);
+      left_size = left_size | ({30{left_hot[source]}} & edit_size[30*source +: 30]);
+      right_base = right_base | ({38{right_hot[source]}} & edit_base[38*(source+1) +: 38]);
+      right_size = right_size | ({30{right_hot[source]}} & edit_size[30*(source+1) +: 30]);
     end
-  endgenerate
+  end
+
+  // a range starts before another one ends when base + size - start - 1 is not negative, and taking that
+  // sign from one three-term sum keeps each test to a single carry chain
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [39:0] reach_sum = {2'b00, left_base} + {10'd0, left_size} + {2'b11, ~right_base};
+  wire [39:0] cover_sum = {2'b00, right_base} + {10'd0, right_size} + {2'b11, ~left_base};
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire pair_hit = !reach_sum[39] && !cover_sum[39] && left_size != 30'd0 && right_size != 30'd0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      pair_stale <= 6'd0;
+      pair_overlap <= 6'd0;
+    end else begin
+      pair_stale <= (pair_stale & ~pair_pick) | pair_mark;
+      pair_overlap <= (pair_overlap & ~pair_pick) | ({6{pair_hit}} & pair_pick);
+    end
+  end
+
+  // a draw that follows a BIND raises the barrier whatever the flags hold, so only a later draw waits
+  // for stale pairs
+  assign flags_settled = pair_stale == 6'd0;
+  assign any_rebound = |edit_rebound;
+
+  wire [15:0] overlap_rows = {
+    1'b0, pair_overlap[5], pair_overlap[4], pair_overlap[2],
+    pair_overlap[5], 1'b0, pair_overlap[3], pair_overlap[1],
+    pair_overlap[4], pair_overlap[3], 1'b0, pair_overlap[0],
+    pair_overlap[2], pair_overlap[1], pair_overlap[0], 1'b0
+  };
 
   // slots used since the last barrier
   reg [3:0] used_slots;
@@ -416,7 +442,7 @@ module xfb_cmd_decode #(
 
   // lines of an earlier draw may still be queued for a slot whose range overlaps one of this draw's slots, so
   // such a draw raises the barrier as a rebinding draw does
-  wire draw_barrier = |edit_rebound || |draw_conflict;
+  wire draw_barrier = any_rebound || |draw_conflict;
 
   always @(posedge clk) begin
     if (reset)
