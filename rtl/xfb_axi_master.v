@@ -178,7 +178,7 @@ module xfb_axi_master (
   // visibility write data buffer
   // beats that granted bursts have reserved stay in the buffer until they are
   // pushed, and the next burst is granted once all of its beats are in
-  reg [2:0] vis_read_pointer;
+  reg [VIS_BEATS-1:0] vis_read_select;
   reg [2:0] vis_write_pointer;
   reg [2:0] vis_beats;
   reg [2:0] vis_unreserved;
@@ -194,7 +194,7 @@ module xfb_axi_master (
 
   always @(posedge clk) begin
     if (reset) begin
-      vis_read_pointer <= 3'd0;
+      vis_read_select <= {{VIS_BEATS-1{1'b0}}, 1'b1};
       vis_write_pointer <= 3'd0;
       vis_beats <= 3'd0;
       vis_unreserved <= 3'd0;
@@ -203,7 +203,7 @@ module xfb_axi_master (
       if (vis_write)
         vis_write_pointer <= vis_write_pointer == VIS_BEATS - 1 ? 3'd0 : vis_write_pointer + 3'd1;
       if (vis_pop)
-        vis_read_pointer <= vis_read_pointer == VIS_BEATS - 1 ? 3'd0 : vis_read_pointer + 3'd1;
+        vis_read_select <= {vis_read_select[VIS_BEATS-2:0], vis_read_select[VIS_BEATS-1]};
       vis_beats <= vis_beats_next;
       vis_unreserved <= vis_unreserved + {2'd0, vis_write} - vis_reserved;
       vis_wready <= vis_beats_next < VIS_BEATS;
@@ -589,8 +589,33 @@ module xfb_axi_master (
   // write data channel
   wire [2:0] source = job_source[0];
   wire from_vis = source == SOURCE_VIS;
-  wire [255:0] push_data = from_vis ? vis_buffer_data[256*vis_read_pointer +: 256] : beat_data[256*source[1:0] +: 256];
-  wire [31:0] push_strobe = from_vis ? vis_buffer_strobe[32*vis_read_pointer +: 32] : beat_strobe[32*source[1:0] +: 32];
+  wire [3:0] slot_hot;
+
+  generate
+    for (s = 0; s < 4; s = s + 1) begin : slot_source
+      assign slot_hot[s] = source == s;
+    end
+  endgenerate
+
+  // the beat is picked by and-or terms on one-hot selects, which map to fewer cells than a
+  // multiplexer on a binary pointer
+  reg [255:0] push_data;
+  reg [31:0] push_strobe;
+  integer entry;
+
+  always @(*) begin
+    push_data = 256'd0;
+    push_strobe = 32'd0;
+    for (entry = 0; entry < VIS_BEATS; entry = entry + 1) begin
+      push_data = push_data | (vis_buffer_data[256*entry +: 256] & {256{from_vis && vis_read_select[entry]}});
+      push_strobe = push_strobe | (vis_buffer_strobe[32*entry +: 32] & {32{from_vis && vis_read_select[entry]}});
+    end
+    for (entry = 0; entry < 4; entry = entry + 1) begin
+      push_data = push_data | (beat_data[256*entry +: 256] & {256{slot_hot[entry]}});
+      push_strobe = push_strobe | (beat_strobe[32*entry +: 32] & {32{slot_hot[entry]}});
+    end
+  end
+
   wire push_first = beat_count == 2'd0;
 
   assign vis_pop = w_push && from_vis;
