@@ -589,16 +589,10 @@ module xfb_axi_master (
   // write data channel
   wire [2:0] source = job_source[0];
   wire from_vis = source == SOURCE_VIS;
-  wire [3:0] slot_hot;
-
-  generate
-    for (s = 0; s < 4; s = s + 1) begin : slot_source
-      assign slot_hot[s] = source == s;
-    end
-  endgenerate
 
   // the beat is picked by and-or terms on one-hot selects, which map to fewer cells than a
-  // multiplexer on a binary pointer
+  // multiplexer on a binary pointer. a slot shows its head line only while it is popped, so the
+  // slots' beats are ORed.
   reg [255:0] push_data;
   reg [31:0] push_strobe;
   integer entry;
@@ -611,8 +605,8 @@ module xfb_axi_master (
       push_strobe = push_strobe | (vis_buffer_strobe[32*entry +: 32] & {32{from_vis && vis_read_select[entry]}});
     end
     for (entry = 0; entry < 4; entry = entry + 1) begin
-      push_data = push_data | (beat_data[256*entry +: 256] & {256{slot_hot[entry]}});
-      push_strobe = push_strobe | (beat_strobe[32*entry +: 32] & {32{slot_hot[entry]}});
+      push_data = push_data | beat_data[256*entry +: 256];
+      push_strobe = push_strobe | beat_strobe[32*entry +: 32];
     end
   end
 

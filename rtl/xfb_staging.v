@@ -284,6 +284,9 @@ module xfb_staging #(
     end
   end
 
+  // the head line is shown only while it is popped, so the master can OR the four slots' beats. the
+  // gated selects are kept, which leaves beat_pop with four loads more on its way to the head room.
+  (* keep *) wire [HEAD_DEPTH-1:0] pop_select = head_read_select & {HEAD_DEPTH{beat_pop}};
   reg [7:0] front_strobe;
   reg [255:0] front_data;
 
@@ -291,8 +294,8 @@ module xfb_staging #(
     front_strobe = 8'd0;
     front_data = 256'd0;
     for (k = 0; k < HEAD_DEPTH; k = k + 1) begin
-      front_strobe = front_strobe | (head_strobe[8*k +: 8] & {8{head_read_select[k]}});
-      front_data = front_data | (head_data[256*k +: 256] & {256{head_read_select[k]}});
+      front_strobe = front_strobe | (head_strobe[8*k +: 8] & {8{pop_select[k]}});
+      front_data = front_data | (head_data[256*k +: 256] & {256{pop_select[k]}});
     end
   end
 
