@@ -324,8 +324,6 @@ module xfb_packer_lane #(
     end
   endgenerate
 
-  wire [511:0] spread = {256'd0, 128'd0, in_data} << {rotate, 5'b00000};
-  wire [255:0] rotated = spread[255:0] | spread[511:256];
   wire [15:0] mask_spread = {8'd0, 4'd0, select} << rotate;
   wire [7:0] mask_rotated = mask_spread[7:0] | mask_spread[15:8];
   wire [7:0] above = 8'hff << rotate;
@@ -353,7 +351,8 @@ module xfb_packer_lane #(
   reg [7:0] mask_first;
   reg [7:0] mask_second;
   reg [1:0] beat_slot;
-  reg [255:0] beat_data;
+  reg [127:0] beat_input;
+  reg [2:0] beat_rotate;
   reg [34:0] beat_address;
 
   always @(posedge clk) begin
@@ -388,9 +387,14 @@ module xfb_packer_lane #(
   );
 
   always @(posedge beat_data_clock) begin
-    beat_data <= rotated;
+    beat_input <= in_data;
+    beat_rotate <= rotate;
     beat_address <= beat_line;
   end
+
+  // the beat is placed in its line after the register, which then holds half as many bits
+  wire [511:0] spread = {256'd0, 128'd0, beat_input} << {beat_rotate, 5'b00000};
+  wire [255:0] beat_data = spread[255:0] | spread[511:256];
 
   // stage 2 events and tag
   reg tag_valid;
