@@ -399,13 +399,44 @@ module xfb_cmd_decode #(
     end
   end
 
-  // a range starts before another one ends when base + size - start - 1 is not negative, and taking that
-  // sign from one three-term sum keeps each test to a single carry chain
+  // a range starts before another one ends when base + size - start - 1 is not negative. only the sign
+  // of that three-term sum is needed, and the compare has a whole cycle, so each test is a carry-save
+  // stage and a ripple carry chain, far smaller than the prefix adder synthesis would build.
+  wire [39:0] reach_a = {2'b00, left_base};
+  wire [39:0] reach_b = {10'd0, left_size};
+  wire [39:0] reach_c = {2'b11, ~right_base};
+  wire [39:0] cover_a = {2'b00, right_base};
+  wire [39:0] cover_b = {10'd0, right_size};
+  wire [39:0] cover_c = {2'b11, ~left_base};
+  wire [39:0] reach_half = reach_a ^ reach_b ^ reach_c;
+  wire [39:0] cover_half = cover_a ^ cover_b ^ cover_c;
   /* verilator lint_off UNUSEDSIGNAL */
-  wire [39:0] reach_sum = {2'b00, left_base} + {10'd0, left_size} + {2'b11, ~right_base};
-  wire [39:0] cover_sum = {2'b00, right_base} + {10'd0, right_size} + {2'b11, ~left_base};
+  wire [39:0] reach_pair = (reach_a & reach_b) | (reach_a & reach_c) | (reach_b & reach_c);
+  wire [39:0] cover_pair = (cover_a & cover_b) | (cover_a & cover_c) | (cover_b & cover_c);
   /* verilator lint_on UNUSEDSIGNAL */
-  wire pair_hit = !reach_sum[39] && !cover_sum[39] && left_size != 30'd0 && right_size != 30'd0;
+  wire [39:0] reach_carry;
+  wire [39:0] cover_carry;
+
+  assign reach_carry[0] = 1'b0;
+  assign cover_carry[0] = 1'b0;
+
+  genvar bit_index;
+
+  generate
+    for (bit_index = 1; bit_index < 40; bit_index = bit_index + 1) begin : chain
+      wire reach_x = reach_half[bit_index-1];
+      wire reach_y = bit_index > 1 ? reach_pair[bit_index-2] : 1'b0;
+      wire cover_x = cover_half[bit_index-1];
+      wire cover_y = bit_index > 1 ? cover_pair[bit_index-2] : 1'b0;
+
+      assign reach_carry[bit_index] = (reach_x & reach_y) | ((reach_x ^ reach_y) & reach_carry[bit_index-1]);
+      assign cover_carry[bit_index] = (cover_x & cover_y) | ((cover_x ^ cover_y) & cover_carry[bit_index-1]);
+    end
+  endgenerate
+
+  wire reach_sign = reach_half[39] ^ reach_pair[38] ^ reach_carry[39];
+  wire cover_sign = cover_half[39] ^ cover_pair[38] ^ cover_carry[39];
+  wire pair_hit = !reach_sign && !cover_sign && left_size != 30'd0 && right_size != 30'd0;
 
   always @(posedge clk) begin
     if (reset) begin
