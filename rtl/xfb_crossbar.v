@@ -101,81 +101,75 @@ module xfb_crossbar #(
     select_paced <= read_paced;
   end
 
-  // one copy per lane
+  // lane copy
+  // every lane takes the same beat and tag, so one register set feeds them all
+  reg copy_valid;
+  reg copy_tag;
+  reg [127:0] copy_data;
+  reg [1:0] copy_beat;
+  reg copy_draw_end;
+  reg [1:0] copy_kind;
+  reg [7:0] copy_id;
+  reg copy_rebind;
+  reg copy_paced;
+  reg copy_repeated;
+
+  // a paced beat is held for a second cycle, marked as the repeat
+  wire again = NUM_LANES < 4 && copy_valid && copy_paced && !copy_repeated;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      copy_valid <= 1'b0;
+      copy_tag <= 1'b0;
+      copy_repeated <= 1'b0;
+    end else begin
+      copy_valid <= select_valid || again;
+      copy_tag <= select_tag_valid;
+      copy_repeated <= again;
+    end
+  end
+
+  wire data_clock;
+  xfb_clock_gate data_gate (
+    .clk(clk),
+    .enable(select_valid),
+    .scan_en(scan_en),
+    .gated_clk(data_clock)
+  );
+
+  always @(posedge data_clock) begin
+    copy_data <= select_data;
+    copy_beat <= select_beat;
+    copy_draw_end <= select_draw_end;
+    copy_paced <= select_paced;
+  end
+
+  wire tag_copy_clock;
+  xfb_clock_gate tag_copy_gate (
+    .clk(clk),
+    .enable(select_tag_valid),
+    .scan_en(scan_en),
+    .gated_clk(tag_copy_clock)
+  );
+
+  always @(posedge tag_copy_clock) begin
+    copy_kind <= held_kind;
+    copy_id <= held_id;
+    copy_rebind <= held_rebind;
+  end
+
   genvar lane;
   generate
-    for (lane = 0; lane < NUM_LANES; lane = lane + 1) begin : copy
-      reg valid;
-      reg tag;
-      reg [127:0] data;
-      reg [1:0] beat;
-      reg draw_end;
-      reg [1:0] kind;
-      reg [7:0] id;
-      reg rebind;
-      reg paced;
-      reg repeated;
-
-      // a paced beat is held for a second cycle, marked as the repeat
-      wire again = NUM_LANES < 4 && valid && paced && !repeated;
-
-      // kept apart so that each lane has its own copy
-      (* keep = "true" *)
-      always @(posedge clk) begin
-        if (reset) begin
-          valid <= 1'b0;
-          tag <= 1'b0;
-        end else begin
-          valid <= select_valid || again;
-          tag <= select_tag_valid;
-        end
-      end
-
-      always @(posedge clk) begin
-        if (reset)
-          repeated <= 1'b0;
-        else
-          repeated <= again;
-      end
-
-      wire data_clock;
-      xfb_clock_gate data_gate (
-        .clk(clk),
-        .enable(select_valid),
-        .scan_en(scan_en),
-        .gated_clk(data_clock)
-      );
-
-      always @(posedge data_clock) begin
-        data <= select_data;
-        beat <= select_beat;
-        draw_end <= select_draw_end;
-        paced <= select_paced;
-      end
-
-      wire tag_copy_clock;
-      xfb_clock_gate tag_copy_gate (
-        .clk(clk),
-        .enable(select_tag_valid),
-        .scan_en(scan_en),
-        .gated_clk(tag_copy_clock)
-      );
-
-      always @(posedge tag_copy_clock) begin
-        kind <= held_kind;
-        id <= held_id;
-        rebind <= held_rebind;
-      end
-
-      assign lane_valid[lane] = valid;
-      assign lane_repeat[lane] = repeated;
-      assign lane_data[lane*128 +: 128] = data;
-      assign lane_beat[lane*2 +: 2] = beat;
-      assign lane_draw_end[lane] = draw_end;
-      assign lane_tag_valid[lane] = tag;
-      assign lane_tag_kind[lane*2 +: 2] = kind;
-      assign lane_tag_id[lane*8 +: 8] = id;
-      assign lane_tag_rebind[lane] = rebind;
+    for (lane = 0; lane < NUM_LANES; lane = lane + 1) begin : lane_feed
+      assign lane_valid[lane] = copy_valid;
+      assign lane_repeat[lane] = copy_repeated;
+      assign lane_data[lane*128 +: 128] = copy_data;
+      assign lane_beat[lane*2 +: 2] = copy_beat;
+      assign lane_draw_end[lane] = copy_draw_end;
+      assign lane_tag_valid[lane] = copy_tag;
+      assign lane_tag_kind[lane*2 +: 2] = copy_kind;
+      assign lane_tag_id[lane*8 +: 8] = copy_id;
+      assign lane_tag_rebind[lane] = copy_rebind;
     end
   endgenerate
 
