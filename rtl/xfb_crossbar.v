@@ -6,7 +6,9 @@ module xfb_crossbar #(
   input scan_en,
   input [511:0] read_data,
   input issue_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input [1:0] issue_core,
+  /* verilator lint_on UNUSEDSIGNAL */
   input [1:0] issue_beat,
   input issue_draw_end,
   input issue_paced,
@@ -27,7 +29,6 @@ module xfb_crossbar #(
 
   // issue delayed to the read data
   reg read_valid;
-  reg [1:0] read_core;
   reg [1:0] read_beat;
   reg read_draw_end;
   reg read_paced;
@@ -47,7 +48,6 @@ module xfb_crossbar #(
   end
 
   always @(posedge clk) begin
-    read_core <= issue_core;
     read_beat <= issue_beat;
     read_draw_end <= issue_draw_end;
     read_paced <= issue_paced;
@@ -69,6 +69,7 @@ module xfb_crossbar #(
   end
 
   // select
+  // a core's read data is zero unless it was read, so the four are ORed
   reg select_valid;
   reg select_tag_valid;
   reg [127:0] select_data;
@@ -95,7 +96,7 @@ module xfb_crossbar #(
   );
 
   always @(posedge select_clock) begin
-    select_data <= read_data[read_core*128 +: 128];
+    select_data <= read_data[0 +: 128] | read_data[128 +: 128] | read_data[256 +: 128] | read_data[384 +: 128];
     select_beat <= read_beat;
     select_draw_end <= read_draw_end;
     select_paced <= read_paced;

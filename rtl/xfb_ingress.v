@@ -211,8 +211,12 @@ module xfb_ingress (
   end
 
   // read data
+  // the data is zero in a cycle after no read, so the crossbar can OR the four cores' data
+  reg ring_select;
+
   always @(posedge clk) begin
     bypass_select <= bypass_load;
+    ring_select <= ring_read;
   end
 
   wire bypass_clock;
@@ -227,7 +231,7 @@ module xfb_ingress (
     bypass_data <= recent_data;
   end
 
-  assign read_data = bypass_select ? bypass_data : {ring_high_data, ring_low_data};
+  assign read_data = (bypass_data & {128{bypass_select}}) | ({ring_high_data, ring_low_data} & {128{ring_select}});
 
   // sequence table: head and next registers, then the macro output word, then the macro.
   // it has no full check because every entry holds at least four unreleased ring beats,
