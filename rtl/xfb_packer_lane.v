@@ -392,9 +392,24 @@ module xfb_packer_lane #(
     beat_address <= beat_line;
   end
 
-  // the beat is placed in its line after the register, which then holds half as many bits
-  wire [511:0] spread = {256'd0, 128'd0, beat_input} << {beat_rotate, 5'b00000};
-  wire [255:0] beat_data = spread[255:0] | spread[511:256];
+  // the beat is placed in its line after the register, which then holds half as many bits. it is
+  // turned within four dwords, and each dword of the line then takes its quarter or zero.
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [255:0] doubled = {beat_input, beat_input} << {beat_rotate[1:0], 5'b00000};
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire [127:0] turned = doubled[255:128];
+  wire [255:0] beat_data;
+
+  generate
+    for (k = 0; k < 8; k = k + 1) begin : beat_dword
+      localparam [2:0] POSITION = k;
+      /* verilator lint_off CMPCONST */
+      wire placed = POSITION[2] == beat_rotate[2] ? POSITION[1:0] >= beat_rotate[1:0] : POSITION[1:0] < beat_rotate[1:0];
+      /* verilator lint_on CMPCONST */
+
+      assign beat_data[32*k +: 32] = turned[32*POSITION[1:0] +: 32] & {32{placed}};
+    end
+  endgenerate
 
   // stage 2 events and tag
   reg tag_valid;
