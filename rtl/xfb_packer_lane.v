@@ -651,7 +651,7 @@ module xfb_packer_lane #(
 
       assign spill_address = entry_address[35*spill_head +: 35];
       assign spill_strobe = entry_strobe[32*spill_head +: 32];
-      assign spill_data = entry_data[256*spill_head +: 256];
+      assign spill_data = (entry_data[0 +: 256] & {256{!spill_head}}) | (entry_data[256 +: 256] & {256{spill_head}});
       assign spill_slot = entry_slot[2*spill_head +: 2];
     end
   endgenerate
@@ -679,7 +679,7 @@ module xfb_packer_lane #(
   always @(posedge line_clock) begin
     line_address <= take_spill ? spill_address : first_address;
     line_strobe <= take_spill ? spill_strobe : merged_strobe;
-    line_data <= take_spill ? spill_data : merged_data;
+    line_data <= (spill_data & {256{take_spill}}) | (merged_data & {256{!take_spill}});
   end
 
   // tag delay and output
