@@ -324,8 +324,6 @@ module xfb_packer_lane #(
     end
   endgenerate
 
-  wire [511:0] spread = {256'd0, 128'd0, in_data} << {rotate, 5'b00000};
-  wire [255:0] rotated = spread[255:0] | spread[511:256];
   wire [15:0] mask_spread = {8'd0, 4'd0, select} << rotate;
   wire [7:0] mask_rotated = mask_spread[7:0] | mask_spread[15:8];
   wire [7:0] above = 8'hff << rotate;
@@ -353,7 +351,8 @@ module xfb_packer_lane #(
   reg [7:0] mask_first;
   reg [7:0] mask_second;
   reg [1:0] beat_slot;
-  reg [255:0] beat_data;
+  reg [127:0] beat_input;
+  reg [2:0] beat_rotate;
   reg [34:0] beat_address;
 
   always @(posedge clk) begin
@@ -388,9 +387,29 @@ module xfb_packer_lane #(
   );
 
   always @(posedge beat_data_clock) begin
-    beat_data <= rotated;
+    beat_input <= in_data;
+    beat_rotate <= rotate;
     beat_address <= beat_line;
   end
+
+  // the beat is placed in its line after the register, which then holds half as many bits. it is
+  // turned within four dwords, and each dword of the line then takes its quarter or zero.
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [255:0] doubled = {beat_input, beat_input} << {beat_rotate[1:0], 5'b00000};
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire [127:0] turned = doubled[255:128];
+  wire [255:0] beat_data;
+
+  generate
+    for (k = 0; k < 8; k = k + 1) begin : beat_dword
+      localparam [2:0] POSITION = k;
+      /* verilator lint_off CMPCONST */
+      wire placed = POSITION[2] == beat_rotate[2] ? POSITION[1:0] >= beat_rotate[1:0] : POSITION[1:0] < beat_rotate[1:0];
+      /* verilator lint_on CMPCONST */
+
+      assign beat_data[32*k +: 32] = turned[32*POSITION[1:0] +: 32] & {32{placed}};
+    end
+  endgenerate
 
   // stage 2 events and tag
   reg tag_valid;
@@ -632,7 +651,7 @@ module xfb_packer_lane #(
 
       assign spill_address = entry_address[35*spill_head +: 35];
       assign spill_strobe = entry_strobe[32*spill_head +: 32];
-      assign spill_data = entry_data[256*spill_head +: 256];
+      assign spill_data = (entry_data[0 +: 256] & {256{!spill_head}}) | (entry_data[256 +: 256] & {256{spill_head}});
       assign spill_slot = entry_slot[2*spill_head +: 2];
     end
   endgenerate
@@ -660,7 +679,7 @@ module xfb_packer_lane #(
   always @(posedge line_clock) begin
     line_address <= take_spill ? spill_address : first_address;
     line_strobe <= take_spill ? spill_strobe : merged_strobe;
-    line_data <= take_spill ? spill_data : merged_data;
+    line_data <= (spill_data & {256{take_spill}}) | (merged_data & {256{!take_spill}});
   end
 
   // tag delay and output
