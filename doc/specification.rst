@@ -403,7 +403,7 @@ The die is a rectangle taller than wide, with a height-to-width ratio from 1.0 t
 
 The shader-core links cross the first chunk-buffer column on M6, the only horizontal signal layer above the macros' obstructions. Gaps between macros that are too short for tapped rows are placement blockages.
 
-Utilization is the scan-inserted synthesized cell area over the core area left after the macros, their halos and the blocked gaps. The outline is set for 56%: the core area is the macro area, the halos and the blocked gaps plus the cell area divided by 0.56. The macros take 13,247 um2 (eight of 16.72 by 42.0 um, four of 8.36 by 42.0 um and four of 33.25 by 46.8 um). Each has a 2 um halo, clipped at the core edge, which takes 2,666 um2 with the gaps of 0.81 um (three rows) left between the staging macros, and the floorplan leaves no other gap too short for tapped rows. The frozen netlist (``NUM_LANES`` 2) had 12,122 um2 of cells after the scan swap. The outline does not grow with later changes: the repaired netlist has 12,780 um2 of cells after the scan swap, which is 58.8% of the same area, above the 56% that sized the outline.
+Utilization is the scan-inserted synthesized cell area over the core area left after the macros, their halos and the blocked gaps. The outline is set for 56%: the core area is the macro area, the halos and the blocked gaps plus the cell area divided by 0.56. The macros take 13,247 um2 (eight of 16.72 by 42.0 um, four of 8.36 by 42.0 um and four of 33.25 by 46.8 um). Each has a 2 um halo, clipped at the core edge, which takes 2,666 um2 with the gaps of 0.81 um (three rows) left between the staging macros, and the floorplan leaves no other gap too short for tapped rows. The frozen netlist (``NUM_LANES`` 2) had 12,122 um2 of cells after the scan swap. The outline does not grow with later changes, and the current netlist has 12,115 um2 of cells after the scan swap, 55.7% of the same area.
 
 .. list-table::
    :header-rows: 1
