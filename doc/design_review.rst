@@ -125,7 +125,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - T6
      - Two slots bound before draw D1 over overlapping ranges, D1 writing through one and D2 through the other: D2 follows no BIND, so no barrier orders the slots, and during an L2 stall D2's line can leave before D1's line to the same address, against the interface document's rule that the later draw's data remains.
      - medium
-     - The decoder keeps a flag for each pair of slots whose bound ranges share a dword, loaded at every ``BIND`` of either slot, and the set of slots enabled by draws since the last barrier. A draw raises the rebinding barrier when a ``BIND`` came since the previous draw, or when one of its slots overlaps a different slot in that set. With no ``BIND`` between the draws and L2 stalled, no dword that both draws write keeps D1's data in either case of the run, at every lane count, and the run passes.
+     - The decoder keeps a flag for each pair of slots whose bound ranges share a dword, and the set of slots enabled by draws since the last barrier. A draw raises the rebinding barrier when a ``BIND`` came since the previous draw, or when one of its slots overlaps a different slot in that set. A ``BIND`` marks the flags of its slot's three pairs stale and one comparator settles a stale flag each cycle, so a draw that follows no ``BIND`` waits until no flag is stale. With no ``BIND`` between the draws and L2 stalled, no dword that both draws write keeps D1's data in either case of the run, at every lane count, and the run passes.
      - ``overlap``
    * - T7
      - The progress limit was not specified closely enough to test: a LIMIT behind a DRAW that waits for the pending set is not read, a lowered limit during a wait had no defined outcome, and which cycles count as waiting was not stated.

@@ -136,7 +136,7 @@ Decisions
 Writing the models required the following rules, which the specification did not fix.
 
 - BIND changes only the base and size of its slot and marks the slot rebound. LAYOUT changes only the layout. When the lanes load a set, each rebound slot restarts its write offset and its primitive counts.
-- A DRAW carries a barrier when a slot rebound since the previous DRAW has a range that overlaps the range of another slot in the previous draw's set. The RTL is stricter and puts a barrier on every draw that follows a BIND. Bindings of one draw that overlap each other are outside the API rules, so their order is free.
+- A DRAW carries a barrier when a slot rebound since the previous DRAW has a range that overlaps the range of another slot in the previous draw's set. The RTL is stricter and puts a barrier on every draw that follows a BIND. The model's decoder compares the ranges at once, whereas the RTL settles the overlap flags over up to six cycles after a BIND and holds a draw that follows no BIND until they are settled, which the model leaves out. Bindings of one draw that overlap each other are outside the API rules, so their order is free.
 - The query snapshot register and the fence register are each one deep. A second query or fence tag waits until the register is free (in the RTL it waits at the stitcher).
 - Query and fence responses carry their tags. The order of a query result against a fence response is free.
 - The fence keeps a mark per slot (lines staged before its tag) and is answered when every slot has that many lines with write responses. A single count over all slots is not enough, because lines of different slots leave staging out of their staging order.

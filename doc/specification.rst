@@ -3,7 +3,7 @@ Anafi-XFB specification
 
 Anafi-XFB is the transform-feedback capture unit of the binning pass. Four shader cores stream captured vertices to it in chunks. The block puts the chunks back into API order, packs each vertex's components into up to four bound feedback buffers, and writes the resulting 32-byte lines to L2 through a 256-bit AXI4 write master that it shares with the visibility-stream writer. Bindings, layouts, draw boundaries, queries and fences arrive as packets on a 64-bit command link, and results return on a 64-bit response link. What is seen at the ports is specified in the interface document (Anafi-XFB interface). This document describes how the block is built.
 
-The block is implemented flat in ASAP7 at 1.0667 GHz, with about 70,000 standard cells and 16 SRAM macros. The sign-off level and the top module are both called ``anafi_xfb``.
+The block is implemented flat in ASAP7 at 1.0667 GHz, with about 68,000 standard cells and 16 SRAM macros. The sign-off level and the top module are both called ``anafi_xfb``.
 
 Clocks, modes and reset
 -----------------------
@@ -47,7 +47,7 @@ Units
      - command items in order, four-way next-chunk compare, read addressing, tags, pacing
    * - ``xfb_crossbar``
      - 1
-     - selects the draining core's beat and sends it with its tag to every lane, two register stages, repeat of paced beats
+     - takes the draining core's beat and sends it with its tag to every lane from one copy register set, two register stages, repeat of paced beats
    * - ``xfb_packer_lane``
      - ``NUM_LANES``
      - slot assignment, one or two contexts of shadow settings and vertex state, dword selection and rotation, line merge with byte strobes, bound check, output queue
@@ -72,40 +72,42 @@ Units
 Size
 ----
 
-The plan gave about 48,000 standard cells. The flow's synthesis gives 70,190 standard cells at ``NUM_LANES`` 2, 72,651 at 3 and 76,111 at 4 (runs, Re-spin synthesis), so the block is built with 2 lanes, the value nearest the plan, and the planned size is corrected to the split below. A lane with two contexts costs about 3,700 cells more than a lane with one, so two lanes save only about 6,000 cells against four. The RTL has grown since that synthesis, by the command decoder's overlap flags, two more entries of the visibility data buffer and a follow bit in each side-table entry, and the counts below are those of the earlier netlist.
+The plan gave about 48,000 standard cells. At RTL freeze the flow's synthesis gave 70,190 standard cells at ``NUM_LANES`` 2, 72,651 at 3 and 76,111 at 4 (runs, Re-spin synthesis), so the block is built with 2 lanes, the value nearest the plan, and the planned size is corrected to the split below. A lane with two contexts costs about 3,700 cells more than a lane with one, so two lanes save only about 6,000 cells against four. The flow's synthesis of the current RTL gives 68,180 standard cells and 20,218 flops at ``NUM_LANES`` 2. Its cell area is given under Floorplan.
 
-.. list-table:: Cells by unit at ``NUM_LANES`` 2 (hierarchical count, so the total differs from the flat synthesis)
+The split below is the project's hierarchical count of the current RTL (``make unit-cells``). It maps each unit on its own with the project's script and leaves out the SRAMs, so its total differs from the flow's synthesis.
+
+.. list-table:: Cells by unit at ``NUM_LANES`` 2 (hierarchical count of the current RTL)
    :header-rows: 1
 
    * - Unit
      - Cells
      - Plan
    * - ``xfb_ingress`` (4)
-     - 9,076
+     - 9,128
      - 6,500
    * - ``xfb_stitcher``
-     - 1,651
+     - 1,687
      - 3,000
    * - ``xfb_crossbar``
-     - 1,545
+     - 734
      - 1,000
    * - ``xfb_packer_lane`` (2) and ``xfb_slot_counters``
-     - 22,326
+     - 21,707
      - 22,000
    * - ``xfb_staging`` (4)
-     - 13,836
+     - 14,004
      - 7,000
    * - ``xfb_axi_master``
-     - 10,773
+     - 10,612
      - 6,000
    * - ``xfb_cmd_decode`` and ``xfb_query``
-     - 3,807
+     - 4,471
      - 4,000
    * - reset synchronizer and tree, top-level glue
      - 1,018
      - 1,000
    * - Total
-     - 64,032
+     - 63,361
      - 48,000
 
 Memories
@@ -133,7 +135,7 @@ Memories
 
 Every macro has a single port and sits behind a wrapper (``xfb_sram_256x64``, ``xfb_sram_256x32``, ``xfb_sram_64x256``). Simulation uses the project's own models, which write the data and return the read word one cycle after the address. The Liberty views of the macros are typical only. The kit's own cells run about 1.3 to 1.5 times slower at SS and 0.7 to 0.8 times as fast at FF as at TT (a median of 1.39 and 0.755 over every delay table entry of the LVT, RVT and SLVT libraries), so the constraints of both modes derate the macros by 1.53 late and 0.70 early at every corner, in place of the OCV derate. Every timing figure through a macro is therefore an estimate. The slacks of each macro's read and write paths at SS and FF are reported on their own by the SRAM path report (``make sram-paths``).
 
-The chunk-buffer port is shared by the ingress writes and the stitcher's reads, and reads win. A chunk's beats lie back to back in the ring, so a chunk's start is the ring write pointer when its header arrives and is not stored. A beat becomes readable in the cycle it enters the ingress write register, and the stitcher's read of it comes one cycle later, when the beat is being written to the macro or has just been written. The ingress keeps a copy of the last beat written and returns that copy when the read asks for it, instead of reading the macro. Each beat then uses the port once, and a chunk drained while it arrives runs at one beat a cycle. Ring pointers have a wrap bit, so a full ring differs from an empty one.
+The chunk-buffer port is shared by the ingress writes and the stitcher's reads, and reads win. A chunk's beats lie back to back in the ring, so a chunk's start is the ring write pointer when its header arrives and is not stored. A beat becomes readable in the cycle it enters the ingress write register, and the stitcher's read of it comes one cycle later, when the beat is being written to the macro or has just been written. The ingress keeps a copy of the last beat written and returns that copy when the read asks for it, instead of reading the macro. Each beat then uses the port once, and a chunk drained while it arrives runs at one beat a cycle. The copy and the macro word are each gated by a select registered with the read, so an ingress's read data is zero in a cycle that follows no read of it. The stitcher reads one core at a time, and the crossbar takes the OR of the four cores' read data. Ring pointers have a wrap bit, so a full ring differs from an empty one.
 
 The sequence table is written once per chunk and read once per chunk, so its port is never busy. Each table keeps its head and the next entry in registers and prefetches the entry after the next when the head is popped, so neither a chunk switch nor a draw switch costs a cycle.
 
@@ -259,13 +261,13 @@ Each slot's staging keeps its lines in arrival order in a head queue F of four l
 
 A line from the lane goes to F when the macro holds no line, no refill read is pending and F has room. Otherwise it is written to the macro. Lines are refilled from the macro into F in order. The macro has a single port and a line from the lane always wins it, because the lane cannot be stalled, so a refill read waits for a cycle without an arriving line. F has room when its lines and a pending refill number fewer than four, or when one of its lines is popped in the same cycle, because the popped entry is free at the same edge. A refill read is issued only while F has room, and its data is written into F one cycle after the address.
 
-F is written at its write pointer and read through a 4:1 multiplexer at its read pointer, and it never shifts. Each entry has a clock gate of its own. Every clock-gate enable in staging comes through a few gates from the unit's registers, the lane's registered ``in_valid`` and the AXI master's pop, which the master decodes from its job and W queue registers. No enable depends on the master's take in the same cycle. The strobes of a line cover whole dwords, so staging keeps one strobe a dword, taken from ``in_strobe[4k]`` for dword k, and widens it again on ``beat_strobe``. The link bit of a line is set when its address is the address of the line before it plus one and it does not start a 4 KB page.
+F is written at its write pointer and read through and-or terms on a one-hot read select, and it never shifts. The read select is gated by the AXI master's pop, so ``beat_data`` and ``beat_strobe`` are zero in a cycle without a pop. The four gated selects carry the synthesis attribute ``keep``, which adds four loads to the pop on its way to the head-room logic. Each entry has a clock gate of its own. Every clock-gate enable in staging comes through a few gates from the unit's registers, the lane's registered ``in_valid`` and the AXI master's pop, which the master decodes from its job and W queue registers. No enable depends on the master's take in the same cycle. The strobes of a line cover whole dwords, so staging keeps one strobe a dword, taken from ``in_strobe[4k]`` for dword k, and widens it again on ``beat_strobe``. The link bit of a line is set when its address is the address of the line before it plus one and it does not start a 4 KB page.
 
 A line written to the macro opens a side-table entry when it is partial or does not follow the line before it. The entry keeps the line's row, address and strobes, and its follow bit, the compare of its address with the line before it. Entries are kept in row order. When a line is refilled, its row is compared with the row of the oldest entry. On a match the line takes its address, strobes and follow bit from that entry, which is then freed, so a refilled partial line that follows the line before it is linked into that line's burst. Otherwise the line is a full line that follows the line before it, and its address is the address of the last line written into F plus one. The free entry at the tail of the side table is written on every macro write and kept only for a line that opens an entry, so the address compare stays out of the clock-gate enables.
 
 A capture burst opens at the first line in F that no burst has taken yet and holds the linked lines behind it that are already in F, one to four, so it never crosses a 4 KB boundary and never waits for the macro. Taken lines stay in F until their beats are popped, so a slot's next burst is offered while the beats of the one before it are sent. When every line in F has been taken, a line that arrives into F is offered as a burst in the same cycle, since it lands in F at the same edge. ``lines_queued`` counts the lines of a slot that are not yet taken into a burst, including a line that arrives in the current cycle. All capture bursts use AXI ID 0, so L2 completes them in order.
 
-Lines of one binding never overlap, so the order between slots matters only where two bound ranges overlap. The decoder keeps a flag for each pair of slots, set when both sizes are non-zero and the two ranges (base to base plus size) share a dword. A ``BIND`` of a slot loads the flags of its three pairs from a compare of the new range with the ranges of the other slots, so a draw reads registered flags only. The decoder also keeps the set of slots enabled by draws since the last barrier. A draw raises the rebinding barrier when a ``BIND`` came since the previous draw, or when one of its enabled slots overlaps a different slot in that set. A draw that raises the barrier replaces the set with its own enabled slots, and any other draw adds its slots to the set. The barrier holds every line staged after the draw's tag until every line staged before it has been sent. Only a ``BIND`` clears a slot's write offset and counters.
+Lines of one binding never overlap, so the order between slots matters only where two bound ranges overlap. The decoder keeps a flag for each of the six pairs of slots, set when both sizes are non-zero and the two ranges (base to base plus size) share a dword. A ``BIND`` marks the three pairs of its slot stale. One comparator settles the lowest stale pair in each cycle from the registered ranges, and a pair compared in the cycle of a ``BIND`` to one of its slots stays stale. Every pair is therefore settled at most six cycles after the last ``BIND``. Ranges a and b overlap when ``base_a + size_a - base_b - 1`` and ``base_b + size_b - base_a - 1`` are both not negative, and the comparator takes each sign from a carry-save stage and a ripple carry chain, which fit in the cycle. The decoder also keeps the set of slots enabled by draws since the last barrier. A draw raises the rebinding barrier when a ``BIND`` came since the previous draw, or when one of its enabled slots overlaps a different slot in that set. A draw that follows a ``BIND`` raises the barrier whatever the flags hold, so it does not wait for them. Any other draw waits in the decoder until no pair is stale, so its barrier is decided from settled flags. A draw that raises the barrier replaces the set with its own enabled slots, and any other draw adds its slots to the set. The barrier holds every line staged after the draw's tag until every line staged before it has been sent. Only a ``BIND`` clears a slot's write offset and counters.
 
 Staging raises its registered hold when, after the current cycle's arrivals, refills and releases, the macro will have fewer than eight free rows or the side table will hold any entry. The stitcher stops issuing beats while any hold is high. Eight is the margin. Seven beats can still reach the lanes after the last cycle with hold low, the beat issued in that cycle and one in each of the six registers between issue and the staging input (the stitcher model's counterexample, Anafi-XFB protocol models, shows all seven). Their 112 bytes close at most six lines of one slot, four full lines and one partial line at each of at most two vertex ends, and a lane with two contexts can hold two more lines in its spill entries. A cycle with hold low therefore starts with at most 56 lines in the macro and an empty side table, and the eight lines that can still arrive fit in both. A stage added between the stitcher and the staging input needs a larger margin.
 
@@ -309,7 +311,7 @@ The visibility data buffer has six entries (``VIS_BEATS``). A burst of n beats i
 
 Five entries give 1.25 cycles a beat with four-beat bursts.
 
-The W channel is fed from a two-entry queue. A beat is pushed into the entry at the write pointer when the queue is not full, and ``axi_wdata``, ``axi_wstrb`` and ``axi_wlast`` show the entry at the read pointer, so ``axi_wready`` moves only the pointers, the valid flags and ``axi_wvalid``. A first beat of a burst waits at the head with ``axi_wvalid`` low until the burst has entered the AW output register, so ``axi_awvalid`` is high with its address no later than the beat is shown, and the W channel never waits for ``axi_awready``, which L2 may hold until it sees ``axi_wvalid``. The AW channel keeps an output register with a skid register behind it. The skid register takes every granted burst, and the output register has a plain load enable, because its load depends on ``axi_awready``. The shader-core ingress keeps ``scN_valid`` out of its data gates in the same way. The main register is clocked when it is free (empty, or its beat is taken in this cycle) and either the skid holds a beat or ``scN_ready`` is high. The skid register is clocked when ``scN_ready`` is high and the main register is not free. Only the valid flags follow ``scN_valid``, so a cycle without a beat loads a register that is then marked empty, and a held beat is never overwritten.
+The W channel is fed from a two-entry queue. A beat is pushed into the entry at the write pointer when the queue is not full. The pushed beat is the OR of the visibility data buffer's entry under a rotating one-hot read select, taken only for a visibility job, and the four slots' ``beat_data``, of which only the popped slot's is non-zero. ``axi_wdata``, ``axi_wstrb`` and ``axi_wlast`` show the entry at the read pointer, so ``axi_wready`` moves only the pointers, the valid flags and ``axi_wvalid``. A first beat of a burst waits at the head with ``axi_wvalid`` low until the burst has entered the AW output register, so ``axi_awvalid`` is high with its address no later than the beat is shown, and the W channel never waits for ``axi_awready``, which L2 may hold until it sees ``axi_wvalid``. The AW channel keeps an output register with a skid register behind it. The skid register takes every granted burst, and the output register has a plain load enable, because its load depends on ``axi_awready``. The shader-core ingress keeps ``scN_valid`` out of its data gates in the same way. The main register is clocked when it is free (empty, or its beat is taken in this cycle) and either the skid holds a beat or ``scN_ready`` is high. The skid register is clocked when ``scN_ready`` is high and the main register is not free. Only the valid flags follow ``scN_valid``, so a cycle without a beat loads a register that is then marked empty, and a held beat is never overwritten.
 
 A fence records how many lines each slot holds when its tag arrives. It is answered when those lines have been sent and every capture burst that carried them has its write response.
 
@@ -340,7 +342,7 @@ Capture-to-write latency runs from the handshake of a draw's final data beat to 
      - 3
    * - Read data from the ingress copy register
      - 4
-   * - Crossbar select, then the lane's copy
+   * - Crossbar select register, then the copy register shared by the lanes
      - 5 to 6
    * - Lane selection, rotation and line merge
      - 7 to 8
@@ -486,7 +488,7 @@ The beat's own slot select is decoded from ``query_beat`` and fans out to the 96
 
 A counter of its own in each slot would add 128 counter flops in the slot counters and 128 snapshot flops in the query unit, all new scan flops in the closed layout. The subtraction adds 39 flops (the thirds, two borrows, the equality and ``drop_slot``) and a clock gate. The query unit's cells lie beside it under the north pins, and the fit change lies in the lanes beside the staging column.
 
-.. list-table:: Cells of the ECO design at ``NUM_LANES`` 2 (flow synthesis, and the hierarchical count by unit)
+.. list-table:: Cells of the ECO design at ``NUM_LANES`` 2 (flow synthesis, and the hierarchical count by unit, of the current RTL with and without the ECO patch)
    :header-rows: 1
 
    * - Count
@@ -494,24 +496,24 @@ A counter of its own in each slot would add 128 counter flops in the slot counte
      - ECO
      - Difference
    * - Flat synthesis, macros included
-     - 68,958
-     - 71,119
-     - 2,161 (3.1%)
+     - 68,196
+     - 70,683
+     - 2,487 (3.6%)
    * - ``xfb_packer_lane``, lane 0
-     - 10,231
-     - 10,775
-     - 544
+     - 9,914
+     - 10,442
+     - 528
    * - ``xfb_packer_lane``, lane 1
-     - 10,046
-     - 10,570
-     - 524
+     - 9,744
+     - 10,282
+     - 538
    * - ``xfb_query``
      - 1,342
      - 1,665
      - 323
    * - Hierarchical total
-     - 64,015
-     - 65,404
-     - 1,389 (2.2%)
+     - 63,361
+     - 64,625
+     - 1,264 (2.0%)
 
-Each lane context adds 29 flops (the span, the low bits of the limit less the span with their borrow, and ``n * stride``), and the query unit adds 39 flops and a clock gate. The other units differ by 2 cells in all, although their source is unchanged, which is the mapper's own variation. The flat netlist is optimized across unit boundaries, and its difference is about one and a half times the hierarchical one. Neither figure is the ECO's measure. The instances that the ECO adds, removes or resizes in the closed layout are counted on the database by the ECO stage.
+Each lane context adds 29 flops (the span, the low bits of the limit less the span with their borrow, and ``n * stride``), and the query unit adds 39 flops and a clock gate. The other units count 125 cells fewer in all, although their source is unchanged, which is the mapper's own variation. The flat netlist is optimized across unit boundaries, and its difference is about twice the hierarchical one. Neither figure is the ECO's measure. The instances that the ECO adds, removes or resizes in the closed layout are counted on the database by the ECO stage.
