@@ -10,16 +10,16 @@ The picture is the routed design of run E5 (`runs/respin-flow.rst`, RTL of ceb37
 
 **Neither level is signed off.** A level is signed off when `make signoff` from a clean checkout gives SIGNOFF PASS at both levels and the project's scripts pass. No such run has finished on the RTL of this commit, and each miss below stands in `signoff/pending`.
 
-- The closed design `anafi_xfb` has not been laid out to the end with this RTL. Run G, `make signoff` from a clean checkout of 6af39d4 at twelve threads (`runs/repaired-rtl.rst`), was in detailed routing when this commit was made. After the global-route stage's repair it stood at -49.9 ps of setup at SS (TNS -203.4 ps) and -16.1 ps of hold at FF in the flow's estimate, with no overflow.
+- The closed design `anafi_xfb` has not been laid out to the end with this RTL. Run G, `make signoff` from a clean checkout of 6af39d4 at twelve threads (`runs/repaired-rtl.rst`), lays out the repaired RTL before its area repairs and was in detailed routing when this commit was made. After the global-route stage's repair it stood at -49.9 ps of setup at SS (TNS -203.4 ps) and -16.1 ps of hold at FF in the flow's estimate, with no overflow. Run H takes this commit's RTL through global route.
 - The ECO level `anafi_xfb_eco` has not been built on a database of this RTL.
 - The bench run `latency,four_slots,latency_lines` fails on `latency_lines`. Four slots that each close two lines on the final beat take 18 cycles at `NUM_LANES` 4 (bound 16) and 21 cycles in a paced draw at 2 and 3 lanes (bound 20). A layout that closes two lines a beat in every slot takes 30 cycles at 3 lanes and 45 at 4. While a run fails, `signoff` measures neither coverage nor mutants, so both read OPEN.
-- The frozen outline holds 58.8% of cells after the scan swap, against the 56% that sized it (12,780 um2 of cells, 676 um2 more than at the freeze). The floorplan check lists it as pending.
 - One slot whose records leave gaps, beside visibility bursts that always wait, drains at 5.7 cycles a vertex at stride 22, where the eight-beat rule allows 4.125, because the slot spills into the single-port staging macro. This was seen in a simulation outside the bench, and no bench run covers it.
-- The flow's synthesis gives 74,058 standard cells against the planned 48,000, and staging takes 13,944 cells in the project's unit count against the 13,000 aimed at.
+- The flow's synthesis gives 68,180 standard cells against the planned 48,000, and staging takes 14,004 cells in the project's unit count against the 13,000 aimed at.
+- After a BIND the decoder settles its slot-pair overlap flags one pair a cycle, and a draw that does not follow a BIND waits until all are settled. By reading of the RTL, four BINDs in consecutive cycles followed by draws may delay a draw by about one cycle. No bench run covers that case.
 
 Every timing figure through an SRAM is an estimate, since the macro views are typical only. The macros are derated 1.53 late and 0.70 early at every corner, which bounds the kit's own cells between TT and SS or FF (runs up to F used 1.10 and 0.90). `make sram-paths` reports the read and write path slacks of each macro on their own.
 
-Function figures come from `make bench-lanes` and `signoff run --only design,bench,coverage,mutants` on this commit. Layout figures of this RTL come from run G (`runs/repaired-rtl.rst`). The last layout that `signoff` judged is run E5 (`runs/respin-flow.rst`), built from the former RTL (ceb378f) with the former SRAM derate, a bench without the runs that failed then, and a build folder reused from run E4. Its figures are given for comparison only.
+Function figures come from `make bench-lanes` and `signoff run --only design,bench,coverage,mutants` on this commit. Layout figures come from runs G and H (`runs/repaired-rtl.rst`). The last layout that `signoff` judged is run E5 (`runs/respin-flow.rst`), built from the former RTL (ceb378f) with the former SRAM derate, a bench without the runs that failed then, and a build folder reused from run E4. Its figures are given for comparison only.
 
 | Target (specification) | This RTL | Run E5, former RTL (comparison) |
 | --- | --- | --- |
@@ -36,8 +36,8 @@ Function figures come from `make bench-lanes` and `signoff run --only design,ben
 | Four slots enabled, 4.0 cycles a line at 2 lanes | 4.001 | 4.001 |
 | Capture-to-write latency, at most 16 cycles (draws not paced) | 13 at 2 and 3 lanes, 15 at 4; `latency_lines` misses (above) | 15 |
 | Overlapping bindings, later draw's data remains | 0 stale dwords (`overlap`) | 128 of 367 stale |
-| About 48,000 cells (plan) | 74,058 in synthesis, 84,432 after global route | 70,190 in synthesis, 78,942 after layout |
-| Outline at 56%, die at most 38,500.5 um2 | 58.8% (pending); die 175.608 x 219.24 um = 38,500 um2 | 55.7%; the same die |
+| About 48,000 cells (plan) | 68,180 in synthesis; run G (before the area repairs) 74,058 and 84,432 after global route | 70,190 in synthesis, 78,942 after layout |
+| Outline at 56%, die at most 38,500.5 um2 | 55.7% (12,115 um2 of cells); die 175.608 x 219.24 um = 38,500 um2 | 55.7%; the same die |
 | Coverage and mutants | not measured while `latency_lines` fails | 100% lines and branches; mutants 100%, control 95% |
 | SLVT at most 32% of cells, 16 scan chains | not measured | 1.1%; 16 chains shift |
 | Primitive-drop ECO, same targets, under 3% of instances changed | not built | ECO level of run E4: 2.28%, hold and slew missed |
@@ -59,7 +59,7 @@ Open:
 
 - The layout and sign-off of both levels with this RTL (run G, above). A clean build takes about eight hours at eight threads, more than one working session, and the global-route stage's second repair does not repeat itself from the same inputs, so the result of a clean build is not known in advance. The routes can stop on pins without access point (`DRT-1231`), and each stop costs a session of up to 40 minutes before the script routes that pin's net too. The lists of such pins found on run E4 and E5 are kept in `flow/run_e/`, which the flow of 770f8cf reads and the current flow does not.
 - The ECO level, whose last sign-off on run E4 missed hold at FF by 14.7 ps, 11 slew pins and one V1.S.2 marker (`runs/eco-dry-run.rst`). The stage has since gained a last repair of slew, capacitance and hold in both modes, which has not reached a sign-off.
-- `latency_lines`, the outline's utilization, the gap-layout rate beside visibility bursts and the cell count, listed under Status.
+- `latency_lines`, the gap-layout rate beside visibility bursts and the cell count, listed under Status.
 - CI passed its 13 steps on a fresh clone of 87e8b4b with an empty home folder in 36.1 minutes, beside run G's placement and tree. The requirements aim at 20 minutes; global placement takes most of it, so a busy machine takes it over.
 
 ## Tools
