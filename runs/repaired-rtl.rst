@@ -111,3 +111,83 @@ The global router left no overflow. M3 is the fullest layer at 61% and M2 takes 
      - 84,432
 
 The shift repair added 196 cells and left FF hold in mode shift at +2.5 ps after its whole global route, with 84,628 cells. Detailed routing started about 80 minutes after synthesis.
+
+Detailed route
+--------------
+
+Detailed routing ran at eight threads, the route stages' own count. It went from 30,193 markers after the first pass (26.6 minutes) to 4,527, 3,285, 82, 12, 10, 10 and 0, in 1 hour 43 minutes, with a peak of 32.9 GB, beside run H and a CI run. The antenna check found no violation. Run F had 27,729 markers after its first pass and took 1 hour 56 minutes.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 12:53:02, elapsed time = 01:43:01, memory = 28662.57 (MB), peak = 32904.88 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+
+The flow's figures on the extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed route, extracted
+     - Run F (former RTL)
+     - Run G
+   * - Setup WNS / TNS at SS
+     - -109.6 / -561.0 ps
+     - -40.0 / -2,659.3 ps
+   * - Hold WNS at SS / FF
+     - not recorded / -25.7 ps
+     - 27.7 / 3.7 ps
+
+The worst paths end at ``u_axi_master.aw_credit`` from the ``axi_wready`` port, at ``u_axi_master.axi_wvalid`` and at the staging head entries. The repair round then started on this database.
+
+Run H: the RTL after the area repairs
+-------------------------------------
+
+Nine RTL commits after run G's start cut 665 um2 of cells without changing a bench figure (one comparator for the overlap flags, one-hot W push selects, OR-ed read data from staging and ingress, a shared crossbar copy register, and narrower lane registers), so the netlist fits the frozen outline again:
+
+::
+
+   outline: utilization 55.73% (cell area 12115 um2 after the scan swap), height to width 1.252
+
+Run H is ``make grt-shift THREADS=4`` in a fresh clone of c9ebcc7, beside run G's detailed route, and stops after the global-route stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run G (before the area repairs)
+     - Run H
+   * - Standard cells in synthesis
+     - 74,058
+     - 68,180
+   * - Setup WNS at SS after placement repair, ideal clocks
+     - -10.7 ps
+     - -10.2 ps
+   * - Register insertion delay mean / skew at SS
+     - 356.4 / 104.0 ps
+     - 346.9 / 93.1 ps
+   * - Worst register clock slew at SS
+     - 57.2 ps
+     - 48.9 ps
+   * - Setup WNS / TNS at SS after the tree's repair
+     - -29.0 / -133.2 ps
+     - -62.8 / -332.2 ps
+   * - Hold buffers after the tree
+     - 4,670
+     - 4,293
+   * - Setup WNS / TNS at SS after the second global-route repair
+     - -49.9 / -203.4 ps
+     - -71.4 / -1,135.3 ps
+   * - Hold WNS at FF after the second global-route repair
+     - -16.1 ps
+     - +4.0 ps
+   * - Global-route usage, overflow
+     - 34.9%, 0
+     - 36.5%, 0
+   * - Cells after the stage
+     - 84,432
+     - 78,430
+
+The worst paths in both runs start at the ``axi_wready`` port (515 ps of input delay) and run through about twelve gates of the W queue's credit and valid logic into ``u_axi_master.aw_credit`` and ``u_axi_master.axi_wvalid``. Their capture registers are clocked about 65 ps ahead of the mean register arrival that the port budget counts from, and in run H the path reads -62.2 ps on the placement estimate after the global-route stage. Run G's figures show that the repair round and the detailed route recover much of the global-route estimate (-49.9 ps before, -40.0 ps on the extracted wires), but whether run H closes has not been seen. Shortening this cone, or clocking its registers later, is the next change to judge at global route.
+
+Not run on either database: the repair round's results (run G's was running when this was recorded), the threshold swaps, the last repair, the finish stage, the views, ``signoff run`` and the project's layout, scan and reset scripts on a netlist.

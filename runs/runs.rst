@@ -438,11 +438,11 @@ Each row is a run of the flow on the full-size design at 0.9375 ns. Setup figure
      - ``respin-flow.rst``
    * - Repaired RTL, run G (clean checkout)
      - 6af39d4, twelve threads
-     - detailed routing, running when recorded
-     - -29.0 after the tree, -49.9 after global-route repair
-     - -133.2 after the tree, -203.4 after global-route repair
-     - 15.0 after the tree, -16.1 after global-route repair (FF)
+     - detailed route (0 markers), repair round running when recorded
+     - -29.0 after the tree, -49.9 after global-route repair, -40.0 routed (extracted)
+     - -133.2 after the tree, -203.4 after global-route repair, -2,659.3 routed
+     - 15.0 after the tree, -16.1 after global-route repair, +3.7 routed (FF)
      - 0
-     - not yet routed
+     - 0 router markers
      - 12,780 after the scan swap (58.8% of the outline)
      - ``repaired-rtl.rst``

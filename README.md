@@ -4,13 +4,13 @@ Anafi-XFB is the transform-feedback capture unit of a tile-based mobile GPU's bi
 
 ![Placed layout, cells coloured by unit](doc/layout.png)
 
-The picture is the routed design of run E5 (`runs/respin-flow.rst`, RTL of ceb378f, flow of 52fcfd7), drawn by `scripts/layout_image.py` from the final DEF with taps and fillers left out. The chunk-buffer and sequence-table macros stand in four rows on the west side, and the four staging macros form the column east of the centre, with the packer lanes west of it and the AXI master along the east edge.
+The picture is the routed design of run G (`runs/repaired-rtl.rst`, RTL of 6af39d4 before the area repairs), drawn by `scripts/layout_image.py` from its routed DEF with taps and fillers left out. The chunk-buffer and sequence-table macros stand in four rows on the west side, and the four staging macros form the column east of the centre, with the packer lanes west of it and the AXI master along the east edge.
 
 ## Status
 
 **Neither level is signed off.** A level is signed off when `make signoff` from a clean checkout gives SIGNOFF PASS at both levels and the project's scripts pass. No such run has finished on the RTL of this commit, and each miss below stands in `signoff/pending`.
 
-- The closed design `anafi_xfb` has not been laid out to the end with this RTL. Run G, `make signoff` from a clean checkout of 6af39d4 at twelve threads (`runs/repaired-rtl.rst`), lays out the repaired RTL before its area repairs and was in detailed routing when this commit was made. After the global-route stage's repair it stood at -49.9 ps of setup at SS (TNS -203.4 ps) and -16.1 ps of hold at FF in the flow's estimate, with no overflow. Run H takes this commit's RTL through global route.
+- The closed design `anafi_xfb` has not been laid out to the end with this RTL. Run G, `make signoff` from a clean checkout of 6af39d4 at twelve threads (`runs/repaired-rtl.rst`), lays out the repaired RTL before its area repairs and was in its repair round on the routed database when this commit was made. Detailed routing ended with 0 markers, and on the extracted wires the flow read -40.0 ps of setup at SS (TNS -2,659.3 ps) and +3.7 ps of hold at FF. Run H takes this commit's RTL through global route.
 - The ECO level `anafi_xfb_eco` has not been built on a database of this RTL.
 - The bench run `latency,four_slots,latency_lines` fails on `latency_lines`. Four slots that each close two lines on the final beat take 18 cycles at `NUM_LANES` 4 (bound 16) and 21 cycles in a paced draw at 2 and 3 lanes (bound 20). A layout that closes two lines a beat in every slot takes 30 cycles at 3 lanes and 45 at 4. While a run fails, `signoff` measures neither coverage nor mutants, so both read OPEN.
 - One slot whose records leave gaps, beside visibility bursts that always wait, drains at 5.7 cycles a vertex at stride 22, where the eight-beat rule allows 4.125, because the slot spills into the single-port staging macro. This was seen in a simulation outside the bench, and no bench run covers it.
@@ -21,15 +21,15 @@ Every timing figure through an SRAM is an estimate, since the macro views are ty
 
 Function figures come from `make bench-lanes` and `signoff run --only design,bench,coverage,mutants` on this commit. Layout figures come from runs G and H (`runs/repaired-rtl.rst`). The last layout that `signoff` judged is run E5 (`runs/respin-flow.rst`), built from the former RTL (ceb378f) with the former SRAM derate, a bench without the runs that failed then, and a build folder reused from run E4. Its figures are given for comparison only.
 
-| Target (specification) | This RTL | Run E5, former RTL (comparison) |
+| Target (specification) | This RTL; layout figures of run G, before the area repairs | Run E5, former RTL (comparison) |
 | --- | --- | --- |
-| Clock 0.9375 ns, setup at SS with 5% OCV and 30 ps uncertainty | -49.9 ps after global-route repair (run G, flow's estimate) | WNS +7.0 ps, sign-off |
-| Hold at SS and FF with 8 ps uncertainty | FF -16.1 ps after global-route repair (run G, flow's estimate) | FF +2.7 ps in both modes, sign-off |
+| Clock 0.9375 ns, setup at SS with 5% OCV and 30 ps uncertainty | -40.0 ps routed, before the repair round (run G, flow's figure on extracted wires) | WNS +7.0 ps, sign-off |
+| Hold at SS and FF with 8 ps uncertainty | FF +3.7 ps, SS +27.7 ps routed (run G, flow's figure) | FF +2.7 ps in both modes, sign-off |
 | Slew, capacitance and fanout | not measured | worst slew 286.5 ps against 320 ps |
 | Register clock slew within 60 ps, port-register skew | 57.2 ps at SS after the tree; register skew 104.0 ps at SS | 51.7 ps at TT; port-register skew 44.2 ps |
 | SRAM clock 0 to 100 ps ahead of its launching registers (estimate) | 12.2 to 40.8 ps at SS, 6.6 to 28.2 ps at FF after the tree | 16.6 to 47.4 ps at SS |
 | Static IR drop within 3% per rail at 3 mW per SRAM | not measured | VDD 1.84%, VSS 1.58% |
-| DRC, routing and LVS | not measured | no marker, no open net |
+| DRC, routing and LVS | 0 router markers and no antenna violation in run G; not judged by `signoff` | no marker, no open net |
 | Throughput, at most 2.0 cycles per 32-byte line | 2.000 (`bench_line_cycles`) | 2.000 |
 | One slot beside visibility bursts, 2.0 cycles a line, visibility in the beats left | 2.000 and a share of 0.500 with four-beat and with one-beat bursts; the writer alone 1.000 cycle a beat | 3.017 and 0.663; 2.000 and 0.250; 1.333 to 2.000 cycles a beat |
 | Any stride, 4 cycles a 64-byte vertex | 3.995 to 4.002 at strides 18 to 28 (`gap_strides`) | 4.049 to 6.745 |
@@ -57,7 +57,7 @@ Done:
 
 Open:
 
-- The layout and sign-off of both levels with this RTL (run G, above). A clean build takes about eight hours at eight threads, more than one working session, and the global-route stage's second repair does not repeat itself from the same inputs, so the result of a clean build is not known in advance. The routes can stop on pins without access point (`DRT-1231`), and each stop costs a session of up to 40 minutes before the script routes that pin's net too. The lists of such pins found on run E4 and E5 are kept in `flow/run_e/`, which the flow of 770f8cf reads and the current flow does not.
+- The layout and sign-off of both levels with this RTL (runs G and H, above). A clean build takes about eight hours at eight threads, more than one working session, and the global-route stage's second repair does not repeat itself from the same inputs, so the result of a clean build is not known in advance. The routes can stop on pins without access point (`DRT-1231`), and each stop costs a session of up to 40 minutes before the script routes that pin's net too. The lists of such pins found on run E4 and E5 are kept in `flow/run_e/`, which the flow of 770f8cf reads and the current flow does not.
 - The ECO level, whose last sign-off on run E4 missed hold at FF by 14.7 ps, 11 slew pins and one V1.S.2 marker (`runs/eco-dry-run.rst`). The stage has since gained a last repair of slew, capacitance and hold in both modes, which has not reached a sign-off.
 - `latency_lines`, the gap-layout rate beside visibility bursts and the cell count, listed under Status.
 - CI passed its 13 steps on a fresh clone of 87e8b4b with an empty home folder in 36.1 minutes, beside run G's placement and tree. The requirements aim at 20 minutes; global placement takes most of it, so a busy machine takes it over.
