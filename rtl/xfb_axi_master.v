@@ -634,17 +634,37 @@ module xfb_axi_master (
   reg [2:0] aw_credit;
 
   wire w_handshake = axi_wvalid && axi_wready;
-  wire [1:0] w_popped = {w_handshake && w_read, w_handshake && !w_read};
   wire [1:0] w_pushed = {w_push && w_write, w_push && !w_write};
-  wire [1:0] w_valid_next = (w_entry_valid & ~w_popped) | w_pushed;
-  wire w_read_next = w_read ^ w_handshake;
-  wire head_written = w_pushed[w_read_next];
-  wire head_first = head_written ? push_first : w_entry_first[w_read_next];
-  wire [2:0] credit = aw_credit + {2'd0, aw_load};
-  wire credit_ready = credit != 3'd0;
-  wire shown_stays = axi_wvalid && !w_handshake;
-  wire show_head = w_valid_next[w_read_next] && (!head_first || credit_ready);
-  wire credit_used = !shown_stays && w_valid_next[w_read_next] && head_first && credit_ready;
+
+  // next valid flags and credit for each value of the two late port terms
+  // axi_wready and axi_awready arrive late in the cycle, so the queue's next state is worked out for a
+  // kept and a popped head and for an AW load or none, and the handshake and the load select at the end.
+  wire [1:0] valid_kept = w_entry_valid | w_pushed;
+  wire [1:0] valid_popped = (w_entry_valid & {!w_read, w_read}) | w_pushed;
+  wire offer_kept = !axi_wvalid && valid_kept[w_read];
+  wire first_kept = w_pushed[w_read] ? push_first : w_entry_first[w_read];
+  wire offer_popped = valid_popped[!w_read];
+  wire first_popped = w_pushed[!w_read] ? push_first : w_entry_first[!w_read];
+  wire ready_held = aw_credit != 3'd0;
+  wire ready_loaded = aw_credit != 3'd7;
+
+  wire used_kept_held = offer_kept && first_kept && ready_held;
+  wire used_kept_loaded = offer_kept && first_kept && ready_loaded;
+  wire used_popped_held = offer_popped && first_popped && ready_held;
+  wire used_popped_loaded = offer_popped && first_popped && ready_loaded;
+  wire [2:0] credit_kept_held = aw_credit - {2'd0, used_kept_held};
+  wire [2:0] credit_kept_loaded = aw_credit + 3'd1 - {2'd0, used_kept_loaded};
+  wire [2:0] credit_popped_held = aw_credit - {2'd0, used_popped_held};
+  wire [2:0] credit_popped_loaded = aw_credit + 3'd1 - {2'd0, used_popped_loaded};
+  wire shown_kept_held = axi_wvalid || (offer_kept && (!first_kept || ready_held));
+  wire shown_kept_loaded = axi_wvalid || (offer_kept && (!first_kept || ready_loaded));
+  wire shown_popped_held = offer_popped && (!first_popped || ready_held);
+  wire shown_popped_loaded = offer_popped && (!first_popped || ready_loaded);
+
+  wire [2:0] credit_kept = aw_load ? credit_kept_loaded : credit_kept_held;
+  wire [2:0] credit_popped = aw_load ? credit_popped_loaded : credit_popped_held;
+  wire shown_kept = aw_load ? shown_kept_loaded : shown_kept_held;
+  wire shown_popped = aw_load ? shown_popped_loaded : shown_popped_held;
 
   assign w_queue_full = &w_entry_valid;
 
@@ -656,11 +676,11 @@ module xfb_axi_master (
       axi_wvalid <= 1'b0;
       aw_credit <= 3'd0;
     end else begin
-      w_entry_valid <= w_valid_next;
+      w_entry_valid <= w_handshake ? valid_popped : valid_kept;
       w_write <= w_write ^ w_push;
-      w_read <= w_read_next;
-      axi_wvalid <= shown_stays || show_head;
-      aw_credit <= credit - {2'd0, credit_used};
+      w_read <= w_read ^ w_handshake;
+      axi_wvalid <= w_handshake ? shown_popped : shown_kept;
+      aw_credit <= w_handshake ? credit_popped : credit_kept;
     end
   end
 
