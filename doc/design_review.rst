@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later from the plan alone. After the re-spin of the staging units and the lanes, the changed specification was reviewed once more by a reviewer who had only the requirements and the specification (rows T3 to T8), and again after the change to the AXI and ingress port registers and the specification of the primitive-drop change (rows T9 to T13). Rows T1 and T2 came from the stitcher model and the lanes' own checks during the re-spin. A row whose fix reads open is not yet fixed. Its covering run is in the sign-off bench and fails, and the miss stands in ``signoff/pending``. Each finding below was worked through as a concrete case. The covering test is a run of the top-level testbench (``+test=NAME``), a Murphi model (``make model``) or a flow run recorded in ``runs/``.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later from the plan alone. After the re-spin of the staging units and the lanes, the changed specification was reviewed once more by a reviewer who had only the requirements and the specification (rows T3 to T8), and again after the change to the AXI and ingress port registers and the specification of the primitive-drop change (rows T9 to T13). The later changes to the W arbitration, the visibility data buffer, the staging burst offer, the side table, the overlap barrier, the shared crossbar copy and the ORed read data were reviewed in the same way (rows T14 to T24). Rows T1 and T2 came from the stitcher model and the lanes' own checks during the re-spin. A row whose fix reads open is not yet fixed. Its covering run is in the sign-off bench and fails, and the miss stands in ``signoff/pending``. Each finding below was worked through as a concrete case. The covering test is a run of the top-level testbench (``+test=NAME``), a Murphi model (``make model``) or a flow run recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -161,4 +161,59 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The write offset is 30 bits in dwords, so a buffer bound with a size near 4 GB and a stride longer than its record end can take its offset to 2\ :sup:`30` dwords, where it wraps and the next draw writes over the buffer's start.
      - low
      - The interface document limits a binding's size to 2\ :sup:`32` − 1,024 bytes, which keeps the offset below the wrap for every stride. The block does not check the limit.
+     - none (a rule for software)
+   * - T14
+     - A visibility burst begins to wait while L2 holds ``axi_wready`` low with ``axi_awready`` high. The W queue holds two capture beats and two four-line capture bursts are already granted, so ten capture beats go ahead of it, against the stated bound of eight. The plan gave no bound on granted bursts that have not yet pushed their beats.
+     - medium
+     - The job queue has two entries and a grant needs the second free, so at most 2 + 4 + 4 = 10 capture beats go ahead of a waiting visibility burst, and eight with ``axi_wready`` high. Three grants in consecutive cycles cannot occur. The bound is derived in the specification (Staging and the AXI master) and stated in the interface document (Visibility stream and L2). A simulation of the AXI master alone reaches 10 and never more.
+     - none. The testbench's check counts capture bursts only from six cycles after a visibility burst's last beat, and no run stalls W while one begins to wait.
+   * - T15
+     - The performance figures left out visibility traffic, window hazards and later W stalls. One slot at a stride of 22 dwords beside four-beat visibility bursts that always wait needs 0.6875 of the W beats, and the eight-beat rule leaves it 8 of 12, so it cannot drain a beat a cycle. The stall-recovery rates also fail beside visibility bursts, a second stall or a hazard.
+     - medium
+     - The interface document (Performance) now gives each figure with its conditions: the drain rate with no visibility traffic, one line every two cycles beside visibility bursts for packed records only, the stride-22 case at about 5.7 cycles a vertex, and the stall-recovery rates with ``axi_wready`` high after the stall, no waiting visibility burst and no hazard.
+     - ``vis_four``, ``vis_one`` (packed records beside visibility bursts), ``stall_rate`` (recovery without visibility traffic). None for gap strides or a stall beside visibility bursts.
+   * - T16
+     - With three-line capture bursts beside four-beat visibility bursts that always wait, capture gets 6 of every 10 W beats, not the stated eight of every twelve.
+     - low
+     - The specification (Throughput) now says that capture gets as many whole bursts as fit in eight beats: 8 of 12 W beats with bursts of one, two or four lines, 6 of 10 with three-line bursts, and as few as five beats a run with mixed lengths. The simulation of the AXI master alone gives capture shares of 0.667 and 0.600.
+     - none
+   * - T17
+     - Slots 0 and 1 bound once over overlapping ranges, then two-vertex draws alternating between them with no ``BIND``. Every draw raises the barrier by overlap. The specification spaced such draws 16 cycles apart, while the interface document spaced only a draw that follows a ``BIND`` and promised no lost cycle for two-vertex draws.
+     - medium
+     - The RTL marks an overlap draw as a rebinding draw, so the stitcher spaces it like one. A scratch run of the testbench at two lanes gives 15.97 cycles a draw for the stream over one range and 8.19 over disjoint ranges. The interface document (Performance) now names both causes of the barrier and gives 16 cycles a draw for such streams, and the specification (Beat pipeline and command tags) says that an overlap draw is spaced like a rebinding draw.
+     - none. ``short_draws`` binds disjoint ranges.
+   * - T18
+     - The latency table put the stitcher's issue at cycle 3, one stage later than the six registers between issue and the staging input in the margin text. Read that way the table predicts 12 cycles for one line, and it was not clear which case gave the measured 15.
+     - medium
+     - Recounted from the RTL. The stitcher issues in cycle 2, when the beat is in the write register, and the six registers from the issue register to the lane's line register are cycles 3 to 8. F and the candidate register follow at 9, the AW and W registers at 10 and the W handshake at 11. Four slots give 14 and 15 when one slot's last beat closes two lines. The specification (Latency, and the margin under Staging and the AXI master) now uses this one count.
+     - ``latency``: 11, 13, 14 and 15 cycles by case at four lanes, 13 worst at two lanes, 17 paced
+   * - T19
+     - The line-close rule read two ways. One reading let beat 3 of a record of stride 23 from base dword 2 close three lines, which would break the eight-line staging margin.
+     - medium
+     - The specification (Output queue and reassignment) now says that a line closes on the beat that writes its last dword position, full or partial, and that a vertex's last beat closes the line it leaves open only when the next record starts elsewhere or the next vertex will not be written. A beat touches at most two lines and closes at most two. This is what the RTL does.
+     - none builds the case. The staging occupancy assertions of ``make bench-lanes`` check the margin in every run.
+   * - T20
+     - The specification did not say what happens to the lines of a candidate that a hazard blocks and another slot's burst displaces.
+     - low
+     - The specification (Staging and the AXI master) now states that a displaced candidate was never taken, so its lines stay untaken and its slot offers them again from the same first line, and that the slot then waits for its turn in the round robin.
+     - none
+   * - T21
+     - The burst-opening rule left out the rebinding barrier's clip.
+     - low
+     - The specification (Staging and the AXI master) now states that during a barrier the master cuts a burst to the slot's lines staged before the tag, when the burst is picked and in every cycle that the candidate waits, and that a slot with no such line left is not picked.
+     - ``rebind``, ``overlap`` (order across the barrier). No run reports a clipped burst.
+   * - T22
+     - The plan column of the specification's cell table adds up to 50,500, and its total row said 48,000.
+     - low
+     - The total row (Size) now reads 50,500, and the text notes that the plan's split added up to more than its estimate of 48,000.
+     - none (a document figure)
+   * - T23
+     - The specification did not say which ``BIND`` beat writes the range and marks the slot's pairs stale.
+     - low
+     - The decoder keeps the slot and size from the first beat and acts at the second. The specification (Staging and the AXI master) now says that base and size are written together, and the three pairs marked stale, in the cycle after the second beat is taken.
+     - none
+   * - T24
+     - A range that wraps past 2\ :sup:`40` bytes is not seen to overlap a range at the low addresses where its writes land.
+     - low
+     - The comparator does not wrap. The interface document (Command link) now requires base plus size to be at most 2\ :sup:`40` bytes, and the specification notes why. The block does not check the limit.
      - none (a rule for software)

@@ -184,7 +184,7 @@ Commands are packets of one or two 64-bit beats, with ``cmd_last`` on the final 
      - 1
      - progress limit in cycles minus one (39:20)
 
-Bits not listed are reserved and ignored. The two low bits of a base address and of a size are ignored, so every address in the block is dword aligned. A size must be at most 2\ :sup:`32` − 1,024 bytes, because the write offset is 30 bits in dwords and a stride longer than the record end could otherwise carry it past 2\ :sup:`30` dwords, where it wraps. The block does not check this limit.
+Bits not listed are reserved and ignored. The two low bits of a base address and of a size are ignored, so every address in the block is dword aligned. A size must be at most 2\ :sup:`32` − 1,024 bytes, because the write offset is 30 bits in dwords and a stride longer than the record end could otherwise carry it past 2\ :sup:`30` dwords, where it wraps. A binding must also end at or below 2\ :sup:`40` bytes (base plus size at most 2\ :sup:`40`), because the block compares bound ranges without wrapping and would not see that a range running past the top of the address space overlaps one at low addresses. The block checks neither limit.
 
 ``BIND`` and ``LAYOUT`` change the settings of a buffer slot. The settings in force when a ``DRAW`` arrives are the ones used for that whole draw, and later ``BIND`` or ``LAYOUT`` commands affect only later draws. ``BIND`` also sets the slot's write offset and both primitive counters to zero, at the start of the next draw. After reset every slot has base 0, size 0, stride 16, offset 0, first dword 0 and 16 dwords, and every counter is zero.
 
@@ -295,7 +295,7 @@ Captured data leaves as INCR bursts of one to four 32-byte lines with ``axi_awid
    * - A fence while lines are held by L2
      - The fence is answered after the last of those lines has its write response.
 
-A visibility burst is accepted on ``vis_aw`` only while fewer than 16 visibility bursts are waiting for their L2 write response and fewer than 32 are waiting for their ``vis_b`` handshake. It is sent to L2 only when all its W beats are inside the block, so that it never holds the W channel while waiting for data. Capture lines have priority on the W channel, and a waiting visibility burst is sent after at most eight consecutive capture beats.
+A visibility burst is accepted on ``vis_aw`` only while fewer than 16 visibility bursts are waiting for their L2 write response and fewer than 32 are waiting for their ``vis_b`` handshake. It is sent to L2 only when all its W beats are inside the block, so that it never holds the W channel while waiting for data. Capture lines have priority on the W channel. A visibility burst waits from the cycle in which all its beats are inside the block and every visibility burst accepted before it has been granted the W channel. From then on, at most ten capture beats go on W ahead of its first beat. Ten occur only when L2 holds ``axi_wready`` low while ``axi_awready`` is high, and with ``axi_wready`` high at most eight go ahead.
 
 Reset
 -----
@@ -307,11 +307,11 @@ Every valid and ready output is low from the fifth rising edge of ``clk`` at whi
 Performance
 -----------
 
-The block has ``NUM_LANES`` packer lanes (2, 3 or 4, fixed when it is built). With all four cores streaming, enabled slots that number no more than the lanes, and L2 always ready, the block drains one beat a cycle, which is 16 captured bytes a cycle or a 64-byte vertex every four cycles, for every stride, offset, first dword and base, as long as the enabled slots together make no more than one line a cycle. With packed records that together take the whole vertex, from a line-aligned base, that is one 32-byte line every two cycles. The visibility stream uses the W beats that capture leaves, and every W beat when capture is idle. A draw that enables more slots than there are lanes is drained at half that rate, one beat every two cycles, so with such records it writes one 32-byte line every four cycles. Capture-to-write latency, from the handshake of a draw's final data beat to the W handshake of that draw's last line, with every earlier chunk drained, the block otherwise idle and L2 ready, is at most 16 cycles for a draw that enables no more slots than there are lanes. A draw that enables more slots than lanes is drained at half rate, so the beats of its final chunk fall behind the link by one cycle each, and its latency is at most 17 cycles plus the number of beats of its final chunk ahead of the final beat.
+The block has ``NUM_LANES`` packer lanes (2, 3 or 4, fixed when it is built). With all four cores streaming, enabled slots that number no more than the lanes, L2 always ready and no visibility traffic, the block drains one beat a cycle, which is 16 captured bytes a cycle or a 64-byte vertex every four cycles, for every stride, offset, first dword and base, as long as the enabled slots together make no more than one line a cycle. With packed records that together take the whole vertex, from a line-aligned base, that is one 32-byte line every two cycles. The visibility stream uses the W beats that capture leaves, and every W beat when capture is idle. Beside visibility bursts, packed records that together take the whole vertex keep one line every two cycles, whether the bursts are of one beat or four. Records that leave gaps make more lines than beats, and beside visibility bursts that always wait they can fall below one beat a cycle, because the eight-beat rule then caps capture below the share that the layout needs. For example, one slot at a stride of 22 dwords needs 0.6875 of the W beats, and beside four-beat visibility bursts that always wait it drains a vertex in about 5.7 cycles instead of 4. A draw that enables more slots than there are lanes is drained at half that rate, one beat every two cycles, so with such records it writes one 32-byte line every four cycles. Capture-to-write latency, from the handshake of a draw's final data beat to the W handshake of that draw's last line, with every earlier chunk drained, the block otherwise idle and L2 ready, is at most 16 cycles for a draw that enables no more slots than there are lanes. A draw that enables more slots than lanes is drained at half rate, so the beats of its final chunk fall behind the link by one cycle each, and its latency is at most 17 cycles plus the number of beats of its final chunk ahead of the final beat.
 
-In a stream of draws that are not paced and whose data already waits in the rings, a draw of one vertex takes at most eight cycles, a draw of zero chunks adds at most eight cycles, and draws of two vertices or more lose no cycle to the start of the next draw. A paced draw of v vertices takes at most 8v + 1 cycles. A ``QUERY``, a ``FENCE`` and a draw that follows a ``BIND`` each start at least 16 cycles after the previous one of them, so a stream of one-vertex or two-vertex draws with a ``BIND`` before each takes 16 cycles a draw.
+A draw raises the rebinding barrier when a ``BIND`` came since the previous draw, or when one of its enabled slots has a range that overlaps a different slot enabled by a draw since the last barrier. A ``QUERY``, a ``FENCE`` and a draw that raises the barrier each start at least 16 cycles after the previous one of them. In a stream of draws that are not paced, raise no barrier and whose data already waits in the rings, a draw of one vertex takes at most eight cycles, a draw of zero chunks adds at most eight cycles, and draws of two vertices or more lose no cycle to the start of the next draw. A paced draw of v vertices takes at most 8v + 1 cycles. A stream of one-vertex or two-vertex draws that each raise the barrier takes 16 cycles a draw. This includes draws with a ``BIND`` before each, and draws that alternate between two slots bound once over overlapping ranges, with no ``BIND`` between them.
 
-When L2 holds ``axi_wready`` low while lines are queued, the queued lines leave once ``axi_wready`` rises. With one or two slots holding queued lines, the lines of each slot leave at one line every two cycles or faster, and with three or four the W channel carries one line a cycle. A slot that goes on streaming keeps its queued lines until its stream pauses, at the line rate it had before the stall. With one slot enabled, the block takes shader-core beats again no later than 144 cycles after ``axi_wready`` rises.
+When L2 holds ``axi_wready`` low while lines are queued, the queued lines leave once ``axi_wready`` rises. The rates below hold while ``axi_wready`` stays high after it rises, no visibility burst waits and no queued line overlaps a visibility burst in the hazard window. With one or two slots holding queued lines, the lines of each slot leave at one line every two cycles or faster, and with three or four the W channel carries one line a cycle. A slot that goes on streaming keeps its queued lines until its stream pauses, at the line rate it had before the stall. With one slot enabled, the block takes shader-core beats again no later than 144 cycles after ``axi_wready`` rises. Waiting visibility bursts, a further W stall or a hazard add their own cycles to these figures.
 
 Primitive drop in the ECO design
 --------------------------------

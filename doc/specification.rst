@@ -74,7 +74,7 @@ Size
 
 The plan gave about 48,000 standard cells. At RTL freeze the flow's synthesis gave 70,190 standard cells at ``NUM_LANES`` 2, 72,651 at 3 and 76,111 at 4 (runs, Re-spin synthesis), so the block is built with 2 lanes, the value nearest the plan, and the planned size is corrected to the split below. A lane with two contexts costs about 3,700 cells more than a lane with one, so two lanes save only about 6,000 cells against four. The flow's synthesis of the current RTL gives 68,180 standard cells and 20,218 flops at ``NUM_LANES`` 2. Its cell area is given under Floorplan.
 
-The split below is the project's hierarchical count of the current RTL (``make unit-cells``). It maps each unit on its own with the project's script and leaves out the SRAMs, so its total differs from the flow's synthesis.
+The split below is the project's hierarchical count of the current RTL (``make unit-cells``). It maps each unit on its own with the project's script and leaves out the SRAMs, so its total differs from the flow's synthesis. The plan's split by unit added up to 50,500 cells, more than its own estimate of 48,000.
 
 .. list-table:: Cells by unit at ``NUM_LANES`` 2 (hierarchical count of the current RTL)
    :header-rows: 1
@@ -108,7 +108,7 @@ The split below is the project's hierarchical count of the current RTL (``make u
      - 1,000
    * - Total
      - 63,361
-     - 48,000
+     - 50,500
 
 Memories
 --------
@@ -144,7 +144,7 @@ A staging macro row holds the 256 data bits of one line. The addresses and strob
 Beat pipeline and command tags
 ------------------------------
 
-The stitcher handles command items in order. After a query, a fence or a rebinding draw it issues no other such tag for 15 cycles, until the query unit's and the AXI master's busy flags have seen the first one. For a draw it compares the registered table heads of the four cores (and the next entry of the core being drained) with the expected draw and chunk index, selects the core and drains that chunk one beat a cycle, cut-through, reading only beats that the ingress has written. A draw's chunks are drained with indices 0 to count minus one.
+The stitcher handles command items in order. After a query, a fence or a draw that raises the rebinding barrier (Staging and the AXI master) it issues no other such tag for 15 cycles, until the query unit's and the AXI master's busy flags have seen the first one. A draw that raises the barrier because its slot overlaps a slot used since the last barrier is spaced like a draw that follows a ``BIND``. For a draw it compares the registered table heads of the four cores (and the next entry of the core being drained) with the expected draw and chunk index, selects the core and drains that chunk one beat a cycle, cut-through, reading only beats that the ingress has written. A draw's chunks are drained with indices 0 to count minus one.
 
 A command never acts at the stitcher. It becomes a tag on the beat pipeline, carried by the last beat of the previous draw when it is ready by then, or in a slot of its own. A tag therefore costs no cycle in a stream of draws. The settings given between two draws are gathered in the decoder's editing set. A ``DRAW`` copies the editing set into a single pending set, and the draw's tag makes every lane context load the part of the pending set for the slot assigned to it, after the beat that carries the tag. The pending set is not changed again until the lanes have loaded it, so a draw never picks up the settings of a later draw. A ``DRAW`` is copied into the pending set only once the lanes have loaded the set before it, and the stitcher issues the draw's tag only after that copy, so the tag of a draw behind a draw of zero chunks loads that draw's own settings. The copy and the load take longer than the four beats of one vertex, which limits how closely draws can follow each other (Anafi-XFB interface, Performance). The last beat of every draw is marked, and the lanes flush their partial lines on it. A query tag takes a snapshot of the slot counters as the tag leaves the lanes. A fence tag passes through staging to the AXI master.
 
@@ -207,7 +207,7 @@ The draw that follows a paced draw starts one cycle later than the paced rhythm,
 Output queue and reassignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A lane closes a line when the line's last dword position is written, or on the last beat of a vertex when no later dword of the draw can reach the line, and never closes a partial line on an earlier beat. A lane sends at most one line a cycle, with one valid bit for each slot. Lines wait behind the line register in spill entries. A lane with one context has one entry, because a beat closes two lines only at the end of a vertex and the beat after it closes at most one. A lane with two contexts has two, because in a paced draw both contexts can close two lines in consecutive cycles. The staging of slot s takes its line from the lane whose valid bit for slot s is set, and only lanes 0 to s can serve slot s.
+A lane closes a line on the beat that writes the line's last dword position (dword 7), whether or not the line's other dwords are written. A line that a vertex's last beat leaves open is closed on that beat only when the next record starts in another line or the next vertex will not be written, and every open line is closed on the last beat of the draw. A line is never closed on any other beat. A beat covers four dwords and so touches at most two lines, and it closes at most those two, so a record of stride 23 from base dword 2 also closes at most two lines on its beat 3. A lane sends at most one line a cycle, with one valid bit for each slot. Lines wait behind the line register in spill entries. A lane with one context has one entry, because a beat closes two lines only at the end of a vertex and the beat after it closes at most one. A lane with two contexts has two, because in a paced draw both contexts can close two lines in consecutive cycles. The staging of slot s takes its line from the lane whose valid bit for slot s is set, and only lanes 0 to s can serve slot s.
 
 While a tag is in the lane's delay stage, lines of later beats may not pass it, and a tag never follows a paced beat closer than the rule above allows. Every line made from a beat ahead of a tag therefore leaves its lane no later than the cycle in which the tag leaves the lanes, three cycles after it entered them, and every line of a later beat leaves after that cycle. Every draw begins with its tag, so when a slot moves to another lane at a draw whose assignment differs from the previous one, the lane that served it has sent its last line of the slot by the cycle in which the tag leaves, and the lane that serves it now sends its first line of the slot one cycle later at the earliest. Lines of one slot reach its staging in order and at most one a cycle, and a reassignment needs no gap between the draws.
 
@@ -265,11 +265,11 @@ F is written at its write pointer and read through and-or terms on a one-hot rea
 
 A line written to the macro opens a side-table entry when it is partial or does not follow the line before it. The entry keeps the line's row, address and strobes, and its follow bit, the compare of its address with the line before it. Entries are kept in row order. When a line is refilled, its row is compared with the row of the oldest entry. On a match the line takes its address, strobes and follow bit from that entry, which is then freed, so a refilled partial line that follows the line before it is linked into that line's burst. Otherwise the line is a full line that follows the line before it, and its address is the address of the last line written into F plus one. The free entry at the tail of the side table is written on every macro write and kept only for a line that opens an entry, so the address compare stays out of the clock-gate enables.
 
-A capture burst opens at the first line in F that no burst has taken yet and holds the linked lines behind it that are already in F, one to four, so it never crosses a 4 KB boundary and never waits for the macro. Taken lines stay in F until their beats are popped, so a slot's next burst is offered while the beats of the one before it are sent. When every line in F has been taken, a line that arrives into F is offered as a burst in the same cycle, since it lands in F at the same edge. ``lines_queued`` counts the lines of a slot that are not yet taken into a burst, including a line that arrives in the current cycle. All capture bursts use AXI ID 0, so L2 completes them in order.
+A capture burst opens at the first line in F that no burst has taken yet and holds the linked lines behind it that are already in F, one to four, so it never crosses a 4 KB boundary and never waits for the macro. While the rebinding barrier is raised, the AXI master cuts the offered burst to the slot's lines staged before the barrier's tag that are not yet taken. The cut is applied when the burst is picked into the candidate register and again in every cycle in which the candidate waits, and a slot with no such line left is not picked. Taken lines stay in F until their beats are popped, so a slot's next burst is offered while the beats of the one before it are sent. When every line in F has been taken, a line that arrives into F is offered as a burst in the same cycle, since it lands in F at the same edge. ``lines_queued`` counts the lines of a slot that are not yet taken into a burst, including a line that arrives in the current cycle. All capture bursts use AXI ID 0, so L2 completes them in order.
 
-Lines of one binding never overlap, so the order between slots matters only where two bound ranges overlap. The decoder keeps a flag for each of the six pairs of slots, set when both sizes are non-zero and the two ranges (base to base plus size) share a dword. A ``BIND`` marks the three pairs of its slot stale. One comparator settles the lowest stale pair in each cycle from the registered ranges, and a pair compared in the cycle of a ``BIND`` to one of its slots stays stale. Every pair is therefore settled at most six cycles after the last ``BIND``. Ranges a and b overlap when ``base_a + size_a - base_b - 1`` and ``base_b + size_b - base_a - 1`` are both not negative, and the comparator takes each sign from a carry-save stage and a ripple carry chain, which fit in the cycle. The decoder also keeps the set of slots enabled by draws since the last barrier. A draw raises the rebinding barrier when a ``BIND`` came since the previous draw, or when one of its enabled slots overlaps a different slot in that set. A draw that follows a ``BIND`` raises the barrier whatever the flags hold, so it does not wait for them. Any other draw waits in the decoder until no pair is stale, so its barrier is decided from settled flags. A draw that raises the barrier replaces the set with its own enabled slots, and any other draw adds its slots to the set. The barrier holds every line staged after the draw's tag until every line staged before it has been sent. Only a ``BIND`` clears a slot's write offset and counters.
+Lines of one binding never overlap, so the order between slots matters only where two bound ranges overlap. The decoder keeps a flag for each of the six pairs of slots, set when both sizes are non-zero and the two ranges (base to base plus size) share a dword. A ``BIND`` acts at its second beat, the packet's final beat with the base address. In the cycle after that beat is taken, the base and the size (held from the first beat) are written together and the three pairs of the slot are marked stale, so a pair is never compared against half a binding. One comparator settles the lowest stale pair in each cycle from the registered ranges, and a pair compared in the cycle of a ``BIND`` to one of its slots stays stale. Every pair is therefore settled at most six cycles after the last ``BIND``. Ranges a and b overlap when ``base_a + size_a - base_b - 1`` and ``base_b + size_b - base_a - 1`` are both not negative, and the comparator takes each sign from a carry-save stage and a ripple carry chain, which fit in the cycle. The sums are 40 bits in dwords and do not wrap, so a range that runs past 2\ :sup:`40` bytes is not seen to overlap a range at the addresses where its writes wrap. The interface document excludes such bindings. The decoder also keeps the set of slots enabled by draws since the last barrier. A draw raises the rebinding barrier when a ``BIND`` came since the previous draw, or when one of its enabled slots overlaps a different slot in that set. A draw that follows a ``BIND`` raises the barrier whatever the flags hold, so it does not wait for them. Any other draw waits in the decoder until no pair is stale, so its barrier is decided from settled flags. A draw that raises the barrier replaces the set with its own enabled slots, and any other draw adds its slots to the set. The barrier holds every line staged after the draw's tag until every line staged before it has been sent. Only a ``BIND`` clears a slot's write offset and counters.
 
-Staging raises its registered hold when, after the current cycle's arrivals, refills and releases, the macro will have fewer than eight free rows or the side table will hold any entry. The stitcher stops issuing beats while any hold is high. Eight is the margin. Seven beats can still reach the lanes after the last cycle with hold low, the beat issued in that cycle and one in each of the six registers between issue and the staging input (the stitcher model's counterexample, Anafi-XFB protocol models, shows all seven). Their 112 bytes close at most six lines of one slot, four full lines and one partial line at each of at most two vertex ends, and a lane with two contexts can hold two more lines in its spill entries. A cycle with hold low therefore starts with at most 56 lines in the macro and an empty side table, and the eight lines that can still arrive fit in both. A stage added between the stitcher and the staging input needs a larger margin.
+Staging raises its registered hold when, after the current cycle's arrivals, refills and releases, the macro will have fewer than eight free rows or the side table will hold any entry. The stitcher stops issuing beats while any hold is high. Eight is the margin. Seven beats can still reach staging after the last cycle with hold low: the beat issued in that cycle and one in each of the six registers from the issue register to the lane's line register, which is the staging input (cycles 3 to 8 in the latency table). The stitcher model's counterexample (Anafi-XFB protocol models) shows all seven. Their 112 bytes close at most six lines of one slot, four full lines and one partial line at each of at most two vertex ends, and a lane with two contexts can hold two more lines in its spill entries. A cycle with hold low therefore starts with at most 56 lines in the macro and an empty side table, and the eight lines that can still arrive fit in both. A stage added between the stitcher and the staging input needs a larger margin.
 
 The hold on the first side-table entry is needed because the macro has a single port. While the macro holds lines, every arriving line must pass through it as well, and a refill read gets only a cycle without an arriving line, so at a line every two cycles or faster the macro cannot empty unless the stitcher pauses. A line with an entry (partial, or not following the line before it) holds the stitcher until it has been refilled, and that is the pause. With one slot streaming after a W stall, a hold from the first entry gives 1.995 cycles a line, a hold from the second 1.994 with one entry more, a hold from the third 2.066 and one from the ninth 2.070. The side table has the hold threshold plus the margin, because every line that can still arrive after the last cycle with hold low may need an entry:
 
@@ -295,9 +295,13 @@ After L2 has held W, a slot that goes on streaming receives a line every two cyc
 
 Visibility bursts use AXI ID 1. A visibility burst enters the 16-entry hazard window when it is accepted on ``vis_aw`` and leaves it at its L2 write response. Its beats wait in the visibility data buffer, and it is granted only when all its beats are inside the block and not reserved by a visibility burst granted before it, so visibility bursts go back to back. Write responses go to a queue for each source, so a stalled ``vis_bready`` never stops ``axi_bready``.
 
-The capture candidate register holds the burst of one slot, picked round robin among the slots that offer one. A candidate that waits takes the lines that its slot links on in the meantime, within the barrier's clip and the 4 KB page. A candidate whose range overlaps a valid window entry is not granted, and it stays in the register unless another slot offers a burst to take its place. It never holds back the visibility grant, so the visibility burst ahead of it always proceeds.
+The capture candidate register holds the burst of one slot, picked round robin among the slots that offer one. A candidate that waits takes the lines that its slot links on in the meantime, within the barrier's clip and the 4 KB page. A candidate whose range overlaps a valid window entry is not granted, and it stays in the register unless another slot offers a burst to take its place. A displaced candidate was never taken, so its lines stay in F untaken and its slot offers them again from the same first line. The slot then waits for its turn in the round robin like any other. It never holds back the visibility grant, so the visibility burst ahead of it always proceeds.
 
-Capture takes W whenever a line is ready, within the eight-beat rule. While a visibility burst waits, a capture burst is granted only when the run of capture beats since the last visibility grant stays at eight or fewer with it. A waiting visibility burst is therefore sent after at most eight consecutive capture beats. In a cycle without a capture grant the waiting visibility burst is granted, unless all of the following hold, in which case it is held back for that one cycle:
+Capture takes W whenever a line is ready, within the eight-beat rule. A visibility burst waits from the first cycle in which it is the oldest burst not yet granted and all its beats are inside the block. While it waits, a capture burst is granted only when the run of capture beats granted since the last visibility grant stays at eight or fewer with it. Capture bursts granted before the wait began are not held back. The job queue has two entries and a burst is granted only when the second is free, so at most two granted bursts are waiting to push their beats, and the W queue can hold two beats of earlier bursts. The visibility burst is granted once the first job has pushed its last beat, so at most
+
+``2 + 4 + 4`` = 10 capture beats
+
+go on W from the start of the wait to the visibility burst's first beat. Ten are reached when L2 holds ``axi_wready`` low with ``axi_awready`` high, so the W queue is full while two four-line bursts are granted behind it. A simulation of the AXI master alone, with four slots always offering bursts, random W stalls and sparse visibility bursts, reaches 10 and never more, and 8 with ``axi_wready`` always high, whether or not ``axi_awready`` stalls. No testbench run builds this case. In a cycle without a capture grant the waiting visibility burst is granted, unless all of the following hold, in which case it is held back for that one cycle:
 
 - the candidate register is empty and a capture burst is loading into it, which can be granted in the next cycle
 - fewer than eight capture beats have been sent since the last visibility grant
@@ -322,7 +326,7 @@ A vertex is 64 bytes, four beats of 16 bytes. The stitcher drains one beat a cyc
 
 On the W channel capture uses one beat for each line that it writes, one beat in two with packed records, and the visibility-stream writer takes the remaining beats, or every beat when capture is idle. Capture takes W whenever a line is ready, within the eight-beat rule given under Staging and the AXI master. With packed records the flop queues absorb the waits for visibility bursts, and capture keeps one line every two cycles beside them.
 
-The eight-beat rule leaves capture at least eight of every twelve W beats beside four-beat visibility bursts that always wait. One slot whose records leave gaps does not reach that rate beside such bursts, because its lines spill into the staging macro while visibility bursts hold W, and the single port of the macro then limits the slot to half a line a cycle. At a stride of 22 dwords, 2.75 lines a vertex, the eight-beat rule would allow 4.125 cycles a vertex, and the slot drains at 5.7. This is a limit of the design. The figure was measured in a simulation outside the testbench's runs, and no bench run covers the case.
+Beside visibility bursts that always wait, the eight-beat rule gives capture as many whole bursts as fit in eight beats between two visibility bursts. That is eight beats with bursts of one, two or four lines, and six with bursts of three lines, so beside four-beat visibility bursts capture has 8 of every 12 W beats in the first case and 6 of every 10 in the second. Mixed burst lengths can end a run at five beats (one line, then four, and the next burst of four waits). The simulation of the AXI master alone gives a capture share of 0.667 with four-line bursts and 0.600 with three-line bursts. One slot whose records leave gaps does not reach that rate beside such bursts, because its lines spill into the staging macro while visibility bursts hold W, and the single port of the macro then limits the slot to half a line a cycle. At a stride of 22 dwords, 2.75 lines a vertex, the eight-beat rule would allow 4.125 cycles a vertex, and the slot drains at 5.7. This is a limit of the design. The figure was measured in a simulation outside the testbench's runs, and no bench run covers the case.
 
 Latency
 -------
@@ -336,20 +340,26 @@ Capture-to-write latency runs from the handshake of a draw's final data beat to 
      - Cycle after capture
    * - Beat handshake on ``scN_*``
      - 0
-   * - Input register, then write register
-     - 1 to 2
-   * - Stitcher issues the read
+   * - Input register
+     - 1
+   * - Write register, and the stitcher issues the beat
+     - 2
+   * - Issue register (``read_enable``), the read at the ingress
      - 3
    * - Read data from the ingress copy register
      - 4
    * - Crossbar select register, then the copy register shared by the lanes
      - 5 to 6
-   * - Lane selection, rotation and line merge
+   * - Lane stage-2 register, then the line register, which is the staging input
      - 7 to 8
-   * - Staging queue F, AW and W registers, W handshake
-     - 9 to 11
+   * - Staging queue F, and the candidate register, which is granted
+     - 9
+   * - AW output register and W queue entry
+     - 10
+   * - W handshake
+     - 11
 
-With four slots bound, the draw end flushes up to four lines, one from each slot, which leave on the W channel one after another, so the last handshake comes three cycles later, at cycle 14, or 15 when a slot's last beat closes two lines. The budget is 16 cycles. It is exceeded when the final beat closes two lines in each of four slots, because eight lines then leave one after another, and when a layout closes more than one line a cycle, because lines then queue during the draw (Design review, T5). The testbench measures 15 cycles, the worst over one slot and as many slots as there are lanes, and reports the paced cases separately (17 cycles at two lanes, against their own bound).
+A draw whose last beat closes one line therefore ends at cycle 11. With four slots bound, the draw end flushes up to four lines, one from each slot, which leave on the W channel one after another, so the last handshake comes three cycles later, at cycle 14, or at cycle 15 when one slot's last beat closes two lines. The budget is 16 cycles. It is exceeded when the final beat closes two lines in each of four slots, because eight lines then leave one after another, and when a layout closes more than one line a cycle, because lines then queue during the draw (Design review, T5). The testbench's ``latency`` run measures these cycles at ``NUM_LANES`` 4: 11 for one slot from a line-aligned base, 13 for one slot from a base off a line, 14 for four slots and 15 for four slots when one of them closes two lines on the last beat. Its worst case is 15 at four lanes and 13 at two, where four slots are paced. The paced cases are reported separately against their own bound (17 cycles at two lanes).
 
 Errors
 ------
