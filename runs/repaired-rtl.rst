@@ -191,3 +191,5 @@ Run H is ``make grt-shift THREADS=4`` in a fresh clone of c9ebcc7, beside run G'
 The worst paths in both runs start at the ``axi_wready`` port (515 ps of input delay) and run through about twelve gates of the W queue's credit and valid logic into ``u_axi_master.aw_credit`` and ``u_axi_master.axi_wvalid``. Their capture registers are clocked about 65 ps ahead of the mean register arrival that the port budget counts from, and in run H the path reads -62.2 ps on the placement estimate after the global-route stage. Run G's figures show that the repair round and the detailed route recover much of the global-route estimate (-49.9 ps before, -40.0 ps on the extracted wires), but whether run H closes has not been seen. Shortening this cone, or clocking its registers later, is the next change to judge at global route.
 
 Not run on either database: the repair round's results (run G's was running when this was recorded), the threshold swaps, the last repair, the finish stage, the views, ``signoff run`` and the project's layout, scan and reset scripts on a netlist.
+
+The W queue's next state is now formed for each value of the handshake and the AW load, and ``axi_wready`` and ``axi_awready`` only select among the four at the end (7bef77b). Its placement run (H2, ``make grt-shift THREADS=6`` in a fresh clone) was stopped during global placement to leave the machine to a CI run, so the change has no layout figure yet.

@@ -10,7 +10,7 @@ The picture is the routed design of run G (`runs/repaired-rtl.rst`, RTL of 6af39
 
 **Neither level is signed off.** A level is signed off when `make signoff` from a clean checkout gives SIGNOFF PASS at both levels and the project's scripts pass. No such run has finished on the RTL of this commit, and each miss below stands in `signoff/pending`.
 
-- The closed design `anafi_xfb` has not been laid out to the end with this RTL. Run G, `make signoff` from a clean checkout of 6af39d4 at twelve threads (`runs/repaired-rtl.rst`), lays out the repaired RTL before its area repairs and was in its repair round on the routed database when this commit was made. Detailed routing ended with 0 markers, and on the extracted wires the flow read -40.0 ps of setup at SS (TNS -2,659.3 ps) and +3.7 ps of hold at FF. Run H takes the RTL after the area repairs through global route (-71.4 ps of setup at SS after repair). In both runs the worst paths start at the `axi_wready` port and end at the W queue's credit and valid registers, so the queue's next state is now formed for each value of the handshake and the AW load and selected by the two ports at the end (7bef77b). That change has not been laid out past placement: run H2 was placing it when this commit was made.
+- The closed design `anafi_xfb` has not been laid out to the end with this RTL. Run G, `make signoff` from a clean checkout of 6af39d4 at twelve threads (`runs/repaired-rtl.rst`), lays out the repaired RTL before its area repairs and was in its repair round on the routed database when this commit was made. Detailed routing ended with 0 markers, and on the extracted wires the flow read -40.0 ps of setup at SS (TNS -2,659.3 ps) and +3.7 ps of hold at FF. Run H takes the RTL after the area repairs through global route (-71.4 ps of setup at SS after repair). In both runs the worst paths start at the `axi_wready` port and end at the W queue's credit and valid registers, so the queue's next state is now formed for each value of the handshake and the AW load and selected by the two ports at the end (7bef77b). That change has not been laid out: its placement run (H2) was stopped during global placement to leave the machine to CI.
 - The ECO level `anafi_xfb_eco` has not been built on a database of this RTL.
 - The bench run `latency,four_slots,latency_lines` fails on `latency_lines`. Four slots that each close two lines on the final beat take 18 cycles at `NUM_LANES` 4 (bound 16) and 21 cycles in a paced draw at 2 and 3 lanes (bound 20). A layout that closes two lines a beat in every slot takes 30 cycles at 3 lanes and 45 at 4. While a run fails, `signoff` measures neither coverage nor mutants, so both read OPEN.
 - One slot whose records leave gaps, beside visibility bursts that always wait, drains at 5.7 cycles a vertex at stride 22, where the eight-beat rule allows 4.125, because the slot spills into the single-port staging macro. This was seen in a simulation outside the bench, and no bench run covers it.
