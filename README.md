@@ -61,7 +61,7 @@ Open:
 - The ECO level, whose last sign-off on run E4 missed hold at FF by 14.7 ps, 11 slew pins and one V1.S.2 marker (`runs/eco-dry-run.rst`). The stage has since gained a last repair of slew, capacitance and hold in both modes, which has not reached a sign-off.
 - `latency_lines`, the gap-layout rate beside visibility bursts and the cell count, listed under Status.
 - A review of the changed architecture (`doc/design_review.rst`, rows T14 to T24) found only wording faults, now fixed in the documents, but most of its cases have no bench run. Among them, up to ten capture beats can go ahead of a waiting visibility burst when L2 holds `axi_wready` low with `axi_awready` high, and the bench's eight-beat check, which counts from six cycles after the burst's last beat, does not see that case.
-- CI passed its 13 steps on a fresh clone of 87e8b4b with an empty home folder in 36.1 minutes, beside run G's placement and tree. The requirements aim at 20 minutes; global placement takes most of it, so a busy machine takes it over.
+- CI passed its 13 steps on a fresh clone of 7bef77b (the last commit that changes RTL or scripts) with an empty home folder in 57.3 minutes, beside run G's repair round and a placement run, and on 87e8b4b in 36.1 minutes beside run G's placement and tree. The requirements aim at 20 minutes; global placement takes most of it, so a busy machine takes it over.
 
 ## Tools
 
