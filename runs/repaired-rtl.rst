@@ -193,3 +193,14 @@ The worst paths in both runs start at the ``axi_wready`` port (515 ps of input d
 Not run on either database: the repair round's results (run G's was running when this was recorded), the threshold swaps, the last repair, the finish stage, the views, ``signoff run`` and the project's layout, scan and reset scripts on a netlist.
 
 The W queue's next state is now formed for each value of the handshake and the AW load, and ``axi_wready`` and ``axi_awready`` only select among the four at the end (7bef77b). Its placement run (H2, ``make grt-shift THREADS=6`` in a fresh clone) was stopped during global placement to leave the machine to a CI run, so the change has no layout figure yet.
+
+Run G's repair round
+--------------------
+
+The round's first session read -32.6 ps of setup at SS on the extracted wires (TNS -2,725.4 ps) and repaired it to -18.6 ps (TNS -44.2 ps). It delayed the clock of one port-capture register of ``aw_credit`` behind the ``axi_wready`` paths (-21.0 ps before). Its second session repaired on new global routes, and there setup went from -42.2 ps to -48.7 ps (TNS -234.7 to -141.6 ps), with FF hold at +4.4 ps. It added or resized 151 cells and routed 399 nets again. The whole-design route that follows had 29,427 markers after its first pass and 3,986 after its second, at eight threads, when the session's time ran out. The later stages and the sign-off of run G were not reached.
+
+::
+
+   round 1, before repair, func, slow: setup WNS -32.6 ps, TNS -2725.4 ps; hold WNS 27.7 ps, TNS 0.0 ps
+   round 1, setup repaired, func, slow: setup WNS -18.6 ps, TNS -44.2 ps; hold WNS 27.7 ps, TNS 0.0 ps
+   round 1, repaired on global routes, func, slow: setup WNS -48.7 ps, TNS -141.6 ps; hold WNS 19.6 ps, TNS 0.0 ps
