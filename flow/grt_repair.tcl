@@ -55,9 +55,11 @@ estimate_parasitics -global_routing
 report_slack "global route"
 
 # repair on the global routes
-# Incremental global routing underflows an edge's usage at the first repaired net of this design (GRT-0228,
-# with or without the clock nets' rule), so repair works on the routes as they stand and the design is routed
-# again. The new routes can lengthen other nets, so slew, capacitance and setup are repaired a second time.
+# Each repair runs inside incremental global routing, so only the changed nets get new routes and the guides
+# that the detailed router follows are the ones repaired on. A full route after each repair moved other nets
+# far enough to leave setup at -120.2 ps after two repairs (run I's first try), where one incremental repair of
+# the same routes reached -30.0 ps. The second repair keeps 10 ps of setup for the detailed route.
+global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 50
 set cells_before [cell_count]
@@ -67,16 +69,17 @@ if {[catch {repair_hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 10} 
 note "global route hold repair: [expr {[cell_count] - $cells_before}] buffers"
 detailed_placement
 optimize_mirroring
-global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_grt_congestion_first.rpt
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_first.rpt
 estimate_parasitics -global_routing
 report_slack "first repair"
 
+global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 50
+repair_timing -setup -setup_margin 10 -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_slack "repaired"
 
