@@ -148,6 +148,19 @@ proc legalize_changed {before} {
 if {!$resume} {
   report_slack "round $round, before repair"
 
+  # no round on a database that meets
+  # A round in full mode routes the whole design again, so one that starts from met timing can only lose it.
+  if {[met]} {
+    file copy -force $build/$input.odb $build/$output.odb
+    file copy -force $build/$input.spef $build/$output.spef
+    note "round $round: setup and hold met on the extracted wires, database kept"
+    note "nets without wires after the route: [llength [unrouted_nets]]"
+    note "cells changed: 0"
+    note "met: yes"
+    close $summary
+    exit
+  }
+
   # cells before the round
   set before {}
   foreach inst [$block getInsts] {
