@@ -55,10 +55,10 @@ estimate_parasitics -global_routing
 report_slack "global route"
 
 # repair on the global routes
-# Each repair runs inside incremental global routing, so only the changed nets get new routes and the guides
-# that the detailed router follows are the ones repaired on. A full route after each repair moved other nets
-# far enough to leave setup at -120.2 ps after two repairs (run I's first try), where one incremental repair of
-# the same routes reached -30.0 ps. The second repair keeps 10 ps of setup for the detailed route.
+# The repair runs inside incremental global routing, so only the changed nets get new routes and the guides
+# that the detailed router follows are the ones repaired on. A full route after each of two repairs moved other
+# nets far enough to leave setup at -120.2 ps on run I's database, where one incremental repair of the same
+# routes reached -18.7 ps. A second incremental repair overflowed the routes there (GRT-0116).
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 50
@@ -67,15 +67,6 @@ if {[catch {repair_hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 10} 
   note "hold repair stopped: $message"
 }
 note "global route hold repair: [expr {[cell_count] - $cells_before}] buffers"
-detailed_placement
-optimize_mirroring
-global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_first.rpt
-estimate_parasitics -global_routing
-report_slack "first repair"
-
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose

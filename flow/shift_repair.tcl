@@ -55,6 +55,9 @@ report_slack $summary before
 set cells_before [cell_count]
 
 # repair at both corners
+if {$routed} {
+  global_route -start_incremental
+}
 repair_timing -setup -setup_margin 0
 repair_hold -hold_margin 12 -setup_margin 0
 
@@ -63,12 +66,24 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# A routed database is routed again in whole, since incremental global routing fails here (GRT-0228).
+# Only the changed nets of a routed database get new routes. Should the incremental route overflow or leave a
+# net without a guide, the design is routed again in whole.
 if {$routed} {
-  set_global_routing_layer_adjustment M2 0.5
-  set_global_routing_layer_adjustment M3 0.4
-  set_global_routing_layer_adjustment M4-M7 0.15
-  global_route -congestion_iterations 30 -congestion_report_file $build/reports/$::env(SHIFT_OUTPUT)_congestion.rpt
+  set status [catch {global_route -end_incremental -congestion_report_file $build/reports/$::env(SHIFT_OUTPUT)_congestion.rpt} message]
+  set unguided 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+      incr unguided
+    }
+  }
+  if {$status || $unguided} {
+    puts "incremental route: $message, $unguided nets without guides; routing again in whole"
+    puts $summary "shift repair: incremental route failed ($unguided nets without guides), routed again in whole"
+    set_global_routing_layer_adjustment M2 0.5
+    set_global_routing_layer_adjustment M3 0.4
+    set_global_routing_layer_adjustment M4-M7 0.15
+    global_route -congestion_iterations 30 -congestion_report_file $build/reports/$::env(SHIFT_OUTPUT)_congestion.rpt
+  }
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
