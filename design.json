@@ -45,9 +45,9 @@
    "+test=latency,four_slots,latency_lines",
    "+test=order,short_draws",
    "+test=layouts,stall_rate,gap_strides",
-   "+test=hazard,aw_after_w,vis_share,vis_four,vis_one,vis_alone",
+   "+test=hazard,aw_after_w,vis_share,vis_four,vis_one,vis_alone,vis_ahead,vis_gap",
    "+test=rebind,overlap",
-   "+test=backpressure",
+   "+test=backpressure,vis_stall",
    "+test=errors,timeout",
    "+test=reset",
    "+test=mixed +seed=1",

@@ -45,9 +45,9 @@
    "+test=latency,four_slots,latency_lines",
    "+test=order,short_draws",
    "+test=layouts,drop_bound,drop_overrun,drop_leftover,drop_slots,stall_rate,gap_strides",
-   "+test=hazard,aw_after_w,vis_share,vis_four,vis_one,vis_alone",
+   "+test=hazard,aw_after_w,vis_share,vis_four,vis_one,vis_alone,vis_ahead,vis_gap",
    "+test=rebind,drop_bind,drop_query,overlap",
-   "+test=backpressure",
+   "+test=backpressure,vis_stall",
    "+test=errors,timeout",
    "+test=reset,drop_reset",
    "+test=mixed +seed=1",

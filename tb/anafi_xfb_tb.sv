@@ -377,6 +377,18 @@ module anafi_xfb_tb #(
   bit count_overtakes = 0;
   int overtaken_dwords = 0;
 
+  // capture beats on W ahead of a waiting visibility burst's first beat
+  // A burst waits at the latest from the edge after the later of its last vis_w beat and the previous
+  // visibility burst's W beats, so the count can only fall short of the design's own.
+  bit check_vis_ahead = 0;
+  int vis_ahead = 0;
+  int vis_ahead_peak_low = 0;
+  int vis_ahead_peak_high = 0;
+  int vis_ahead_bursts = 0;
+  longint vis_ahead_first_aw = -1;
+  longint vis_last_w_cycle = -1;
+  longint w_low_cycle = -1;
+
   // reset window
   int low_edges = 0;
   int high_edges = 1000;
@@ -881,6 +893,31 @@ module anafi_xfb_tb #(
     return a > b ? a : b;
   endfunction
 
+  // Ten capture beats may go ahead only after axi_wready was low, else eight. A W stall that ends before the wait
+  // begins still leaves the W queue full behind bursts granted during it, so the window counts as stalled when
+  // axi_wready was low at any edge from eight cycles before the AW of the first capture burst counted. The
+  // window is judged when the first beat meets its AW, which is its own W cycle while L2 takes AW at once.
+  task automatic judge_vis_ahead(int vis, longint w_cycle);
+    longint start;
+    bit stalled;
+    int bound;
+    start = max_cycle(vis_wdone_cycle[vis], vis_last_w_cycle);
+    stalled = w_low_cycle > start || (vis_ahead > 0 && w_low_cycle >= vis_ahead_first_aw - 8);
+    bound = stalled ? 10 : 8;
+    vis_ahead_bursts++;
+    if (stalled && vis_ahead > vis_ahead_peak_low)
+      vis_ahead_peak_low = vis_ahead;
+    if (!stalled && vis_ahead > vis_ahead_peak_high)
+      vis_ahead_peak_high = vis_ahead;
+    if (trace)
+      $display("trace %0d: visibility burst %0d after %0d capture beats, waiting from cycle %0d%s", w_cycle, vis,
+               vis_ahead, start, stalled ? " behind a W stall" : "");
+    if (vis_ahead > bound)
+      fail($sformatf("%0d capture beats went on W ahead of visibility burst %0d, which waited from cycle %0d%s, at most %0d",
+                     vis_ahead, vis, start, stalled ? " behind a W stall" : " with axi_wready high", bound));
+    vis_ahead = 0;
+  endtask
+
   // level-two memory port
   task automatic l2_step();
     if (aw_prev_wait && !quiet_checks &&
@@ -953,6 +990,9 @@ module anafi_xfb_tb #(
       w_idle_cycles++;
     end
 
+    if (!axi_wready)
+      w_low_cycle = cycle;
+
     // data channel
     // an AW still waiting for axi_awready counts as presented
     if (axi_wvalid && !l2_inside_burst && !l2_first_shown) begin
@@ -991,10 +1031,20 @@ module anafi_xfb_tb #(
         if (last != (pend_beats == pend_length[0]))
           fail($sformatf("axi_wlast %0d on beat %0d of a %0d-beat burst", last, pend_beats, pend_length[0] + 1));
         if (pend_id[0] == 0) begin
+          if (check_vis_ahead && vis_forward_w < vis_count && vis_wdone_cycle[vis_forward_w] >= 0 &&
+              w_cycle > vis_wdone_cycle[vis_forward_w] && w_cycle > vis_last_w_cycle) begin
+            if (vis_ahead == 0)
+              vis_ahead_first_aw = pend_aw_cycle[0];
+            vis_ahead++;
+          end
           capture_beat(line, data, strobe, w_cycle, pend_aw_cycle[0], pend_hazard_first[0]);
         end
         else if (pend_vis[0] >= 0) begin
           int index;
+          if (check_vis_ahead && pend_beats == 0)
+            judge_vis_ahead(pend_vis[0], w_cycle);
+          if (pend_beats == pend_length[0])
+            vis_last_w_cycle = w_cycle;
           if (record_throughput)
             vis_beat_cycle.push_back(w_cycle);
           index = pend_vis[0] * 4 + pend_beats;
@@ -1239,6 +1289,8 @@ module anafi_xfb_tb #(
     capture_versions.delete();
     capture_run = 0;
     l2_error_capture = 0;
+    vis_ahead = 0;
+    vis_last_w_cycle = -1;
     for (int i = 0; i < PACES; i++) begin
       pace_left[i] = 0;
       pace_hold[i] = 0;
@@ -1271,6 +1323,10 @@ module anafi_xfb_tb #(
     quiet_checks = 0;
     wide_bases = 0;
     l2_aw_after_w = 0;
+    check_vis_ahead = 0;
+    vis_ahead_peak_low = 0;
+    vis_ahead_peak_high = 0;
+    vis_ahead_bursts = 0;
   endtask
 
   task automatic apply_reset(int edges);
@@ -2991,6 +3047,211 @@ module anafi_xfb_tb #(
       fail("no W beat was taken ahead of its AW");
   endtask
 
+  // More of the stream is sent only when less than two rounds' worth is left unwritten, so that little is left
+  // in the rings when the rounds end.
+  function automatic void top_up_stream();
+    while (total_versions - acked_versions < 3072)
+      void'(send_draw(4'hF, 1, 1, 32, 32, 1));
+  endfunction
+
+  // Every slot takes half the vertex in a line of its own, so each slot's head queue can hold a burst of four
+  // while the other slots' bursts wait. Each round builds a backlog behind a W stall, and its visibility burst's
+  // W beats are held back until the round's moment. In a stalled round W stops again up to five cycles into
+  // the backlog, at a phase that changes from round to round, so that the one-line bursts granted at the first
+  // stall may fill the W queue while bursts of four are granted, and the burst begins to wait while L2 holds
+  // axi_wready low with axi_awready high. In a ready round a one-beat burst goes first, so the capture run
+  // counts from its grant, and a four-beat burst then waits with axi_wready high.
+  task automatic run_vis_ahead();
+    int stalled_rounds;
+    int ready_rounds;
+    pace_all(100);
+    l2_b_min = '{1, 1};
+    l2_b_max = '{4, 4};
+    draw_sequence = range(0, 1023);
+    check_vis_ahead = 1;
+    for (int s = 0; s < 4; s++) begin
+      send_bind(s, slot_region(s) + 40'h7c_0000, 32'h0100_0000);
+      send_layout(s, 8, 0, 8 * (s % 2), 8);
+    end
+    round_robin = 3;
+    stalled_rounds = 0;
+    ready_rounds = 0;
+    for (int round = 0; round < 24; round++) begin
+      int first;
+      bit stalled;
+      top_up_stream();
+      first = vis_count;
+      stalled = round % 3 != 2;
+      pace_hold[P_VIS_W] = 1;
+      if (stalled)
+        plan_vis(40'h90_0008_0000 + 40'(round * 256), 3);
+      else begin
+        plan_vis(40'h90_0008_0000 + 40'(round * 256), 0);
+        plan_vis(40'h90_0008_0000 + 40'(round * 256 + 128), 3);
+      end
+      pace_hold[P_L2_W] = 1;
+      repeat (40) @(posedge clk);
+      pace_hold[P_L2_W] = 0;
+      repeat (stalled ? (round / 3) % 6 : round % 8) @(posedge clk);
+      if (stalled) begin
+        pace_hold[P_L2_W] = 1;
+        repeat (4) @(posedge clk);
+        pace_hold[P_VIS_W] = 0;
+        while (vis_count <= first || vis_wdone_cycle[first] < 0)
+          @(posedge clk);
+        repeat (1 + round % 7) @(posedge clk);
+        pace_hold[P_L2_W] = 0;
+        stalled_rounds++;
+      end
+      else begin
+        pace_hold[P_VIS_W] = 0;
+        ready_rounds++;
+      end
+      while (vis_forward_w < vis_count || plan_address.size() > 0)
+        @(posedge clk);
+      repeat (30) @(posedge clk);
+    end
+
+    // W stalls at random under the same stream, and one visibility burst at a time
+    pace_set(P_L2_W, 70, 40, 2, 16);
+    for (int i = 0; i < 32; i++) begin
+      top_up_stream();
+      plan_vis(40'h90_0009_0000 + 40'(i * 128), 3);
+      while (vis_forward_w < vis_count || plan_address.size() > 0)
+        @(posedge clk);
+      repeat (range(4, 40)) @(posedge clk);
+    end
+    pace_set(P_L2_W, 100, 0, 0, 0);
+    wait_cores_empty();
+    send_query();
+    send_fence();
+    wait_done(20000);
+
+    $display("vis_ahead: %0d rounds with the burst waiting while axi_wready was low, %0d with it high, %0d bursts judged",
+             stalled_rounds, ready_rounds, vis_ahead_bursts);
+    $display("vis_ahead: at most %0d capture beats ahead of a burst that waited during or after a W stall (bound 10), %0d with axi_wready high (bound 8)",
+             vis_ahead_peak_low, vis_ahead_peak_high);
+    $display("FIGURE vis_ahead_stalled_beats %0d", vis_ahead_peak_low);
+    $display("FIGURE vis_ahead_ready_beats %0d", vis_ahead_peak_high);
+  endtask
+
+  // The stall_rate stream, from a line-aligned base, beside four-beat visibility bursts that always wait. The
+  // interface gives the recovery figures only with no visibility burst waiting, so after the stall they are
+  // reported and not judged. The rate before the stall, the beats ahead of every visibility burst and the
+  // data are judged.
+  task automatic run_vis_stall();
+    longint stall_cycle;
+    longint release_cycle;
+    longint stream_end;
+    longint stopped_since;
+    longint bytes;
+    int drain_first;
+    int recovery;
+    real rate_before;
+    real rate_after;
+    real drain_cycles;
+    pace_all(100);
+    l2_b_min = '{1, 1};
+    l2_b_max = '{4, 4};
+    draw_sequence = range(0, 1023);
+    record_throughput = 1;
+    check_vis_ahead = 1;
+    vis_auto = 1;
+    vis_auto_length = 3;
+    send_bind(0, slot_region(0) + 40'h7e_0000, 32'h0100_0000);
+    send_layout(0, 16, 0, 0, 16);
+    for (int i = 0; i < 72; i++)
+      void'(send_draw(4'h1, 3, 2, 8, 8, 1));
+
+    while (throughput_cycle.size() < 400)
+      @(posedge clk);
+    stall_cycle = cycle;
+    pace_hold[P_L2_W] = 1;
+    repeat (1000) @(posedge clk);
+    stopped_since = core_handshake_cycle;
+    drain_first = throughput_cycle.size();
+    pace_hold[P_L2_W] = 0;
+    release_cycle = cycle;
+    while (core_handshake_cycle <= release_cycle)
+      @(posedge clk);
+    recovery = int'(core_handshake_cycle - release_cycle);
+    wait_cores_empty();
+    stream_end = cycle;
+    vis_auto = 0;
+    send_query();
+    send_fence();
+    wait_done(40000);
+
+    if (stopped_since + 200 > release_cycle)
+      fail($sformatf("vis_stall: the cores were still sending in cycle %0d, so the stall filled nothing", stopped_since));
+    drain_cycles = real'(throughput_cycle[drain_first + 20] - throughput_cycle[drain_first]) / 20.0;
+    rate_before = window_line_cycles(throughput_cycle[40], stall_cycle, bytes);
+    rate_after = window_line_cycles(release_cycle, stream_end, bytes);
+    $display("vis_stall: %0.3f cycles a line before the stall, W held in cycles %0d to %0d, cores stopped from cycle %0d",
+             rate_before, stall_cycle, release_cycle, stopped_since);
+    $display("vis_stall: queued lines left at %0.2f cycles a line, the cores were taken again %0d cycles after the release, %0.3f cycles a line to the end of the stream",
+             drain_cycles, recovery, rate_after);
+    $display("vis_stall: %0d visibility bursts, at most %0d capture beats ahead of one during or after the stall and %0d with axi_wready high",
+             vis_count, vis_ahead_peak_low, vis_ahead_peak_high);
+    $display("FIGURE vis_stall_line_cycles_before %0.3f", rate_before);
+    $display("FIGURE vis_stall_line_cycles %0.3f", rate_after);
+    $display("FIGURE vis_stall_drain_cycles %0.2f", drain_cycles);
+    $display("FIGURE vis_stall_recovery_cycles %0d", recovery);
+    $display("FIGURE vis_stall_ahead_beats %0d", vis_ahead_peak_low > vis_ahead_peak_high ? vis_ahead_peak_low :
+             vis_ahead_peak_high);
+    if (rate_before > 2.0 * 1.01)
+      fail($sformatf("vis_stall: %0.3f cycles a line beside four-beat visibility bursts before the stall, rated 2.0",
+                     rate_before));
+  endtask
+
+  // One slot at a stride of 22 dwords takes the whole vertex, 2.75 lines a vertex, beside four-beat visibility
+  // bursts that always wait. The interface gives about 5.7 cycles a vertex.
+  localparam real GAP_VIS_VERTEX_CYCLES = 5.7;
+
+  task automatic run_vis_gap();
+    int low;
+    int high;
+    int vis_beats;
+    real vertex_cycles;
+    real share;
+    pace_all(100);
+    l2_b_min = '{1, 1};
+    l2_b_max = '{1, 1};
+    draw_sequence = range(0, 1023);
+    record_throughput = 1;
+    vis_auto = 1;
+    vis_auto_length = 3;
+    send_bind(0, slot_region(0) + 40'h7a_0000, 32'h0100_0000);
+    send_layout(0, 22, 0, 0, 16);
+    round_robin = 3;
+    void'(send_draw(4'h1, 1, 12, 32, 32, 1));
+    while (acked_versions != total_versions)
+      @(posedge clk);
+    vis_auto = 0;
+    send_query();
+    send_fence();
+    wait_done(40000);
+
+    low = throughput_cycle.size() / 10;
+    high = throughput_cycle.size() * 9 / 10;
+    vertex_cycles = real'(throughput_cycle[high] - throughput_cycle[low]) * 64.0 /
+                    real'(throughput_bytes[high] - throughput_bytes[low]);
+    vis_beats = 0;
+    foreach (vis_beat_cycle[i])
+      if (vis_beat_cycle[i] > throughput_cycle[low] && vis_beat_cycle[i] <= throughput_cycle[high])
+        vis_beats++;
+    share = real'(vis_beats) / real'(throughput_cycle[high] - throughput_cycle[low]);
+    $display("vis_gap: stride 22 dwords, cycles %0d to %0d, %0d capture lines, %0d visibility beats, %0.3f cycles a vertex",
+             throughput_cycle[low], throughput_cycle[high], high - low, vis_beats, vertex_cycles);
+    $display("FIGURE vis_gap_vertex_cycles %0.3f", vertex_cycles);
+    $display("FIGURE vis_gap_share %0.3f", share);
+
+    // 1% covers the edges of the window
+    if (vertex_cycles > GAP_VIS_VERTEX_CYCLES * 1.01 || vertex_cycles < GAP_VIS_VERTEX_CYCLES * 0.99)
+      fail($sformatf("vis_gap: %0.3f cycles a vertex at stride 22 beside four-beat visibility bursts, stated %0.1f",
+                     vertex_cycles, GAP_VIS_VERTEX_CYCLES));
+  endtask
+
   // errors
   task automatic expect_error(int bit_number, string name, int limit);
     int waited;
@@ -3459,6 +3720,9 @@ module anafi_xfb_tb #(
         "vis_one": run_vis_one();
         "vis_alone": run_vis_alone();
         "gap_strides": run_gap_strides();
+        "vis_ahead": run_vis_ahead();
+        "vis_stall": run_vis_stall();
+        "vis_gap": run_vis_gap();
         "reset": run_reset();
         "mixed": run_mixed();
         "aw_after_w": run_aw_after_w();
