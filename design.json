@@ -46,7 +46,7 @@
    "+test=order,short_draws",
    "+test=layouts,stall_rate,gap_strides",
    "+test=hazard,aw_after_w,vis_share,vis_four,vis_one,vis_alone,vis_ahead,vis_gap",
-   "+test=rebind,overlap",
+   "+test=rebind,overlap,overlap_stream,bind_beats,bind_draw",
    "+test=backpressure,vis_stall",
    "+test=errors,timeout",
    "+test=reset",

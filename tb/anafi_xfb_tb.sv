@@ -389,6 +389,17 @@ module anafi_xfb_tb #(
   longint vis_last_w_cycle = -1;
   longint w_low_cycle = -1;
 
+  // capture beats kept for the runs that judge lines and bursts
+  bit log_beats = 0;
+  int burst_serial = 0;
+  int log_burst [$];
+  longint log_line [$];
+  int log_draw [$];
+  int log_vertex [$];
+  int log_dwords [$];
+  bit log_mixed [$];
+  longint log_cycle [$];
+
   // reset window
   int low_edges = 0;
   int high_edges = 1000;
@@ -820,7 +831,11 @@ module anafi_xfb_tb #(
   task automatic capture_beat(logic [39:0] line, logic [255:0] data, logic [31:0] strobe, longint w_cycle, longint aw_cycle,
                               int hazard_first);
     int bytes;
+    int first_version;
+    bit mixed;
     bytes = 0;
+    first_version = -1;
+    mixed = 0;
     for (int i = 0; i < 8; i++) begin
       logic [3:0] nibble;
       longint d;
@@ -860,6 +875,10 @@ module anafi_xfb_tb #(
                        ver_draw[v], ver_draw[dword_last[d]]));
       dword_last[d] = v;
       ver_state[v] = 1;
+      if (first_version < 0)
+        first_version = v;
+      else if (ver_vertex[v] != ver_vertex[first_version] || ver_draw[v] != ver_draw[first_version])
+        mixed = 1;
       capture_versions.push_back(v);
       pend_versions++;
       draw_last_write[ver_draw[v]] = w_cycle;
@@ -873,6 +892,15 @@ module anafi_xfb_tb #(
       end
     end
     capture_bytes += bytes;
+    if (log_beats && first_version >= 0) begin
+      log_burst.push_back(burst_serial);
+      log_line.push_back(longint'(line >> 5));
+      log_draw.push_back(ver_draw[first_version]);
+      log_vertex.push_back(ver_vertex[first_version]);
+      log_dwords.push_back(bytes / 4);
+      log_mixed.push_back(mixed);
+      log_cycle.push_back(w_cycle);
+    end
     if (record_throughput && bytes > 0) begin
       throughput_cycle.push_back(w_cycle);
       throughput_bytes.push_back(capture_bytes);
@@ -1031,6 +1059,8 @@ module anafi_xfb_tb #(
         if (last != (pend_beats == pend_length[0]))
           fail($sformatf("axi_wlast %0d on beat %0d of a %0d-beat burst", last, pend_beats, pend_length[0] + 1));
         if (pend_id[0] == 0) begin
+          if (pend_beats == 0)
+            burst_serial++;
           if (check_vis_ahead && vis_forward_w < vis_count && vis_wdone_cycle[vis_forward_w] >= 0 &&
               w_cycle > vis_wdone_cycle[vis_forward_w] && w_cycle > vis_last_w_cycle) begin
             if (vis_ahead == 0)
@@ -1291,6 +1321,14 @@ module anafi_xfb_tb #(
     l2_error_capture = 0;
     vis_ahead = 0;
     vis_last_w_cycle = -1;
+    burst_serial = 0;
+    log_burst.delete();
+    log_line.delete();
+    log_draw.delete();
+    log_vertex.delete();
+    log_dwords.delete();
+    log_mixed.delete();
+    log_cycle.delete();
     for (int i = 0; i < PACES; i++) begin
       pace_left[i] = 0;
       pace_hold[i] = 0;
@@ -1327,6 +1365,7 @@ module anafi_xfb_tb #(
     vis_ahead_peak_low = 0;
     vis_ahead_peak_high = 0;
     vis_ahead_bursts = 0;
+    log_beats = 0;
   endtask
 
   task automatic apply_reset(int edges);
@@ -3252,6 +3291,202 @@ module anafi_xfb_tb #(
                      vertex_cycles, GAP_VIS_VERTEX_CYCLES));
   endtask
 
+  // W cycle of a draw's first logged capture beat
+  function automatic longint first_write(int draw);
+    foreach (log_draw[i])
+      if (log_draw[i] == draw)
+        return log_cycle[i];
+    return -1;
+  endfunction
+
+  // Slots 0 and 1 are bound once over overlapping ranges, and two-vertex draws alternate between them with no
+  // BIND, so every draw after the first raises the barrier by overlap. Slot 1 starts 16 bytes after slot 0,
+  // so each draw rewrites the previous draw's records and the head of the next one.
+  localparam int BARRIER_SPACING = 16;
+
+  task automatic overlap_stream_draws(logic [39:0] base, int draws, output int first);
+    send_bind(0, base, 32'h0001_0000);
+    send_layout(0, 16, 0, 0, 16);
+    send_bind(1, base + 40'h10, 32'h0001_0000);
+    send_layout(1, 16, 0, 0, 16);
+    hold_cores(1);
+    first = draw_expected.size();
+    for (int i = 0; i < draws; i++)
+      void'(send_draw(4'(1 << (i % 2)), 2, 1, 2, 2, 1));
+    settle_commands();
+    hold_cores(0);
+  endtask
+
+  task automatic run_overlap_stream();
+    int first;
+    int draws;
+    real spacing;
+    pace_all(100);
+    l2_b_min = '{2, 2};
+    l2_b_max = '{6, 6};
+    draw_sequence = range(0, 1023);
+    log_beats = 1;
+
+    // L2 ready, data waiting in the rings
+    draws = 32;
+    overlap_stream_draws(slot_region(0) + 40'h68_0000, draws, first);
+    send_query();
+    send_fence();
+    wait_done(20000);
+    final_checks();
+    spacing = real'(first_write(first + draws - 1) - first_write(first + 1)) / real'(draws - 2);
+    $display("overlap_stream: %0d two-vertex draws alternating between slots 0 and 1, first writes %0.2f cycles apart on average from the second draw",
+             draws, spacing);
+    $display("FIGURE overlap_stream_draw_cycles %0.2f", spacing);
+    if (spacing > real'(BARRIER_SPACING) * 1.01 || spacing < real'(BARRIER_SPACING) * 0.99)
+      fail($sformatf("overlap_stream: %0.2f cycles a draw for two-vertex draws alternating over overlapping ranges, stated %0d",
+                     spacing, BARRIER_SPACING));
+
+    // L2 held while the stream is drained, so that only the barrier keeps each draw behind the one before
+    pace_hold[P_L2_AW] = 1;
+    pace_hold[P_L2_W] = 1;
+    overlap_stream_draws(slot_region(0) + 40'h69_0000, 16, first);
+    wait_cores_empty();
+    repeat (300) @(posedge clk);
+    pace_hold[P_L2_AW] = 0;
+    pace_hold[P_L2_W] = 0;
+    send_query();
+    send_fence();
+    wait_done(20000);
+  endtask
+
+  // Slot B is bound over slot A's range in a BIND whose two beats are split by an idle gap on the command link,
+  // and D1 through B and D2 through A follow it at once while L2 is held. D2 follows no BIND, so only the
+  // settled overlap flag of the pair can order it behind D1. Before the BIND, B is bound away from A with a
+  // size of its own, or over A with size zero, so that a flag settled from half the binding reads no overlap.
+  task automatic run_bind_beats();
+    int shared;
+    int stale;
+    pace_all(100);
+    l2_b_min = '{2, 2};
+    l2_b_max = '{12, 12};
+    draw_sequence = range(0, 1023);
+    count_overtakes = 1;
+    overtaken_dwords = 0;
+    for (int round = 0; round < 8; round++) begin
+      int slot_a;
+      int slot_b;
+      int gap;
+      logic [39:0] base;
+      logic [39:0] base_b;
+      slot_a = round % 4;
+      slot_b = (slot_a + 1 + round / 4) % 4;
+      gap = round % 2 == 0 ? 0 : 24 + round;
+      base = slot_region(slot_a) + 40'h58_0000 + 40'(round * 32'h1000);
+      base_b = base + 40'(4 * range(0, 15));
+      if (round % 4 < 2)
+        send_bind(slot_b, slot_region(slot_b) + 40'h5a_0000 + 40'(round * 32'h1000), 32'h0000_1000);
+      else
+        send_bind(slot_b, base_b, 32'h0);
+      send_bind(slot_a, base, 32'h0000_1000);
+      send_layout(slot_a, 16, 0, 0, 16);
+      random_layout(slot_b, 1);
+      wait_done(20000);
+
+      pace_hold[P_L2_AW] = 1;
+      pace_hold[P_L2_W] = 1;
+      push_command(bind_beat0(slot_b, 32'h0000_1000), 0);
+      model.bind_slot(slot_b, 32'h0000_1000, base_b);
+      if (gap > 0) begin
+        wait_commands();
+        pace_hold[P_CMD] = 1;
+      end
+      push_command(bind_beat1(base_b), 1);
+      void'(send_draw(4'(1 << slot_b), 3, range(1, 3), 4, 12, 0));
+      void'(send_draw(4'(1 << slot_a), 3, range(1, 3), 4, 12, 0));
+      repeat (gap) @(posedge clk);
+      pace_hold[P_CMD] = 0;
+      wait_cores_empty();
+      repeat (300) @(posedge clk);
+      pace_hold[P_L2_AW] = 0;
+      pace_hold[P_L2_W] = 0;
+      send_query();
+      send_fence();
+      wait_done(20000);
+    end
+
+    shared = 0;
+    stale = 0;
+    foreach (dword_tail[d])
+      if (dword_head[d] != dword_tail[d]) begin
+        shared++;
+        if (!memory_writer.exists(d) || memory_writer[d] != dword_tail[d])
+          stale++;
+      end
+    $display("bind_beats: %0d writes of D1 reached L2 after D2's, and %0d of %0d shared dwords keep D1's data",
+             overtaken_dwords, stale, shared);
+    $display("FIGURE bind_beats_stale_dwords %0d", stale);
+    if (shared == 0)
+      fail("bind_beats: the ranges share no dword");
+    if (stale > 0)
+      fail($sformatf("bind_beats: %0d of %0d dwords written by D1 through the rebound slot and then by D2 keep D1's data",
+                     stale, shared));
+  endtask
+
+  // A DRAW right behind four BINDs, against the same DRAW sent once the overlap flags have settled, with its
+  // chunk already in the ring. A draw that follows a BIND raises the barrier without waiting for the flags,
+  // which settle within six cycles of the last BIND, so its first write must not come later.
+  task automatic run_bind_draw();
+    int worst;
+    int worst_settled;
+    pace_all(100);
+    l2_b_min = '{2, 2};
+    l2_b_max = '{6, 6};
+    draw_sequence = range(0, 1023);
+    log_beats = 1;
+    worst = 0;
+    worst_settled = 0;
+    for (int pair = 0; pair < 4; pair++) begin
+      int latency [2];
+      for (int settled = 0; settled < 2; settled++) begin
+        int draw;
+        longint accept;
+        logic [64:0] draw_command;
+        for (int s = 0; s < 4; s++)
+          send_layout(s, 16, 0, 0, 16);
+        wait_commands();
+        pace_hold[P_CMD] = 1;
+        hold_cores(1);
+        for (int s = 0; s < 4; s++)
+          send_bind(s, slot_region(0) + 40'h54_0000 + 40'((2 * pair + settled) * 32'h1000) + 40'(s * 256),
+                    32'h0000_0400);
+        draw = send_draw(4'h1, 1, 1, 2, 2, 4 + pair);
+        draw_command = cmd_queue.pop_back();
+        hold_cores(0);
+        wait_cores_empty();
+        repeat (20) @(posedge clk);
+        if (settled == 0)
+          cmd_queue.push_back(draw_command);
+        pace_hold[P_CMD] = 0;
+        if (settled == 1) begin
+          wait_commands();
+          repeat (40) @(posedge clk);
+          cmd_queue.push_back(draw_command);
+        end
+        wait_commands();
+        accept = cmd_accept_cycle;
+        send_query();
+        send_fence();
+        wait_done(5000);
+        latency[settled] = int'(first_write(draw) - accept);
+      end
+      $display("bind_draw: draw on core %0d, first write %0d cycles after a DRAW right behind four BINDs, %0d once the flags had settled",
+               pair, latency[0], latency[1]);
+      worst = latency[0] > worst ? latency[0] : worst;
+      worst_settled = latency[1] > worst_settled ? latency[1] : worst_settled;
+      if (latency[0] > latency[1])
+        fail($sformatf("bind_draw: the first write came %0d cycles after a DRAW right behind four BINDs, %0d with the flags settled",
+                       latency[0], latency[1]));
+    end
+    $display("FIGURE bind_draw_first_write_cycles %0d", worst);
+    $display("FIGURE bind_draw_settled_first_write_cycles %0d", worst_settled);
+  endtask
+
   // errors
   task automatic expect_error(int bit_number, string name, int limit);
     int waited;
@@ -3723,6 +3958,9 @@ module anafi_xfb_tb #(
         "vis_ahead": run_vis_ahead();
         "vis_stall": run_vis_stall();
         "vis_gap": run_vis_gap();
+        "overlap_stream": run_overlap_stream();
+        "bind_beats": run_bind_beats();
+        "bind_draw": run_bind_draw();
         "reset": run_reset();
         "mixed": run_mixed();
         "aw_after_w": run_aw_after_w();
