@@ -388,6 +388,7 @@ module anafi_xfb_tb #(
   longint vis_ahead_first_aw = -1;
   longint vis_last_w_cycle = -1;
   longint w_low_cycle = -1;
+  longint vis_sent_cycle [$];
 
   // capture beats kept for the runs that judge lines and bursts
   bit log_beats = 0;
@@ -979,6 +980,7 @@ module anafi_xfb_tb #(
             fail("visibility AW on L2 with no visibility burst accepted");
           else begin
             vis = vis_forward_aw++;
+            vis_sent_cycle.push_back(cycle);
             if (axi_awaddr != vis_address[vis] || int'(axi_awlen) != vis_length[vis])
               fail($sformatf("visibility burst %0d sent as %010x len %0d, accepted as %010x len %0d",
                              vis, axi_awaddr, axi_awlen, vis_address[vis], vis_length[vis]));
@@ -1321,6 +1323,7 @@ module anafi_xfb_tb #(
     l2_error_capture = 0;
     vis_ahead = 0;
     vis_last_w_cycle = -1;
+    vis_sent_cycle.delete();
     burst_serial = 0;
     log_burst.delete();
     log_line.delete();
@@ -3355,6 +3358,260 @@ module anafi_xfb_tb #(
     wait_done(20000);
   endtask
 
+  // Records of stride 23 dwords from base dword 2 never share a line, so every line that a record touches
+  // must leave as one W beat holding exactly that record's dwords in it: 2.875 lines a vertex.
+  task automatic judge_lines(string name, int first_draw, output int beats, output int vertices);
+    int expected [longint];
+    bit seen [longint];
+    bit vertex_seen [int];
+    foreach (ver_dword[v])
+      if (ver_draw[v] >= first_draw) begin
+        expected[(longint'(ver_vertex[v]) << 36) | (ver_dword[v] >> 3)]++;
+        vertex_seen[ver_vertex[v]] = 1;
+      end
+    beats = 0;
+    foreach (log_line[i]) begin
+      longint key;
+      if (log_draw[i] < first_draw)
+        continue;
+      beats++;
+      key = (longint'(log_vertex[i]) << 36) | log_line[i];
+      if (log_mixed[i])
+        fail($sformatf("%s: line %010x left in one beat with dwords of two records", name, log_line[i] * 32));
+      else if (seen.exists(key))
+        fail($sformatf("%s: the record of vertex %0d reached line %010x in more than one beat", name, log_vertex[i],
+                       log_line[i] * 32));
+      else if (!expected.exists(key) || log_dwords[i] != expected[key])
+        fail($sformatf("%s: line %010x left with %0d dwords of vertex %0d, the record has %0d in it", name,
+                       log_line[i] * 32, log_dwords[i], log_vertex[i], expected.exists(key) ? expected[key] : 0));
+      seen[key] = 1;
+    end
+    if (seen.num() != expected.num())
+      fail($sformatf("%s: %0d of the %0d lines that the records touch left on W", name, seen.num(), expected.num()));
+    vertices = vertex_seen.num();
+  endtask
+
+`ifdef STAGING_OCCUPANCY
+  // slot 0's staging peaks while a run asks for them, read inside the design like the occupancy check
+  bit track_staging = 0;
+  int slot_macro_peak = 0;
+  int slot_side_peak = 0;
+
+  always @(posedge clk)
+    if (track_staging && rst_n) begin
+      if (int'(dut.u_staging0.macro_count) > slot_macro_peak)
+        slot_macro_peak = int'(dut.u_staging0.macro_count);
+      if (int'(dut.u_staging0.side_count) > slot_side_peak)
+        slot_side_peak = int'(dut.u_staging0.side_count);
+    end
+`endif
+
+  task automatic run_line_close();
+    int first;
+    int beats;
+    int vertices;
+    pace_all(100);
+    l2_b_min = '{2, 2};
+    l2_b_max = '{6, 6};
+    draw_sequence = range(0, 1023);
+    log_beats = 1;
+    send_bind(0, slot_region(0) + 40'h6c_0000 + 40'd8, 32'h0010_0000);
+    send_layout(0, 23, 0, 0, 16);
+
+    // L2 ready
+    first = send_draw(4'h1, 1, 4, 16, 16, 1);
+    send_query();
+    send_fence();
+    wait_done(20000);
+    judge_lines("line_close", first, beats, vertices);
+    $display("line_close: stride 23 from base dword 2 with L2 ready, %0d vertices in %0d W beats", vertices, beats);
+    $display("FIGURE line_close_lines_per_vertex %0.3f", real'(beats) / real'(vertices));
+
+    // W held until the first partial line in the macro raises hold and the beats in flight land behind it
+`ifdef STAGING_OCCUPANCY
+    track_staging = 1;
+    slot_macro_peak = 0;
+    slot_side_peak = 0;
+`endif
+    first = draw_expected.size();
+    for (int i = 0; i < 3; i++) begin
+      pace_hold[P_L2_W] = 1;
+      void'(send_draw(4'h1, 3, 4, 8, 24, 0));
+      repeat (300 + 100 * i) @(posedge clk);
+      pace_hold[P_L2_W] = 0;
+      wait_cores_empty();
+    end
+    send_query();
+    send_fence();
+    wait_done(20000);
+    judge_lines("line_close", first, beats, vertices);
+    $display("line_close: the same behind three W stalls, %0d vertices in %0d W beats", vertices, beats);
+`ifdef STAGING_OCCUPANCY
+    track_staging = 0;
+    $display("line_close: slot 0 staging held at most %0d macro lines and %0d side entries (limits 64 and 8)",
+             slot_macro_peak, slot_side_peak);
+    $display("FIGURE line_close_side_entries %0d", slot_side_peak);
+`endif
+  endtask
+
+  // Slot 0's lines overlap a visibility burst whose write response L2 holds, so its candidate is blocked, and
+  // slot 1's lines displace it. Slot 1 must drain meanwhile, a later visibility burst must still be granted,
+  // and slot 0 must send every line once, its bursts following each other from its first line.
+  task automatic run_displaced();
+    int hits [6] = '{0, 1, 2, 3, 5, 9};
+    int waited;
+    pace_all(100);
+    l2_b_min = '{2, 400};
+    l2_b_max = '{6, 420};
+    draw_sequence = range(0, 1023);
+    log_beats = 1;
+    waited = 0;
+    foreach (hits[round]) begin
+      logic [39:0] base [2];
+      longint first_line;
+      longint next_line;
+      longint response;
+      longint other_last;
+      int vis;
+      int burst;
+      int restart;
+      int logged;
+      int lines;
+      base[0] = slot_region(0) + 40'h64_0000 + 40'(round * 32'h1000);
+      base[1] = slot_region(1) + 40'h64_0000 + 40'(round * 32'h1000);
+      logged = log_line.size();
+      vis = vis_count;
+      plan_vis(base[0] + 40'(32 * hits[round]), 0);
+      while (vis_forward_w <= vis)
+        @(posedge clk);
+      send_bind(0, base[0], 32'h0000_1000);
+      send_layout(0, 8, 0, 0, 8);
+      send_bind(1, base[1], 32'h0000_1000);
+      send_layout(1, 8, 0, 8, 8);
+      void'(send_draw(4'h3, 1, 1, 24, 24, 4 + round % 4));
+      repeat (60) @(posedge clk);
+      plan_vis(40'h90_000a_0000 + 40'(round * 128), 1);
+      wait_done(20000);
+
+      response = vis_l2_cycle[vis];
+      if (vis_sent_cycle[vis + 1] > response)
+        fail($sformatf("displaced: visibility burst %0d went to L2 in cycle %0d, after the response of the burst that blocked slot 0 (cycle %0d)",
+                       vis + 1, vis_sent_cycle[vis + 1], response));
+
+      first_line = longint'(base[0] >> 5);
+      next_line = first_line;
+      other_last = -1;
+      burst = -1;
+      restart = -1;
+      lines = 0;
+      for (int i = logged; i < log_line.size(); i++) begin
+        if (log_line[i] >= longint'(base[1] >> 5) && log_line[i] < longint'(base[1] >> 5) + 24) begin
+          other_last = log_cycle[i];
+          continue;
+        end
+        if (log_line[i] != next_line)
+          fail($sformatf("displaced: slot 0 sent line %010x where line %010x was due, in a burst %s", log_line[i] * 32,
+                         next_line * 32, log_burst[i] == burst ? "already open" : "of its own"));
+        if (restart < 0 && log_cycle[i] > response)
+          restart = int'(log_line[i] - first_line);
+        burst = log_burst[i];
+        next_line = log_line[i] + 1;
+        lines++;
+      end
+      if (lines != 24)
+        fail($sformatf("displaced: slot 0 sent %0d of its 24 lines", lines));
+      if (other_last > response)
+        fail($sformatf("displaced: slot 1 sent its last line in cycle %0d, after the response in cycle %0d that slot 0 waited for",
+                       other_last, response));
+      if (restart >= 0)
+        waited += 24 - restart;
+      $display("displaced: round %0d, the visibility burst over line %0d answered in cycle %0d, slot 1 done in cycle %0d, slot 0 went on from line %0d",
+               round, hits[round], response, other_last, restart);
+    end
+    $display("FIGURE displaced_waiting_lines %0d", waited);
+    if (waited == 0)
+      fail("displaced: no line of slot 0 waited for the visibility burst's response");
+  endtask
+
+  // Slot 0 runs from draw D1 straight into D2, and a BIND of slot 3 between them makes D2 raise the barrier,
+  // so D2's first line follows D1's last line in address. With L2 held, both draws queue behind the candidate
+  // register. No burst may hold lines of both draws, and every beat of D1 must go on W before any of D2.
+  task automatic run_barrier_clip();
+    int counts [8] = '{1, 3, 5, 2, 6, 7, 9, 11};
+    int clipped;
+    pace_all(100);
+    l2_b_min = '{2, 2};
+    l2_b_max = '{8, 8};
+    draw_sequence = range(0, 1023);
+    log_beats = 1;
+    clipped = 0;
+    foreach (counts[round]) begin
+      int stride;
+      int draws [2];
+      int last;
+      int first_next;
+      int core;
+      int logged;
+      logic [39:0] base;
+      stride = round < 4 ? 16 : 8;
+      base = slot_region(0) + 40'h5c_0000 + 40'(round * 32'h1000);
+      send_bind(0, base, 32'h0000_1000);
+      send_layout(0, stride, 0, 0, stride);
+      pace_hold[P_L2_AW] = 1;
+      pace_hold[P_L2_W] = 1;
+      hold_cores(1);
+      core = round % 4;
+      logged = log_line.size();
+      draws[0] = send_draw(4'h1, 1, 1, counts[round], counts[round], 4 + core);
+      send_bind(3, slot_region(3) + 40'h5c_0000 + 40'(round * 32'h1000), 32'h0000_1000);
+      draws[1] = send_draw(4'h1, 1, 1, 6, 6, 4 + (core + 1) % 4);
+      settle_commands();
+      hold_cores(0);
+      if (round % 2 == 0) begin
+        wait_cores_empty();
+        repeat (100) @(posedge clk);
+      end
+      else
+        repeat (8 + 4 * round) @(posedge clk);
+      pace_hold[P_L2_AW] = 0;
+      pace_hold[P_L2_W] = 0;
+      send_query();
+      send_fence();
+      wait_done(20000);
+
+      last = -1;
+      first_next = -1;
+      for (int i = logged; i < log_draw.size(); i++) begin
+        if (log_draw[i] == draws[0])
+          last = i;
+        if (log_draw[i] == draws[1] && first_next < 0)
+          first_next = i;
+        if (i > logged && log_burst[i] == log_burst[i - 1] && log_draw[i] != log_draw[i - 1])
+          fail($sformatf("barrier_clip: one burst holds lines of draws %0d and %0d across the barrier, at line %010x",
+                         log_draw[i - 1], log_draw[i], log_line[i] * 32));
+      end
+      if (last < 0 || first_next < 0)
+        fail($sformatf("barrier_clip: round %0d logged no beat of one of its draws", round));
+      else begin
+        int length;
+        if (first_next < last)
+          fail($sformatf("barrier_clip: draw %0d's line %010x went on W ahead of draw %0d's line %010x, which was staged before the barrier",
+                         draws[1], log_line[first_next] * 32, draws[0], log_line[last] * 32));
+        length = 0;
+        for (int i = logged; i < log_burst.size(); i++)
+          if (log_burst[i] == log_burst[last])
+            length++;
+        if (length < 4 && log_line[first_next] == log_line[last] + 1 && log_line[last] % 128 != 127)
+          clipped++;
+        $display("barrier_clip: round %0d, D1 of %0d lines ends with a burst of %0d lines at %010x, D2 starts at %010x",
+                 round, counts[round] * stride / 8, length, log_line[last] * 32, log_line[first_next] * 32);
+      end
+    end
+    $display("FIGURE barrier_clip_short_bursts %0d", clipped);
+    if (clipped == 0)
+      fail("barrier_clip: no burst ended at the barrier short of four lines, so no round built the case");
+  endtask
+
   // Slot B is bound over slot A's range in a BIND whose two beats are split by an idle gap on the command link,
   // and D1 through B and D2 through A follow it at once while L2 is held. D2 follows no BIND, so only the
   // settled overlap flag of the pair can order it behind D1. Before the BIND, B is bound away from A with a
@@ -3959,6 +4216,9 @@ module anafi_xfb_tb #(
         "vis_stall": run_vis_stall();
         "vis_gap": run_vis_gap();
         "overlap_stream": run_overlap_stream();
+        "line_close": run_line_close();
+        "displaced": run_displaced();
+        "barrier_clip": run_barrier_clip();
         "bind_beats": run_bind_beats();
         "bind_draw": run_bind_draw();
         "reset": run_reset();
