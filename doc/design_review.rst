@@ -166,12 +166,12 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A visibility burst begins to wait while L2 holds ``axi_wready`` low with ``axi_awready`` high. The W queue holds two capture beats and two four-line capture bursts are already granted, so ten capture beats go ahead of it, against the stated bound of eight. The plan gave no bound on granted bursts that have not yet pushed their beats.
      - medium
      - The job queue has two entries and a grant needs the second free, so at most 2 + 4 + 4 = 10 capture beats go ahead of a waiting visibility burst, and eight with ``axi_wready`` high. Three grants in consecutive cycles cannot occur. The bound is derived in the specification (Staging and the AXI master) and stated in the interface document (Visibility stream and L2). A simulation of the AXI master alone reaches 10 and never more.
-     - none. The testbench's check counts capture bursts only from six cycles after a visibility burst's last beat, and no run stalls W while one begins to wait.
+     - ``vis_ahead``: with four slots streaming and one visibility burst at a time, at most 10 capture beats go on W ahead of a burst that begins to wait while L2 holds ``axi_wready`` low with ``axi_awready`` high, or right after such a stall, and at most 8 with ``axi_wready`` high, at every lane count. The count runs on W from the later of the burst's last ``vis_w`` beat and the previous visibility burst's W beats.
    * - T15
      - The performance figures left out visibility traffic, window hazards and later W stalls. One slot at a stride of 22 dwords beside four-beat visibility bursts that always wait needs 0.6875 of the W beats, and the eight-beat rule leaves it 8 of 12, so it cannot drain a beat a cycle. The stall-recovery rates also fail beside visibility bursts, a second stall or a hazard.
      - medium
      - The interface document (Performance) now gives each figure with its conditions: the drain rate with no visibility traffic, one line every two cycles beside visibility bursts for packed records only, the stride-22 case at about 5.7 cycles a vertex, and the stall-recovery rates with ``axi_wready`` high after the stall, no waiting visibility burst and no hazard.
-     - ``vis_four``, ``vis_one`` (packed records beside visibility bursts), ``stall_rate`` (recovery without visibility traffic). None for gap strides or a stall beside visibility bursts.
+     - ``vis_four``, ``vis_one`` (packed records beside visibility bursts), ``stall_rate`` (recovery without visibility traffic), ``vis_gap`` (stride 22 beside four-beat bursts that always wait: 5.748 cycles a vertex at every lane count, against about 5.7), ``vis_stall`` (a W stall of 1,000 cycles beside four-beat bursts that always wait: 1.997 cycles a line before it, queued lines leave at 1.85 cycles a line, the cores are taken again 10 cycles after the release and the stream runs at 1.999, at every lane count). The documents give no recovery figure beside waiting visibility bursts, so ``vis_stall`` judges only the rate before the stall, the beats ahead of each visibility burst (at most 8) and the data.
    * - T16
      - With three-line capture bursts beside four-beat visibility bursts that always wait, capture gets 6 of every 10 W beats, not the stated eight of every twelve.
      - low
@@ -181,7 +181,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Slots 0 and 1 bound once over overlapping ranges, then two-vertex draws alternating between them with no ``BIND``. Every draw raises the barrier by overlap. The specification spaced such draws 16 cycles apart, while the interface document spaced only a draw that follows a ``BIND`` and promised no lost cycle for two-vertex draws.
      - medium
      - The RTL marks an overlap draw as a rebinding draw, so the stitcher spaces it like one. A scratch run of the testbench at two lanes gives 15.97 cycles a draw for the stream over one range and 8.19 over disjoint ranges. The interface document (Performance) now names both causes of the barrier and gives 16 cycles a draw for such streams, and the specification (Beat pipeline and command tags) says that an overlap draw is spaced like a rebinding draw.
-     - none. ``short_draws`` binds disjoint ranges.
+     - ``overlap_stream``: 32 two-vertex draws alternating between slots 0 and 1, bound once over ranges 16 bytes apart, write their first lines 16.00 cycles apart at every lane count. With L2 held over a second such stream, every dword keeps the later draw's data.
    * - T18
      - The latency table put the stitcher's issue at cycle 3, one stage later than the six registers between issue and the staging input in the margin text. Read that way the table predicts 12 cycles for one line, and it was not clear which case gave the measured 15.
      - medium
@@ -191,17 +191,17 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The line-close rule read two ways. One reading let beat 3 of a record of stride 23 from base dword 2 close three lines, which would break the eight-line staging margin.
      - medium
      - The specification (Output queue and reassignment) now says that a line closes on the beat that writes its last dword position, full or partial, and that a vertex's last beat closes the line it leaves open only when the next record starts elsewhere or the next vertex will not be written. A beat touches at most two lines and closes at most two. This is what the RTL does.
-     - none builds the case. The staging occupancy assertions of ``make bench-lanes`` check the margin in every run.
+     - ``line_close``: records of stride 23 from base dword 2 leave as exactly one W beat for each line that a record touches, 2.875 beats a vertex, with L2 ready and behind three W stalls, at every lane count. Slot 0's staging holds at most 3 side-table entries behind the stalls, and the occupancy assertions of ``make bench-lanes`` check the margin in every run.
    * - T20
      - The specification did not say what happens to the lines of a candidate that a hazard blocks and another slot's burst displaces.
      - low
      - The specification (Staging and the AXI master) now states that a displaced candidate was never taken, so its lines stay untaken and its slot offers them again from the same first line, and that the slot then waits for its turn in the round robin.
-     - none
+     - ``displaced``: in six rounds slot 0's lines wait behind a visibility burst over one of its lines 0 to 9, whose response L2 holds for about 400 cycles, while slot 1's 24 lines and a later visibility burst go ahead. Slot 0 then sends every line once, in bursts that follow each other from its first line (124 lines waited in all, at every lane count).
    * - T21
      - The burst-opening rule left out the rebinding barrier's clip.
      - low
      - The specification (Staging and the AXI master) now states that during a barrier the master cuts a burst to the slot's lines staged before the tag, when the burst is picked and in every cycle that the candidate waits, and that a slot with no such line left is not picked.
-     - ``rebind``, ``overlap`` (order across the barrier). No run reports a clipped burst.
+     - ``rebind``, ``overlap`` (order across the barrier), ``barrier_clip``: in eight rounds a draw whose slot 0 lines continue the previous draw's addresses behind a ``BIND`` of slot 3 queues behind it with L2 held. No burst holds lines of both draws, every line of the earlier draw goes on W first, and 7 of the 8 earlier draws end in a burst of fewer than four lines at the barrier, at every lane count.
    * - T22
      - The plan column of the specification's cell table adds up to 50,500, and its total row said 48,000.
      - low
@@ -211,7 +211,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The specification did not say which ``BIND`` beat writes the range and marks the slot's pairs stale.
      - low
      - The decoder keeps the slot and size from the first beat and acts at the second. The specification (Staging and the AXI master) now says that base and size are written together, and the three pairs marked stale, in the cycle after the second beat is taken.
-     - none
+     - ``bind_beats``: a ``BIND`` moves a slot over another slot's range, from a range elsewhere or from a size of zero, with its two beats sent back to back or 25 to 31 idle cycles apart, and two draws follow it at once with L2 held. The second draw, which follows no ``BIND``, keeps its data in all 870 shared dwords. ``bind_draw``: a ``DRAW`` right behind four ``BIND`` commands writes its first line 16 cycles after its handshake, as it does once the overlap flags have settled, at every lane count.
    * - T24
      - A range that wraps past 2\ :sup:`40` bytes is not seen to overlap a range at the low addresses where its writes land.
      - low

@@ -301,7 +301,7 @@ Capture takes W whenever a line is ready, within the eight-beat rule. A visibili
 
 ``2 + 4 + 4`` = 10 capture beats
 
-go on W from the start of the wait to the visibility burst's first beat. Ten are reached when L2 holds ``axi_wready`` low with ``axi_awready`` high, so the W queue is full while two four-line bursts are granted behind it. A simulation of the AXI master alone, with four slots always offering bursts, random W stalls and sparse visibility bursts, reaches 10 and never more, and 8 with ``axi_wready`` always high, whether or not ``axi_awready`` stalls. No testbench run builds this case. In a cycle without a capture grant the waiting visibility burst is granted, unless all of the following hold, in which case it is held back for that one cycle:
+go on W from the start of the wait to the visibility burst's first beat. Ten are reached when L2 holds ``axi_wready`` low with ``axi_awready`` high, so the W queue is full while two four-line bursts are granted behind it. A simulation of the AXI master alone, with four slots always offering bursts, random W stalls and sparse visibility bursts, reaches 10 and never more, and 8 with ``axi_wready`` always high, whether or not ``axi_awready`` stalls. The testbench's ``vis_ahead`` run builds the case at the ports and reaches the same two figures. In a cycle without a capture grant the waiting visibility burst is granted, unless all of the following hold, in which case it is held back for that one cycle:
 
 - the candidate register is empty and a capture burst is loading into it, which can be granted in the next cycle
 - fewer than eight capture beats have been sent since the last visibility grant
@@ -326,7 +326,7 @@ A vertex is 64 bytes, four beats of 16 bytes. The stitcher drains one beat a cyc
 
 On the W channel capture uses one beat for each line that it writes, one beat in two with packed records, and the visibility-stream writer takes the remaining beats, or every beat when capture is idle. Capture takes W whenever a line is ready, within the eight-beat rule given under Staging and the AXI master. With packed records the flop queues absorb the waits for visibility bursts, and capture keeps one line every two cycles beside them.
 
-Beside visibility bursts that always wait, the eight-beat rule gives capture as many whole bursts as fit in eight beats between two visibility bursts. That is eight beats with bursts of one, two or four lines, and six with bursts of three lines, so beside four-beat visibility bursts capture has 8 of every 12 W beats in the first case and 6 of every 10 in the second. Mixed burst lengths can end a run at five beats (one line, then four, and the next burst of four waits). The simulation of the AXI master alone gives a capture share of 0.667 with four-line bursts and 0.600 with three-line bursts. One slot whose records leave gaps does not reach that rate beside such bursts, because its lines spill into the staging macro while visibility bursts hold W, and the single port of the macro then limits the slot to half a line a cycle. At a stride of 22 dwords, 2.75 lines a vertex, the eight-beat rule would allow 4.125 cycles a vertex, and the slot drains at 5.7. This is a limit of the design. The figure was measured in a simulation outside the testbench's runs, and no bench run covers the case.
+Beside visibility bursts that always wait, the eight-beat rule gives capture as many whole bursts as fit in eight beats between two visibility bursts. That is eight beats with bursts of one, two or four lines, and six with bursts of three lines, so beside four-beat visibility bursts capture has 8 of every 12 W beats in the first case and 6 of every 10 in the second. Mixed burst lengths can end a run at five beats (one line, then four, and the next burst of four waits). The simulation of the AXI master alone gives a capture share of 0.667 with four-line bursts and 0.600 with three-line bursts. One slot whose records leave gaps does not reach that rate beside such bursts, because its lines spill into the staging macro while visibility bursts hold W, and the single port of the macro then limits the slot to half a line a cycle. At a stride of 22 dwords, 2.75 lines a vertex, the eight-beat rule would allow 4.125 cycles a vertex, and the slot drains at 5.7. This is a limit of the design. The testbench's ``vis_gap`` run measures 5.75 cycles a vertex at every lane count.
 
 Latency
 -------

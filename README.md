@@ -13,7 +13,7 @@ The picture is the routed design of run G (`runs/repaired-rtl.rst`, RTL of 6af39
 - The closed design `anafi_xfb` has not been laid out to the end with this RTL. Run G, `make signoff` from a clean checkout of 6af39d4 at twelve threads (`runs/repaired-rtl.rst`), lays out the repaired RTL before its area repairs and was in its repair round on the routed database when this commit was made. Detailed routing ended with 0 markers, and on the extracted wires the flow read -40.0 ps of setup at SS (TNS -2,659.3 ps) and +3.7 ps of hold at FF. Run H takes the RTL after the area repairs through global route (-71.4 ps of setup at SS after repair). In both runs the worst paths start at the `axi_wready` port and end at the W queue's credit and valid registers, so the queue's next state is now formed for each value of the handshake and the AW load and selected by the two ports at the end (7bef77b). That change has not been laid out: its placement run (H2) was stopped during global placement to leave the machine to CI.
 - The ECO level `anafi_xfb_eco` has not been built on a database of this RTL.
 - The bench run `latency,four_slots,latency_lines` fails on `latency_lines`. Four slots that each close two lines on the final beat take 18 cycles at `NUM_LANES` 4 (bound 16) and 21 cycles in a paced draw at 2 and 3 lanes (bound 20). A layout that closes two lines a beat in every slot takes 30 cycles at 3 lanes and 45 at 4. While a run fails, `signoff` measures neither coverage nor mutants, so both read OPEN.
-- One slot whose records leave gaps, beside visibility bursts that always wait, drains at 5.7 cycles a vertex at stride 22, where the eight-beat rule allows 4.125, because the slot spills into the single-port staging macro. This was seen in a simulation outside the bench, and no bench run covers it.
+- One slot whose records leave gaps, beside visibility bursts that always wait, drains at 5.7 cycles a vertex at stride 22, where the eight-beat rule allows 4.125, because the slot spills into the single-port staging macro. The bench's `vis_gap` run measures 5.75 at every lane count.
 - The flow's synthesis gives 68,180 standard cells against the planned 48,000, and staging takes 14,004 cells in the project's unit count against the 13,000 aimed at.
 - After a BIND the decoder settles its slot-pair overlap flags one pair a cycle, and a draw that does not follow a BIND waits until all are settled. By reading of the RTL, four BINDs in consecutive cycles followed by draws may delay a draw by about one cycle. No bench run covers that case.
 
@@ -60,7 +60,7 @@ Open:
 - The layout and sign-off of both levels with this RTL (runs G and H, above). A clean build takes about eight hours at eight threads, more than one working session, and the global-route stage's second repair does not repeat itself from the same inputs, so the result of a clean build is not known in advance. The routes can stop on pins without access point (`DRT-1231`), and each stop costs a session of up to 40 minutes before the script routes that pin's net too. The lists of such pins found on run E4 and E5 are kept in `flow/run_e/`, which the flow of 770f8cf reads and the current flow does not.
 - The ECO level, whose last sign-off on run E4 missed hold at FF by 14.7 ps, 11 slew pins and one V1.S.2 marker (`runs/eco-dry-run.rst`). The stage has since gained a last repair of slew, capacitance and hold in both modes, which has not reached a sign-off.
 - `latency_lines`, the gap-layout rate beside visibility bursts and the cell count, listed under Status.
-- A review of the changed architecture (`doc/design_review.rst`, rows T14 to T24) found only wording faults, now fixed in the documents, but most of its cases have no bench run. Among them, up to ten capture beats can go ahead of a waiting visibility burst when L2 holds `axi_wready` low with `axi_awready` high, and the bench's eight-beat check, which counts from six cycles after the burst's last beat, does not see that case.
+- Row T16 of the review of the changed architecture (`doc/design_review.rst`), the capture share beside four-beat visibility bursts when capture bursts have three lines, has no bench run. The other cases of rows T14 to T24 have runs that pass at every lane count, or are rules for software and document figures.
 - CI passed its 13 steps on a fresh clone of 7bef77b (the last commit that changes RTL or scripts) with an empty home folder in 57.3 minutes, beside run G's repair round and a placement run, and on 87e8b4b in 36.1 minutes beside run G's placement and tree. The requirements aim at 20 minutes; global placement takes most of it, so a busy machine takes it over.
 
 ## Tools
