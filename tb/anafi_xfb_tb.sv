@@ -377,6 +377,30 @@ module anafi_xfb_tb #(
   bit count_overtakes = 0;
   int overtaken_dwords = 0;
 
+  // capture beats on W ahead of a waiting visibility burst's first beat
+  // A burst waits at the latest from the edge after the later of its last vis_w beat and the previous
+  // visibility burst's W beats, so the count can only fall short of the design's own.
+  bit check_vis_ahead = 0;
+  int vis_ahead = 0;
+  int vis_ahead_peak_low = 0;
+  int vis_ahead_peak_high = 0;
+  int vis_ahead_bursts = 0;
+  longint vis_ahead_first_aw = -1;
+  longint vis_last_w_cycle = -1;
+  longint w_low_cycle = -1;
+  longint vis_sent_cycle [$];
+
+  // capture beats kept for the runs that judge lines and bursts
+  bit log_beats = 0;
+  int burst_serial = 0;
+  int log_burst [$];
+  longint log_line [$];
+  int log_draw [$];
+  int log_vertex [$];
+  int log_dwords [$];
+  bit log_mixed [$];
+  longint log_cycle [$];
+
   // reset window
   int low_edges = 0;
   int high_edges = 1000;
@@ -808,7 +832,11 @@ module anafi_xfb_tb #(
   task automatic capture_beat(logic [39:0] line, logic [255:0] data, logic [31:0] strobe, longint w_cycle, longint aw_cycle,
                               int hazard_first);
     int bytes;
+    int first_version;
+    bit mixed;
     bytes = 0;
+    first_version = -1;
+    mixed = 0;
     for (int i = 0; i < 8; i++) begin
       logic [3:0] nibble;
       longint d;
@@ -848,6 +876,10 @@ module anafi_xfb_tb #(
                        ver_draw[v], ver_draw[dword_last[d]]));
       dword_last[d] = v;
       ver_state[v] = 1;
+      if (first_version < 0)
+        first_version = v;
+      else if (ver_vertex[v] != ver_vertex[first_version] || ver_draw[v] != ver_draw[first_version])
+        mixed = 1;
       capture_versions.push_back(v);
       pend_versions++;
       draw_last_write[ver_draw[v]] = w_cycle;
@@ -861,6 +893,15 @@ module anafi_xfb_tb #(
       end
     end
     capture_bytes += bytes;
+    if (log_beats && first_version >= 0) begin
+      log_burst.push_back(burst_serial);
+      log_line.push_back(longint'(line >> 5));
+      log_draw.push_back(ver_draw[first_version]);
+      log_vertex.push_back(ver_vertex[first_version]);
+      log_dwords.push_back(bytes / 4);
+      log_mixed.push_back(mixed);
+      log_cycle.push_back(w_cycle);
+    end
     if (record_throughput && bytes > 0) begin
       throughput_cycle.push_back(w_cycle);
       throughput_bytes.push_back(capture_bytes);
@@ -880,6 +921,31 @@ module anafi_xfb_tb #(
   function automatic longint max_cycle(longint a, longint b);
     return a > b ? a : b;
   endfunction
+
+  // Ten capture beats may go ahead only after axi_wready was low, else eight. A W stall that ends before the wait
+  // begins still leaves the W queue full behind bursts granted during it, so the window counts as stalled when
+  // axi_wready was low at any edge from eight cycles before the AW of the first capture burst counted. The
+  // window is judged when the first beat meets its AW, which is its own W cycle while L2 takes AW at once.
+  task automatic judge_vis_ahead(int vis, longint w_cycle);
+    longint start;
+    bit stalled;
+    int bound;
+    start = max_cycle(vis_wdone_cycle[vis], vis_last_w_cycle);
+    stalled = w_low_cycle > start || (vis_ahead > 0 && w_low_cycle >= vis_ahead_first_aw - 8);
+    bound = stalled ? 10 : 8;
+    vis_ahead_bursts++;
+    if (stalled && vis_ahead > vis_ahead_peak_low)
+      vis_ahead_peak_low = vis_ahead;
+    if (!stalled && vis_ahead > vis_ahead_peak_high)
+      vis_ahead_peak_high = vis_ahead;
+    if (trace)
+      $display("trace %0d: visibility burst %0d after %0d capture beats, waiting from cycle %0d%s", w_cycle, vis,
+               vis_ahead, start, stalled ? " behind a W stall" : "");
+    if (vis_ahead > bound)
+      fail($sformatf("%0d capture beats went on W ahead of visibility burst %0d, which waited from cycle %0d%s, at most %0d",
+                     vis_ahead, vis, start, stalled ? " behind a W stall" : " with axi_wready high", bound));
+    vis_ahead = 0;
+  endtask
 
   // level-two memory port
   task automatic l2_step();
@@ -914,6 +980,7 @@ module anafi_xfb_tb #(
             fail("visibility AW on L2 with no visibility burst accepted");
           else begin
             vis = vis_forward_aw++;
+            vis_sent_cycle.push_back(cycle);
             if (axi_awaddr != vis_address[vis] || int'(axi_awlen) != vis_length[vis])
               fail($sformatf("visibility burst %0d sent as %010x len %0d, accepted as %010x len %0d",
                              vis, axi_awaddr, axi_awlen, vis_address[vis], vis_length[vis]));
@@ -953,6 +1020,9 @@ module anafi_xfb_tb #(
       w_idle_cycles++;
     end
 
+    if (!axi_wready)
+      w_low_cycle = cycle;
+
     // data channel
     // an AW still waiting for axi_awready counts as presented
     if (axi_wvalid && !l2_inside_burst && !l2_first_shown) begin
@@ -991,10 +1061,22 @@ module anafi_xfb_tb #(
         if (last != (pend_beats == pend_length[0]))
           fail($sformatf("axi_wlast %0d on beat %0d of a %0d-beat burst", last, pend_beats, pend_length[0] + 1));
         if (pend_id[0] == 0) begin
+          if (pend_beats == 0)
+            burst_serial++;
+          if (check_vis_ahead && vis_forward_w < vis_count && vis_wdone_cycle[vis_forward_w] >= 0 &&
+              w_cycle > vis_wdone_cycle[vis_forward_w] && w_cycle > vis_last_w_cycle) begin
+            if (vis_ahead == 0)
+              vis_ahead_first_aw = pend_aw_cycle[0];
+            vis_ahead++;
+          end
           capture_beat(line, data, strobe, w_cycle, pend_aw_cycle[0], pend_hazard_first[0]);
         end
         else if (pend_vis[0] >= 0) begin
           int index;
+          if (check_vis_ahead && pend_beats == 0)
+            judge_vis_ahead(pend_vis[0], w_cycle);
+          if (pend_beats == pend_length[0])
+            vis_last_w_cycle = w_cycle;
           if (record_throughput)
             vis_beat_cycle.push_back(w_cycle);
           index = pend_vis[0] * 4 + pend_beats;
@@ -1239,6 +1321,17 @@ module anafi_xfb_tb #(
     capture_versions.delete();
     capture_run = 0;
     l2_error_capture = 0;
+    vis_ahead = 0;
+    vis_last_w_cycle = -1;
+    vis_sent_cycle.delete();
+    burst_serial = 0;
+    log_burst.delete();
+    log_line.delete();
+    log_draw.delete();
+    log_vertex.delete();
+    log_dwords.delete();
+    log_mixed.delete();
+    log_cycle.delete();
     for (int i = 0; i < PACES; i++) begin
       pace_left[i] = 0;
       pace_hold[i] = 0;
@@ -1271,6 +1364,11 @@ module anafi_xfb_tb #(
     quiet_checks = 0;
     wide_bases = 0;
     l2_aw_after_w = 0;
+    check_vis_ahead = 0;
+    vis_ahead_peak_low = 0;
+    vis_ahead_peak_high = 0;
+    vis_ahead_bursts = 0;
+    log_beats = 0;
   endtask
 
   task automatic apply_reset(int edges);
@@ -2991,6 +3089,661 @@ module anafi_xfb_tb #(
       fail("no W beat was taken ahead of its AW");
   endtask
 
+  // More of the stream is sent only when less than two rounds' worth is left unwritten, so that little is left
+  // in the rings when the rounds end.
+  function automatic void top_up_stream();
+    while (total_versions - acked_versions < 3072)
+      void'(send_draw(4'hF, 1, 1, 32, 32, 1));
+  endfunction
+
+  // Every slot takes half the vertex in a line of its own, so each slot's head queue can hold a burst of four
+  // while the other slots' bursts wait. Each round builds a backlog behind a W stall, and its visibility burst's
+  // W beats are held back until the round's moment. In a stalled round W stops again up to five cycles into
+  // the backlog, at a phase that changes from round to round, so that the one-line bursts granted at the first
+  // stall may fill the W queue while bursts of four are granted, and the burst begins to wait while L2 holds
+  // axi_wready low with axi_awready high. In a ready round a one-beat burst goes first, so the capture run
+  // counts from its grant, and a four-beat burst then waits with axi_wready high.
+  task automatic run_vis_ahead();
+    int stalled_rounds;
+    int ready_rounds;
+    pace_all(100);
+    l2_b_min = '{1, 1};
+    l2_b_max = '{4, 4};
+    draw_sequence = range(0, 1023);
+    check_vis_ahead = 1;
+    for (int s = 0; s < 4; s++) begin
+      send_bind(s, slot_region(s) + 40'h7c_0000, 32'h0100_0000);
+      send_layout(s, 8, 0, 8 * (s % 2), 8);
+    end
+    round_robin = 3;
+    stalled_rounds = 0;
+    ready_rounds = 0;
+    for (int round = 0; round < 24; round++) begin
+      int first;
+      bit stalled;
+      top_up_stream();
+      first = vis_count;
+      stalled = round % 3 != 2;
+      pace_hold[P_VIS_W] = 1;
+      if (stalled)
+        plan_vis(40'h90_0008_0000 + 40'(round * 256), 3);
+      else begin
+        plan_vis(40'h90_0008_0000 + 40'(round * 256), 0);
+        plan_vis(40'h90_0008_0000 + 40'(round * 256 + 128), 3);
+      end
+      pace_hold[P_L2_W] = 1;
+      repeat (40) @(posedge clk);
+      pace_hold[P_L2_W] = 0;
+      repeat (stalled ? (round / 3) % 6 : round % 8) @(posedge clk);
+      if (stalled) begin
+        pace_hold[P_L2_W] = 1;
+        repeat (4) @(posedge clk);
+        pace_hold[P_VIS_W] = 0;
+        while (vis_count <= first || vis_wdone_cycle[first] < 0)
+          @(posedge clk);
+        repeat (1 + round % 7) @(posedge clk);
+        pace_hold[P_L2_W] = 0;
+        stalled_rounds++;
+      end
+      else begin
+        pace_hold[P_VIS_W] = 0;
+        ready_rounds++;
+      end
+      while (vis_forward_w < vis_count || plan_address.size() > 0)
+        @(posedge clk);
+      repeat (30) @(posedge clk);
+    end
+
+    // W stalls at random under the same stream, and one visibility burst at a time
+    pace_set(P_L2_W, 70, 40, 2, 16);
+    for (int i = 0; i < 32; i++) begin
+      top_up_stream();
+      plan_vis(40'h90_0009_0000 + 40'(i * 128), 3);
+      while (vis_forward_w < vis_count || plan_address.size() > 0)
+        @(posedge clk);
+      repeat (range(4, 40)) @(posedge clk);
+    end
+    pace_set(P_L2_W, 100, 0, 0, 0);
+    wait_cores_empty();
+    send_query();
+    send_fence();
+    wait_done(20000);
+
+    $display("vis_ahead: %0d rounds with the burst waiting while axi_wready was low, %0d with it high, %0d bursts judged",
+             stalled_rounds, ready_rounds, vis_ahead_bursts);
+    $display("vis_ahead: at most %0d capture beats ahead of a burst that waited during or after a W stall (bound 10), %0d with axi_wready high (bound 8)",
+             vis_ahead_peak_low, vis_ahead_peak_high);
+    $display("FIGURE vis_ahead_stalled_beats %0d", vis_ahead_peak_low);
+    $display("FIGURE vis_ahead_ready_beats %0d", vis_ahead_peak_high);
+  endtask
+
+  // The stall_rate stream, from a line-aligned base, beside four-beat visibility bursts that always wait. The
+  // interface gives the recovery figures only with no visibility burst waiting, so after the stall they are
+  // reported and not judged. The rate before the stall, the beats ahead of every visibility burst and the
+  // data are judged.
+  task automatic run_vis_stall();
+    longint stall_cycle;
+    longint release_cycle;
+    longint stream_end;
+    longint stopped_since;
+    longint bytes;
+    int drain_first;
+    int recovery;
+    real rate_before;
+    real rate_after;
+    real drain_cycles;
+    pace_all(100);
+    l2_b_min = '{1, 1};
+    l2_b_max = '{4, 4};
+    draw_sequence = range(0, 1023);
+    record_throughput = 1;
+    check_vis_ahead = 1;
+    vis_auto = 1;
+    vis_auto_length = 3;
+    send_bind(0, slot_region(0) + 40'h7e_0000, 32'h0100_0000);
+    send_layout(0, 16, 0, 0, 16);
+    for (int i = 0; i < 72; i++)
+      void'(send_draw(4'h1, 3, 2, 8, 8, 1));
+
+    while (throughput_cycle.size() < 400)
+      @(posedge clk);
+    stall_cycle = cycle;
+    pace_hold[P_L2_W] = 1;
+    repeat (1000) @(posedge clk);
+    stopped_since = core_handshake_cycle;
+    drain_first = throughput_cycle.size();
+    pace_hold[P_L2_W] = 0;
+    release_cycle = cycle;
+    while (core_handshake_cycle <= release_cycle)
+      @(posedge clk);
+    recovery = int'(core_handshake_cycle - release_cycle);
+    wait_cores_empty();
+    stream_end = cycle;
+    vis_auto = 0;
+    send_query();
+    send_fence();
+    wait_done(40000);
+
+    if (stopped_since + 200 > release_cycle)
+      fail($sformatf("vis_stall: the cores were still sending in cycle %0d, so the stall filled nothing", stopped_since));
+    drain_cycles = real'(throughput_cycle[drain_first + 20] - throughput_cycle[drain_first]) / 20.0;
+    rate_before = window_line_cycles(throughput_cycle[40], stall_cycle, bytes);
+    rate_after = window_line_cycles(release_cycle, stream_end, bytes);
+    $display("vis_stall: %0.3f cycles a line before the stall, W held in cycles %0d to %0d, cores stopped from cycle %0d",
+             rate_before, stall_cycle, release_cycle, stopped_since);
+    $display("vis_stall: queued lines left at %0.2f cycles a line, the cores were taken again %0d cycles after the release, %0.3f cycles a line to the end of the stream",
+             drain_cycles, recovery, rate_after);
+    $display("vis_stall: %0d visibility bursts, at most %0d capture beats ahead of one during or after the stall and %0d with axi_wready high",
+             vis_count, vis_ahead_peak_low, vis_ahead_peak_high);
+    $display("FIGURE vis_stall_line_cycles_before %0.3f", rate_before);
+    $display("FIGURE vis_stall_line_cycles %0.3f", rate_after);
+    $display("FIGURE vis_stall_drain_cycles %0.2f", drain_cycles);
+    $display("FIGURE vis_stall_recovery_cycles %0d", recovery);
+    $display("FIGURE vis_stall_ahead_beats %0d", vis_ahead_peak_low > vis_ahead_peak_high ? vis_ahead_peak_low :
+             vis_ahead_peak_high);
+    if (rate_before > 2.0 * 1.01)
+      fail($sformatf("vis_stall: %0.3f cycles a line beside four-beat visibility bursts before the stall, rated 2.0",
+                     rate_before));
+  endtask
+
+  // One slot at a stride of 22 dwords takes the whole vertex, 2.75 lines a vertex, beside four-beat visibility
+  // bursts that always wait. The interface gives about 5.7 cycles a vertex.
+  localparam real GAP_VIS_VERTEX_CYCLES = 5.7;
+
+  task automatic run_vis_gap();
+    int low;
+    int high;
+    int vis_beats;
+    real vertex_cycles;
+    real share;
+    pace_all(100);
+    l2_b_min = '{1, 1};
+    l2_b_max = '{1, 1};
+    draw_sequence = range(0, 1023);
+    record_throughput = 1;
+    vis_auto = 1;
+    vis_auto_length = 3;
+    send_bind(0, slot_region(0) + 40'h7a_0000, 32'h0100_0000);
+    send_layout(0, 22, 0, 0, 16);
+    round_robin = 3;
+    void'(send_draw(4'h1, 1, 12, 32, 32, 1));
+    while (acked_versions != total_versions)
+      @(posedge clk);
+    vis_auto = 0;
+    send_query();
+    send_fence();
+    wait_done(40000);
+
+    low = throughput_cycle.size() / 10;
+    high = throughput_cycle.size() * 9 / 10;
+    vertex_cycles = real'(throughput_cycle[high] - throughput_cycle[low]) * 64.0 /
+                    real'(throughput_bytes[high] - throughput_bytes[low]);
+    vis_beats = 0;
+    foreach (vis_beat_cycle[i])
+      if (vis_beat_cycle[i] > throughput_cycle[low] && vis_beat_cycle[i] <= throughput_cycle[high])
+        vis_beats++;
+    share = real'(vis_beats) / real'(throughput_cycle[high] - throughput_cycle[low]);
+    $display("vis_gap: stride 22 dwords, cycles %0d to %0d, %0d capture lines, %0d visibility beats, %0.3f cycles a vertex",
+             throughput_cycle[low], throughput_cycle[high], high - low, vis_beats, vertex_cycles);
+    $display("FIGURE vis_gap_vertex_cycles %0.3f", vertex_cycles);
+    $display("FIGURE vis_gap_share %0.3f", share);
+
+    // 1% covers the edges of the window
+    if (vertex_cycles > GAP_VIS_VERTEX_CYCLES * 1.01 || vertex_cycles < GAP_VIS_VERTEX_CYCLES * 0.99)
+      fail($sformatf("vis_gap: %0.3f cycles a vertex at stride 22 beside four-beat visibility bursts, stated %0.1f",
+                     vertex_cycles, GAP_VIS_VERTEX_CYCLES));
+  endtask
+
+  // W cycle of a draw's first logged capture beat
+  function automatic longint first_write(int draw);
+    foreach (log_draw[i])
+      if (log_draw[i] == draw)
+        return log_cycle[i];
+    return -1;
+  endfunction
+
+  // Slots 0 and 1 are bound once over overlapping ranges, and two-vertex draws alternate between them with no
+  // BIND, so every draw after the first raises the barrier by overlap. Slot 1 starts 16 bytes after slot 0,
+  // so each draw rewrites the previous draw's records and the head of the next one.
+  localparam int BARRIER_SPACING = 16;
+
+  task automatic overlap_stream_draws(logic [39:0] base, int draws, output int first);
+    send_bind(0, base, 32'h0001_0000);
+    send_layout(0, 16, 0, 0, 16);
+    send_bind(1, base + 40'h10, 32'h0001_0000);
+    send_layout(1, 16, 0, 0, 16);
+    hold_cores(1);
+    first = draw_expected.size();
+    for (int i = 0; i < draws; i++)
+      void'(send_draw(4'(1 << (i % 2)), 2, 1, 2, 2, 1));
+    settle_commands();
+    hold_cores(0);
+  endtask
+
+  task automatic run_overlap_stream();
+    int first;
+    int draws;
+    real spacing;
+    pace_all(100);
+    l2_b_min = '{2, 2};
+    l2_b_max = '{6, 6};
+    draw_sequence = range(0, 1023);
+    log_beats = 1;
+
+    // L2 ready, data waiting in the rings
+    draws = 32;
+    overlap_stream_draws(slot_region(0) + 40'h68_0000, draws, first);
+    send_query();
+    send_fence();
+    wait_done(20000);
+    final_checks();
+    spacing = real'(first_write(first + draws - 1) - first_write(first + 1)) / real'(draws - 2);
+    $display("overlap_stream: %0d two-vertex draws alternating between slots 0 and 1, first writes %0.2f cycles apart on average from the second draw",
+             draws, spacing);
+    $display("FIGURE overlap_stream_draw_cycles %0.2f", spacing);
+    if (spacing > real'(BARRIER_SPACING) * 1.01 || spacing < real'(BARRIER_SPACING) * 0.99)
+      fail($sformatf("overlap_stream: %0.2f cycles a draw for two-vertex draws alternating over overlapping ranges, stated %0d",
+                     spacing, BARRIER_SPACING));
+
+    // L2 held while the stream is drained, so that only the barrier keeps each draw behind the one before
+    pace_hold[P_L2_AW] = 1;
+    pace_hold[P_L2_W] = 1;
+    overlap_stream_draws(slot_region(0) + 40'h69_0000, 16, first);
+    wait_cores_empty();
+    repeat (300) @(posedge clk);
+    pace_hold[P_L2_AW] = 0;
+    pace_hold[P_L2_W] = 0;
+    send_query();
+    send_fence();
+    wait_done(20000);
+  endtask
+
+  // Records of stride 23 dwords from base dword 2 never share a line, so every line that a record touches
+  // must leave as one W beat holding exactly that record's dwords in it: 2.875 lines a vertex.
+  task automatic judge_lines(string name, int first_draw, output int beats, output int vertices);
+    int expected [longint];
+    bit seen [longint];
+    bit vertex_seen [int];
+    foreach (ver_dword[v])
+      if (ver_draw[v] >= first_draw) begin
+        expected[(longint'(ver_vertex[v]) << 36) | (ver_dword[v] >> 3)]++;
+        vertex_seen[ver_vertex[v]] = 1;
+      end
+    beats = 0;
+    foreach (log_line[i]) begin
+      longint key;
+      if (log_draw[i] < first_draw)
+        continue;
+      beats++;
+      key = (longint'(log_vertex[i]) << 36) | log_line[i];
+      if (log_mixed[i])
+        fail($sformatf("%s: line %010x left in one beat with dwords of two records", name, log_line[i] * 32));
+      else if (seen.exists(key))
+        fail($sformatf("%s: the record of vertex %0d reached line %010x in more than one beat", name, log_vertex[i],
+                       log_line[i] * 32));
+      else if (!expected.exists(key) || log_dwords[i] != expected[key])
+        fail($sformatf("%s: line %010x left with %0d dwords of vertex %0d, the record has %0d in it", name,
+                       log_line[i] * 32, log_dwords[i], log_vertex[i], expected.exists(key) ? expected[key] : 0));
+      seen[key] = 1;
+    end
+    if (seen.num() != expected.num())
+      fail($sformatf("%s: %0d of the %0d lines that the records touch left on W", name, seen.num(), expected.num()));
+    vertices = vertex_seen.num();
+  endtask
+
+`ifdef STAGING_OCCUPANCY
+  // slot 0's staging peaks while a run asks for them, read inside the design like the occupancy check
+  bit track_staging = 0;
+  int slot_macro_peak = 0;
+  int slot_side_peak = 0;
+
+  always @(posedge clk)
+    if (track_staging && rst_n) begin
+      if (int'(dut.u_staging0.macro_count) > slot_macro_peak)
+        slot_macro_peak = int'(dut.u_staging0.macro_count);
+      if (int'(dut.u_staging0.side_count) > slot_side_peak)
+        slot_side_peak = int'(dut.u_staging0.side_count);
+    end
+`endif
+
+  task automatic run_line_close();
+    int first;
+    int beats;
+    int vertices;
+    pace_all(100);
+    l2_b_min = '{2, 2};
+    l2_b_max = '{6, 6};
+    draw_sequence = range(0, 1023);
+    log_beats = 1;
+    send_bind(0, slot_region(0) + 40'h6c_0000 + 40'd8, 32'h0010_0000);
+    send_layout(0, 23, 0, 0, 16);
+
+    // L2 ready
+    first = send_draw(4'h1, 1, 4, 16, 16, 1);
+    send_query();
+    send_fence();
+    wait_done(20000);
+    judge_lines("line_close", first, beats, vertices);
+    $display("line_close: stride 23 from base dword 2 with L2 ready, %0d vertices in %0d W beats", vertices, beats);
+    $display("FIGURE line_close_lines_per_vertex %0.3f", real'(beats) / real'(vertices));
+
+    // W held until the first partial line in the macro raises hold and the beats in flight land behind it
+`ifdef STAGING_OCCUPANCY
+    track_staging = 1;
+    slot_macro_peak = 0;
+    slot_side_peak = 0;
+`endif
+    first = draw_expected.size();
+    for (int i = 0; i < 3; i++) begin
+      pace_hold[P_L2_W] = 1;
+      void'(send_draw(4'h1, 3, 4, 8, 24, 0));
+      repeat (300 + 100 * i) @(posedge clk);
+      pace_hold[P_L2_W] = 0;
+      wait_cores_empty();
+    end
+    send_query();
+    send_fence();
+    wait_done(20000);
+    judge_lines("line_close", first, beats, vertices);
+    $display("line_close: the same behind three W stalls, %0d vertices in %0d W beats", vertices, beats);
+`ifdef STAGING_OCCUPANCY
+    track_staging = 0;
+    $display("line_close: slot 0 staging held at most %0d macro lines and %0d side entries (limits 64 and 8)",
+             slot_macro_peak, slot_side_peak);
+    $display("FIGURE line_close_side_entries %0d", slot_side_peak);
+`endif
+  endtask
+
+  // Slot 0's lines overlap a visibility burst whose write response L2 holds, so its candidate is blocked, and
+  // slot 1's lines displace it. Slot 1 must drain meanwhile, a later visibility burst must still be granted,
+  // and slot 0 must send every line once, its bursts following each other from its first line.
+  task automatic run_displaced();
+    int hits [6] = '{0, 1, 2, 3, 5, 9};
+    int waited;
+    pace_all(100);
+    l2_b_min = '{2, 400};
+    l2_b_max = '{6, 420};
+    draw_sequence = range(0, 1023);
+    log_beats = 1;
+    waited = 0;
+    foreach (hits[round]) begin
+      logic [39:0] base [2];
+      longint first_line;
+      longint next_line;
+      longint response;
+      longint other_last;
+      int vis;
+      int burst;
+      int restart;
+      int logged;
+      int lines;
+      base[0] = slot_region(0) + 40'h64_0000 + 40'(round * 32'h1000);
+      base[1] = slot_region(1) + 40'h64_0000 + 40'(round * 32'h1000);
+      logged = log_line.size();
+      vis = vis_count;
+      plan_vis(base[0] + 40'(32 * hits[round]), 0);
+      while (vis_forward_w <= vis)
+        @(posedge clk);
+      send_bind(0, base[0], 32'h0000_1000);
+      send_layout(0, 8, 0, 0, 8);
+      send_bind(1, base[1], 32'h0000_1000);
+      send_layout(1, 8, 0, 8, 8);
+      void'(send_draw(4'h3, 1, 1, 24, 24, 4 + round % 4));
+      repeat (60) @(posedge clk);
+      plan_vis(40'h90_000a_0000 + 40'(round * 128), 1);
+      wait_done(20000);
+
+      response = vis_l2_cycle[vis];
+      if (vis_sent_cycle[vis + 1] > response)
+        fail($sformatf("displaced: visibility burst %0d went to L2 in cycle %0d, after the response of the burst that blocked slot 0 (cycle %0d)",
+                       vis + 1, vis_sent_cycle[vis + 1], response));
+
+      first_line = longint'(base[0] >> 5);
+      next_line = first_line;
+      other_last = -1;
+      burst = -1;
+      restart = -1;
+      lines = 0;
+      for (int i = logged; i < log_line.size(); i++) begin
+        if (log_line[i] >= longint'(base[1] >> 5) && log_line[i] < longint'(base[1] >> 5) + 24) begin
+          other_last = log_cycle[i];
+          continue;
+        end
+        if (log_line[i] != next_line)
+          fail($sformatf("displaced: slot 0 sent line %010x where line %010x was due, in a burst %s", log_line[i] * 32,
+                         next_line * 32, log_burst[i] == burst ? "already open" : "of its own"));
+        if (restart < 0 && log_cycle[i] > response)
+          restart = int'(log_line[i] - first_line);
+        burst = log_burst[i];
+        next_line = log_line[i] + 1;
+        lines++;
+      end
+      if (lines != 24)
+        fail($sformatf("displaced: slot 0 sent %0d of its 24 lines", lines));
+      if (other_last > response)
+        fail($sformatf("displaced: slot 1 sent its last line in cycle %0d, after the response in cycle %0d that slot 0 waited for",
+                       other_last, response));
+      if (restart >= 0)
+        waited += 24 - restart;
+      $display("displaced: round %0d, the visibility burst over line %0d answered in cycle %0d, slot 1 done in cycle %0d, slot 0 went on from line %0d",
+               round, hits[round], response, other_last, restart);
+    end
+    $display("FIGURE displaced_waiting_lines %0d", waited);
+    if (waited == 0)
+      fail("displaced: no line of slot 0 waited for the visibility burst's response");
+  endtask
+
+  // Slot 0 runs from draw D1 straight into D2, and a BIND of slot 3 between them makes D2 raise the barrier,
+  // so D2's first line follows D1's last line in address. With L2 held, both draws queue behind the candidate
+  // register. No burst may hold lines of both draws, and every beat of D1 must go on W before any of D2.
+  task automatic run_barrier_clip();
+    int counts [8] = '{1, 3, 5, 2, 6, 7, 9, 11};
+    int clipped;
+    pace_all(100);
+    l2_b_min = '{2, 2};
+    l2_b_max = '{8, 8};
+    draw_sequence = range(0, 1023);
+    log_beats = 1;
+    clipped = 0;
+    foreach (counts[round]) begin
+      int stride;
+      int draws [2];
+      int last;
+      int first_next;
+      int core;
+      int logged;
+      logic [39:0] base;
+      stride = round < 4 ? 16 : 8;
+      base = slot_region(0) + 40'h5c_0000 + 40'(round * 32'h1000);
+      send_bind(0, base, 32'h0000_1000);
+      send_layout(0, stride, 0, 0, stride);
+      pace_hold[P_L2_AW] = 1;
+      pace_hold[P_L2_W] = 1;
+      hold_cores(1);
+      core = round % 4;
+      logged = log_line.size();
+      draws[0] = send_draw(4'h1, 1, 1, counts[round], counts[round], 4 + core);
+      send_bind(3, slot_region(3) + 40'h5c_0000 + 40'(round * 32'h1000), 32'h0000_1000);
+      draws[1] = send_draw(4'h1, 1, 1, 6, 6, 4 + (core + 1) % 4);
+      settle_commands();
+      hold_cores(0);
+      if (round % 2 == 0) begin
+        wait_cores_empty();
+        repeat (100) @(posedge clk);
+      end
+      else
+        repeat (8 + 4 * round) @(posedge clk);
+      pace_hold[P_L2_AW] = 0;
+      pace_hold[P_L2_W] = 0;
+      send_query();
+      send_fence();
+      wait_done(20000);
+
+      last = -1;
+      first_next = -1;
+      for (int i = logged; i < log_draw.size(); i++) begin
+        if (log_draw[i] == draws[0])
+          last = i;
+        if (log_draw[i] == draws[1] && first_next < 0)
+          first_next = i;
+        if (i > logged && log_burst[i] == log_burst[i - 1] && log_draw[i] != log_draw[i - 1])
+          fail($sformatf("barrier_clip: one burst holds lines of draws %0d and %0d across the barrier, at line %010x",
+                         log_draw[i - 1], log_draw[i], log_line[i] * 32));
+      end
+      if (last < 0 || first_next < 0)
+        fail($sformatf("barrier_clip: round %0d logged no beat of one of its draws", round));
+      else begin
+        int length;
+        if (first_next < last)
+          fail($sformatf("barrier_clip: draw %0d's line %010x went on W ahead of draw %0d's line %010x, which was staged before the barrier",
+                         draws[1], log_line[first_next] * 32, draws[0], log_line[last] * 32));
+        length = 0;
+        for (int i = logged; i < log_burst.size(); i++)
+          if (log_burst[i] == log_burst[last])
+            length++;
+        if (length < 4 && log_line[first_next] == log_line[last] + 1 && log_line[last] % 128 != 127)
+          clipped++;
+        $display("barrier_clip: round %0d, D1 of %0d lines ends with a burst of %0d lines at %010x, D2 starts at %010x",
+                 round, counts[round] * stride / 8, length, log_line[last] * 32, log_line[first_next] * 32);
+      end
+    end
+    $display("FIGURE barrier_clip_short_bursts %0d", clipped);
+    if (clipped == 0)
+      fail("barrier_clip: no burst ended at the barrier short of four lines, so no round built the case");
+  endtask
+
+  // Slot B is bound over slot A's range in a BIND whose two beats are split by an idle gap on the command link,
+  // and D1 through B and D2 through A follow it at once while L2 is held. D2 follows no BIND, so only the
+  // settled overlap flag of the pair can order it behind D1. Before the BIND, B is bound away from A with a
+  // size of its own, or over A with size zero, so that a flag settled from half the binding reads no overlap.
+  task automatic run_bind_beats();
+    int shared;
+    int stale;
+    pace_all(100);
+    l2_b_min = '{2, 2};
+    l2_b_max = '{12, 12};
+    draw_sequence = range(0, 1023);
+    count_overtakes = 1;
+    overtaken_dwords = 0;
+    for (int round = 0; round < 8; round++) begin
+      int slot_a;
+      int slot_b;
+      int gap;
+      logic [39:0] base;
+      logic [39:0] base_b;
+      slot_a = round % 4;
+      slot_b = (slot_a + 1 + round / 4) % 4;
+      gap = round % 2 == 0 ? 0 : 24 + round;
+      base = slot_region(slot_a) + 40'h58_0000 + 40'(round * 32'h1000);
+      base_b = base + 40'(4 * range(0, 15));
+      if (round % 4 < 2)
+        send_bind(slot_b, slot_region(slot_b) + 40'h5a_0000 + 40'(round * 32'h1000), 32'h0000_1000);
+      else
+        send_bind(slot_b, base_b, 32'h0);
+      send_bind(slot_a, base, 32'h0000_1000);
+      send_layout(slot_a, 16, 0, 0, 16);
+      random_layout(slot_b, 1);
+      wait_done(20000);
+
+      pace_hold[P_L2_AW] = 1;
+      pace_hold[P_L2_W] = 1;
+      push_command(bind_beat0(slot_b, 32'h0000_1000), 0);
+      model.bind_slot(slot_b, 32'h0000_1000, base_b);
+      if (gap > 0) begin
+        wait_commands();
+        pace_hold[P_CMD] = 1;
+      end
+      push_command(bind_beat1(base_b), 1);
+      void'(send_draw(4'(1 << slot_b), 3, range(1, 3), 4, 12, 0));
+      void'(send_draw(4'(1 << slot_a), 3, range(1, 3), 4, 12, 0));
+      repeat (gap) @(posedge clk);
+      pace_hold[P_CMD] = 0;
+      wait_cores_empty();
+      repeat (300) @(posedge clk);
+      pace_hold[P_L2_AW] = 0;
+      pace_hold[P_L2_W] = 0;
+      send_query();
+      send_fence();
+      wait_done(20000);
+    end
+
+    shared = 0;
+    stale = 0;
+    foreach (dword_tail[d])
+      if (dword_head[d] != dword_tail[d]) begin
+        shared++;
+        if (!memory_writer.exists(d) || memory_writer[d] != dword_tail[d])
+          stale++;
+      end
+    $display("bind_beats: %0d writes of D1 reached L2 after D2's, and %0d of %0d shared dwords keep D1's data",
+             overtaken_dwords, stale, shared);
+    $display("FIGURE bind_beats_stale_dwords %0d", stale);
+    if (shared == 0)
+      fail("bind_beats: the ranges share no dword");
+    if (stale > 0)
+      fail($sformatf("bind_beats: %0d of %0d dwords written by D1 through the rebound slot and then by D2 keep D1's data",
+                     stale, shared));
+  endtask
+
+  // A DRAW right behind four BINDs, against the same DRAW sent once the overlap flags have settled, with its
+  // chunk already in the ring. A draw that follows a BIND raises the barrier without waiting for the flags,
+  // which settle within six cycles of the last BIND, so its first write must not come later.
+  task automatic run_bind_draw();
+    int worst;
+    int worst_settled;
+    pace_all(100);
+    l2_b_min = '{2, 2};
+    l2_b_max = '{6, 6};
+    draw_sequence = range(0, 1023);
+    log_beats = 1;
+    worst = 0;
+    worst_settled = 0;
+    for (int pair = 0; pair < 4; pair++) begin
+      int latency [2];
+      for (int settled = 0; settled < 2; settled++) begin
+        int draw;
+        longint accept;
+        logic [64:0] draw_command;
+        for (int s = 0; s < 4; s++)
+          send_layout(s, 16, 0, 0, 16);
+        wait_commands();
+        pace_hold[P_CMD] = 1;
+        hold_cores(1);
+        for (int s = 0; s < 4; s++)
+          send_bind(s, slot_region(0) + 40'h54_0000 + 40'((2 * pair + settled) * 32'h1000) + 40'(s * 256),
+                    32'h0000_0400);
+        draw = send_draw(4'h1, 1, 1, 2, 2, 4 + pair);
+        draw_command = cmd_queue.pop_back();
+        hold_cores(0);
+        wait_cores_empty();
+        repeat (20) @(posedge clk);
+        if (settled == 0)
+          cmd_queue.push_back(draw_command);
+        pace_hold[P_CMD] = 0;
+        if (settled == 1) begin
+          wait_commands();
+          repeat (40) @(posedge clk);
+          cmd_queue.push_back(draw_command);
+        end
+        wait_commands();
+        accept = cmd_accept_cycle;
+        send_query();
+        send_fence();
+        wait_done(5000);
+        latency[settled] = int'(first_write(draw) - accept);
+      end
+      $display("bind_draw: draw on core %0d, first write %0d cycles after a DRAW right behind four BINDs, %0d once the flags had settled",
+               pair, latency[0], latency[1]);
+      worst = latency[0] > worst ? latency[0] : worst;
+      worst_settled = latency[1] > worst_settled ? latency[1] : worst_settled;
+      if (latency[0] > latency[1])
+        fail($sformatf("bind_draw: the first write came %0d cycles after a DRAW right behind four BINDs, %0d with the flags settled",
+                       latency[0], latency[1]));
+    end
+    $display("FIGURE bind_draw_first_write_cycles %0d", worst);
+    $display("FIGURE bind_draw_settled_first_write_cycles %0d", worst_settled);
+  endtask
+
   // errors
   task automatic expect_error(int bit_number, string name, int limit);
     int waited;
@@ -3459,6 +4212,15 @@ module anafi_xfb_tb #(
         "vis_one": run_vis_one();
         "vis_alone": run_vis_alone();
         "gap_strides": run_gap_strides();
+        "vis_ahead": run_vis_ahead();
+        "vis_stall": run_vis_stall();
+        "vis_gap": run_vis_gap();
+        "overlap_stream": run_overlap_stream();
+        "line_close": run_line_close();
+        "displaced": run_displaced();
+        "barrier_clip": run_barrier_clip();
+        "bind_beats": run_bind_beats();
+        "bind_draw": run_bind_draw();
         "reset": run_reset();
         "mixed": run_mixed();
         "aw_after_w": run_aw_after_w();
