@@ -15,7 +15,7 @@ The picture is the routed design of run G (`runs/repaired-rtl.rst`, RTL of 6af39
 - The bench run `latency,four_slots,latency_lines` fails on `latency_lines`. Four slots that each close two lines on the final beat take 18 cycles at `NUM_LANES` 4 (bound 16) and 21 cycles in a paced draw at 2 and 3 lanes (bound 20). A layout that closes two lines a beat in every slot takes 30 cycles at 3 lanes and 45 at 4. While a run fails, `signoff` measures neither coverage nor mutants, so both read OPEN.
 - One slot whose records leave gaps, beside visibility bursts that always wait, drains at 5.7 cycles a vertex at stride 22, where the eight-beat rule allows 4.125, because the slot spills into the single-port staging macro. The bench's `vis_gap` run measures 5.75 at every lane count.
 - The flow's synthesis gives 68,180 standard cells against the planned 48,000, and staging takes 14,004 cells in the project's unit count against the 13,000 aimed at.
-- After a BIND the decoder settles its slot-pair overlap flags one pair a cycle, and a draw that does not follow a BIND waits until all are settled. By reading of the RTL, four BINDs in consecutive cycles followed by draws may delay a draw by about one cycle. No bench run covers that case.
+- After a BIND the decoder settles its slot-pair overlap flags one pair a cycle, and a draw that does not follow a BIND waits until all are settled. A reading of the RTL suggested that four BINDs in consecutive cycles could delay the next draw by a cycle. The bench's `bind_draw` run sends a DRAW right behind four BINDs and sees its first line 16 cycles after the DRAW handshake, as with settled flags, at every lane count. A second draw sent while the flags are still settling has no run of its own.
 
 Every timing figure through an SRAM is an estimate, since the macro views are typical only. The macros are derated 1.53 late and 0.70 early at every corner, which bounds the kit's own cells between TT and SS or FF (runs up to F used 1.10 and 0.90). `make sram-paths` reports the read and write path slacks of each macro on their own.
 
