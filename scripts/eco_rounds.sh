@@ -1,7 +1,8 @@
 #!/bin/sh
 # usage: BUILD=FOLDER THREADS=N [ROUNDS=N] [ROUTE=changed|full] scripts/eco_rounds.sh
-# Repair rounds on the routed, extracted database, each in a session of its own (flow/eco.tcl), in mode func
-# until setup and hold meet at both corners or ROUNDS rounds have run. The last round's database and SPEF
+# Threshold swaps on the routed, extracted database (flow/eco_vt.tcl), then repair rounds, each in a session of
+# its own (flow/eco.tcl), in mode func until setup and hold meet at both corners or ROUNDS rounds have run. A
+# round that starts from met timing keeps its database. The last round's database and SPEF
 # become 5_3_eco after threshold swaps that need no routing (flow/eco_vt.tcl). Each round and the swaps are
 # stages of their own (scripts/stage.sh), keyed on their input database and scripts, so that a later run with
 # more rounds starts after the last round it keeps. A last stage buffers the nets over the slew or capacitance
@@ -75,14 +76,23 @@ if [ "${1:-}" = fix ]; then
   done
 fi
 
-last=5_2_route
-summaries=""
 met() {
   grep -q '^met: yes$' "$build/reports/$last"_summary.txt
 }
 changed() {
   ! grep -q '^cells changed: 0$' "$build/reports/$last"_summary.txt
 }
+
+# threshold swaps on the routed wires ahead of the rounds
+# A swap needs no routing, so a routed database that misses by a few picoseconds can meet without a round and
+# the whole-design route that it brings.
+scripts/stage.sh eco_vt_route "$build/5_2_route_vt.odb" \
+  "$build/5_2_route.odb $build/5_2_route.spef flow/setup.tcl constraints/func.sdc flow/eco_vt.tcl flow/eco_vt_check.tcl" \
+  "func $threads" "$0" swaps 5_2_route 5_2_route_vt
+grep -q '^threshold swaps: [0-9][0-9]* cells$' "$build/reports/5_2_route_vt_summary.txt" ||
+  { echo "eco_rounds: no swap count in $build/reports/5_2_route_vt_summary.txt" >&2; exit 1; }
+last=5_2_route_vt
+summaries="$build/reports/5_2_route_vt_summary.txt"
 
 round=1
 while [ $round -le "$rounds" ]; do
