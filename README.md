@@ -4,40 +4,40 @@ Anafi-XFB is the transform-feedback capture unit of a tile-based mobile GPU's bi
 
 ![Placed layout, cells coloured by unit](doc/layout.png)
 
-The picture is the routed design of run G (`runs/repaired-rtl.rst`, RTL of 6af39d4 before the area repairs), drawn by `scripts/layout_image.py` from its routed DEF with taps and fillers left out. The chunk-buffer and sequence-table macros stand in four rows on the west side, and the four staging macros form the column east of the centre, with the packer lanes west of it and the AXI master along the east edge.
+The picture is the design of run I after its global-route stages (`runs/repaired-rtl.rst`, RTL of 41d13de, flow of 5082615), whose cells the detailed route keeps. It is drawn by `scripts/layout_image.py` from a DEF of that database with taps and fillers left out. The chunk-buffer and sequence-table macros stand in four rows on the west side, and the four staging macros form the column east of the centre, with the packer lanes west of it and the AXI master along the east edge.
 
 ## Status
 
 **Neither level is signed off.** A level is signed off when `make signoff` from a clean checkout gives SIGNOFF PASS at both levels and the project's scripts pass. No such run has finished on the RTL of this commit, and each miss below stands in `signoff/pending`.
 
-- The closed design `anafi_xfb` has not been laid out to the end with this RTL. Run G, `make signoff` from a clean checkout of 6af39d4 at twelve threads (`runs/repaired-rtl.rst`), lays out the repaired RTL before its area repairs and was in its repair round on the routed database when this commit was made. Detailed routing ended with 0 markers, and on the extracted wires the flow read -40.0 ps of setup at SS (TNS -2,659.3 ps) and +3.7 ps of hold at FF. Run H takes the RTL after the area repairs through global route (-71.4 ps of setup at SS after repair). In both runs the worst paths start at the `axi_wready` port and end at the W queue's credit and valid registers, so the queue's next state is now formed for each value of the handshake and the AW load and selected by the two ports at the end (7bef77b). That change has not been laid out: its placement run (H2) was stopped during global placement to leave the machine to CI.
+- The closed design `anafi_xfb` has not been laid out to the end with this RTL. Run I, `make signoff THREADS=12` from a clean checkout of 41d13de, was restarted at the global-route stage with the flow of 5082615 (`runs/repaired-rtl.rst`). After the tree's repair setup met at SS (+4.9 ps, -1.6 ps once placed), and after the global-route repair it read -18.7 ps (TNS -61.6 ps) with FF hold at +10.0 ps and no overflow. The W queue's late select took the `axi_wready` paths out of the worst list. The run was in detailed routing when this commit was made. The repair stages on the routed database, the finish stage and `signoff run` have not run on it.
 - The ECO level `anafi_xfb_eco` has not been built on a database of this RTL.
 - The bench run `latency,four_slots,latency_lines` fails on `latency_lines`. Four slots that each close two lines on the final beat take 18 cycles at `NUM_LANES` 4 (bound 16) and 21 cycles in a paced draw at 2 and 3 lanes (bound 20). A layout that closes two lines a beat in every slot takes 30 cycles at 3 lanes and 45 at 4. While a run fails, `signoff` measures neither coverage nor mutants, so both read OPEN.
 - One slot whose records leave gaps, beside visibility bursts that always wait, drains at 5.7 cycles a vertex at stride 22, where the eight-beat rule allows 4.125, because the slot spills into the single-port staging macro. The bench's `vis_gap` run measures 5.75 at every lane count.
-- The flow's synthesis gives 68,180 standard cells against the planned 48,000, and staging takes 14,004 cells in the project's unit count against the 13,000 aimed at.
+- The flow's synthesis gives 68,250 standard cells against the planned 48,000 (run I), and staging takes 14,004 cells in the project's unit count against the 13,000 aimed at.
 - After a BIND the decoder settles its slot-pair overlap flags one pair a cycle, and a draw that does not follow a BIND waits until all are settled. A reading of the RTL suggested that four BINDs in consecutive cycles could delay the next draw by a cycle. The bench's `bind_draw` run sends a DRAW right behind four BINDs and sees its first line 16 cycles after the DRAW handshake, as with settled flags, at every lane count. A second draw sent while the flags are still settling has no run of its own.
 
 Every timing figure through an SRAM is an estimate, since the macro views are typical only. The macros are derated 1.53 late and 0.70 early at every corner, which bounds the kit's own cells between TT and SS or FF (runs up to F used 1.10 and 0.90). `make sram-paths` reports the read and write path slacks of each macro on their own.
 
-Function figures come from `make bench-lanes` and `signoff run --only design,bench,coverage,mutants` on this commit. Layout figures come from runs G and H (`runs/repaired-rtl.rst`). The last layout that `signoff` judged is run E5 (`runs/respin-flow.rst`), built from the former RTL (ceb378f) with the former SRAM derate, a bench without the runs that failed then, and a build folder reused from run E4. Its figures are given for comparison only.
+Function figures come from `make bench-lanes` and `signoff run --only design,bench,coverage,mutants` on this commit. Layout figures come from run I (`runs/repaired-rtl.rst`). The last layout that `signoff` judged is run E5 (`runs/respin-flow.rst`), built from the former RTL (ceb378f) with the former SRAM derate, a bench without the runs that failed then, and a build folder reused from run E4. Its figures are given for comparison only.
 
-| Target (specification) | This RTL; layout figures of run G, before the area repairs | Run E5, former RTL (comparison) |
+| Target (specification) | This RTL; layout figures of run I, flow's own figures | Run E5, former RTL (comparison) |
 | --- | --- | --- |
-| Clock 0.9375 ns, setup at SS with 5% OCV and 30 ps uncertainty | -40.0 ps routed, before the repair round (run G, flow's figure on extracted wires) | WNS +7.0 ps, sign-off |
-| Hold at SS and FF with 8 ps uncertainty | FF +3.7 ps, SS +27.7 ps routed (run G, flow's figure) | FF +2.7 ps in both modes, sign-off |
+| Clock 0.9375 ns, setup at SS with 5% OCV and 30 ps uncertainty | +4.9 ps after the tree's repair; -18.7 ps (TNS -61.6 ps) after the global-route repair, not yet routed | WNS +7.0 ps, sign-off |
+| Hold at SS and FF with 8 ps uncertainty | FF +10.0 ps, SS +17.4 ps after the global-route repair | FF +2.7 ps in both modes, sign-off |
 | Slew, capacitance and fanout | not measured | worst slew 286.5 ps against 320 ps |
-| Register clock slew within 60 ps, port-register skew | 57.2 ps at SS after the tree; register skew 104.0 ps at SS | 51.7 ps at TT; port-register skew 44.2 ps |
-| SRAM clock 0 to 100 ps ahead of its launching registers (estimate) | 12.2 to 40.8 ps at SS, 6.6 to 28.2 ps at FF after the tree | 16.6 to 47.4 ps at SS |
+| Register clock slew within 60 ps, port-register skew | 48.5 ps at SS after the tree; register skew 101.3 ps at SS | 51.7 ps at TT; port-register skew 44.2 ps |
+| SRAM clock 0 to 100 ps ahead of its launching registers (estimate) | 19.6 to 46.8 ps at SS, 6.5 to 31.1 ps at FF after the tree | 16.6 to 47.4 ps at SS |
 | Static IR drop within 3% per rail at 3 mW per SRAM | not measured | VDD 1.84%, VSS 1.58% |
-| DRC, routing and LVS | 0 router markers and no antenna violation in run G; not judged by `signoff` | no marker, no open net |
+| DRC, routing and LVS | no overflow and no antenna violation after global route; detailed route not finished when recorded | no marker, no open net |
 | Throughput, at most 2.0 cycles per 32-byte line | 2.000 (`bench_line_cycles`) | 2.000 |
 | One slot beside visibility bursts, 2.0 cycles a line, visibility in the beats left | 2.000 and a share of 0.500 with four-beat and with one-beat bursts; the writer alone 1.000 cycle a beat | 3.017 and 0.663; 2.000 and 0.250; 1.333 to 2.000 cycles a beat |
 | Any stride, 4 cycles a 64-byte vertex | 3.995 to 4.002 at strides 18 to 28 (`gap_strides`) | 4.049 to 6.745 |
 | Four slots enabled, 4.0 cycles a line at 2 lanes | 4.001 | 4.001 |
 | Capture-to-write latency, at most 16 cycles (draws not paced) | 13 at 2 and 3 lanes, 15 at 4; `latency_lines` misses (above) | 15 |
 | Overlapping bindings, later draw's data remains | 0 stale dwords (`overlap`) | 128 of 367 stale |
-| About 48,000 cells (plan) | 68,180 in synthesis; run G (before the area repairs) 74,058 and 84,432 after global route | 70,190 in synthesis, 78,942 after layout |
-| Outline at 56%, die at most 38,500.5 um2 | 55.7% (12,115 um2 of cells); die 175.608 x 219.24 um = 38,500 um2 | 55.7%; the same die |
+| About 48,000 cells (plan) | 68,250 in synthesis, 78,278 after the global-route stage | 70,190 in synthesis, 78,942 after layout |
+| Outline at 56%, die at most 38,500.5 um2 | 55.74% (12,118 um2 of cells after the scan swap); die 175.608 x 219.24 um = 38,500 um2 | 55.7%; the same die |
 | Coverage and mutants | not measured while `latency_lines` fails | 100% lines and branches; mutants 100%, control 95% |
 | SLVT at most 32% of cells, 16 scan chains | not measured | 1.1%; 16 chains shift |
 | Primitive-drop ECO, same targets, under 3% of instances changed | not built | ECO level of run E4: 2.28%, hold and slew missed |
@@ -50,7 +50,7 @@ Done:
 - Specification (`doc/specification.rst`), interface (`doc/interface.rst`), integration notes with the pin table (`doc/integration.rst`), review table (`doc/design_review.rst`) and the Murphi models (`model/`, `doc/models.rst`, `make model`).
 - RTL of every unit at full size (`rtl/`), simulation models of the macros (`sim/`), the self-checking testbench and its reference model (`tb/`). `make bench-lanes` runs every bench run at `NUM_LANES` 2, 3 and 4 with the staging occupancy and draw tag assertions.
 - The primitive-drop change as a patch on a copy of the RTL and bench (`eco/`, `make eco-rtl`, `make eco-bench`), specified in both documents, with its own sign-off configuration (`signoff/anafi_xfb_eco.toml`: the same limits, a `[frozen]` table whose exceptions `scripts/eco_except.py` writes from the ECO stage's lists, and the 3% goal).
-- Constraints by mode, read the same way by the flow and sign-off (`constraints/`); the flow from synthesis to GDS (`flow/`, `Makefile`) with a fixed outline, clock gates at the level of the leaf buffers, a buffer tree for `scan_en`, HB delay cells for hold repair, repair after the tree and twice after global route, hold repair in mode `shift`, a repair round on the routed database that repairs on the extracted wires and routes the whole design again, threshold swaps on the routed wires, and a last repair of slew, capacitance and hold in both modes that routes the changed nets alone (`scripts/eco_rounds.sh`, `flow/eco_fix.tcl`).
+- Constraints by mode, read the same way by the flow and sign-off (`constraints/`); the flow from synthesis to GDS (`flow/`, `Makefile`) with a fixed outline, clock gates at the level of the leaf buffers, a buffer tree for `scan_en`, HB delay cells for hold repair, repair after the tree and once after global route inside incremental global routing, hold repair in mode `shift`, threshold swaps on the routed wires, a repair round on the routed database only while setup or hold misses, which repairs on the extracted wires and routes the whole design again, threshold swaps again, and a last repair of slew, capacitance and hold in both modes that routes the changed nets alone (`scripts/eco_rounds.sh`, `flow/eco_fix.tcl`).
 - Hand-off views (`make views`: GDS, LEF, Liberty at SS, TT and FF each written in a session of its own, netlist, SPEF per corner, SDC per mode, pin order).
 - The project's own checks, each with a test that shows it failing on a bad input, and the SRAM path report (`make sram-paths`).
 - Release 1.0 from 30fd68a (`runs/release-1.0.rst`), made on the former RTL; both levels ended SIGNOFF FAIL then.
