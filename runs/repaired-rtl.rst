@@ -1,5 +1,5 @@
-Repaired RTL: run G
-===================
+Repaired RTL: runs G to I
+=========================
 
 Run G is the first layout of the RTL whose W arbitration, burst offering, gap layouts and overlapping bindings were repaired, with the SRAM views derated 1.53 late and 0.70 early. It is ``make signoff THREADS=12`` in a fresh clone of 6af39d4 with an empty build folder. Later commits up to the one that records it change only the bench lists, ``signoff/pending``, the documents and the run records, none of which is an input of a layout stage.
 
@@ -204,3 +204,58 @@ The round's first session read -32.6 ps of setup at SS on the extracted wires (T
    round 1, before repair, func, slow: setup WNS -32.6 ps, TNS -2725.4 ps; hold WNS 27.7 ps, TNS 0.0 ps
    round 1, setup repaired, func, slow: setup WNS -18.6 ps, TNS -44.2 ps; hold WNS 27.7 ps, TNS 0.0 ps
    round 1, repaired on global routes, func, slow: setup WNS -48.7 ps, TNS -141.6 ps; hold WNS 19.6 ps, TNS 0.0 ps
+
+Run I: the W queue change and incremental repair after global route
+--------------------------------------------------------------------
+
+Run I is ``make signoff THREADS=12`` in a fresh clone of 41d13de, the RTL with the W queue's late select (7bef77b) and 68,250 cells in synthesis. After the tree the queue's paths from ``axi_wready`` are gone from the worst list, and the tree's repair meets setup at SS.
+
+The global-route stage of 41d13de repaired on the routes and then routed the whole design again, twice. Each new route moved nets that the repair had judged, so its second repair left setup at -120.2 ps, against -73.8 ps after its first. A probe on the same database repaired once inside incremental global routing, so that only the changed nets got new routes, and reached -30.0 ps. The stage was stopped in detailed routing and changed that way (b3ca137). A second incremental repair overflowed the routes (``GRT-0116``), so the stage keeps one (5082615). The shift-mode repair after global route now routes only its changed nets as well, and routes the whole design only if that overflows or leaves a net without a guide. The run was restarted from the global-route stage with the flow of 5082615. The stages before it have the same inputs at both commits and were kept by their keys.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run H (c9ebcc7, full re-routes)
+     - Run I
+   * - Standard cells in synthesis
+     - 68,180
+     - 68,250
+   * - Setup WNS / TNS at SS after placement repair and legalization, ideal clocks
+     - -7.8 / -38.1 ps
+     - -22.1 / -102.9 ps
+   * - Register insertion delay mean / skew at SS
+     - 346.9 / 93.1 ps
+     - 345.2 / 101.3 ps
+   * - Worst register clock slew at SS
+     - 48.9 ps
+     - 48.5 ps
+   * - Setup WNS / TNS at SS after the tree's repair
+     - -62.8 / -332.2 ps
+     - +4.9 / 0.0 ps (-1.6 / -12.0 ps once placed)
+   * - Hold buffers after the tree
+     - 4,293
+     - 4,241
+   * - Setup WNS / TNS at SS on the first global route
+     - -66.2 / -5,769.3 ps
+     - -134.3 / -7,443.0 ps
+   * - Setup WNS / TNS at SS after the global-route repair
+     - -71.4 / -1,135.3 ps
+     - -18.7 / -61.6 ps
+   * - Hold WNS at FF after the global-route repair
+     - +4.0 ps
+     - +10.0 ps
+   * - Global-route usage, overflow
+     - 36.5%, 0
+     - 36.4%, 0
+   * - Cells after the global-route stage
+     - 78,430
+     - 78,278
+
+After placement the worst paths run from ``lanes[1].u_lane.line_valid`` into the enables of staging 3's head-entry clock gates, through a chain of wire buffers along the staging column. On the first global route the worst are lane 0's line data into ``u_staging3.head_entry[*].data[76]`` (a 57 fF net whose far pin sees 577 ps of slew) and the AW address and credit registers of the AXI master.
+
+The global-route stage gave the same figures and the same wire length (1,035,493 um on the first route) in the stopped try and in the restart, so it repeats itself from the same inputs at eight threads. The shift-mode repair after it added 63 cells and routed them without overflow or a net left without a guide, so the whole-design route that it falls back on was not needed.
+
+Run G's repair round took more than three hours and did not finish. Two changes to the stages after the route follow from it: the threshold swaps now come ahead of the rounds on the routed wires (fd1371a), since a swap needs no routing, and a round that starts from met setup and hold keeps its database (7011023). Neither has run yet.
+
+Not run when this was recorded: the end of run I's detailed route and everything after it (the swaps, the repair stages on the routed database, the finish stage, the views, ``signoff run`` and the project's layout, scan and reset scripts on a netlist), and the ECO level.

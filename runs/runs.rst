@@ -438,11 +438,21 @@ Each row is a run of the flow on the full-size design at 0.9375 ns. Setup figure
      - ``respin-flow.rst``
    * - Repaired RTL, run G (clean checkout)
      - 6af39d4, twelve threads
-     - detailed route (0 markers), repair round running when recorded
+     - detailed route (0 markers); the repair round ended with the session in its whole-design route
      - -29.0 after the tree, -49.9 after global-route repair, -40.0 routed (extracted)
      - -133.2 after the tree, -203.4 after global-route repair, -2,659.3 routed
      - 15.0 after the tree, -16.1 after global-route repair, +3.7 routed (FF)
      - 0
      - 0 router markers
      - 12,780 after the scan swap (58.8% of the outline)
+     - ``repaired-rtl.rst``
+   * - Repaired RTL, run I (clean checkout)
+     - 41d13de, restarted at global route with the flow of 5082615, twelve threads
+     - detailed route running when recorded
+     - +4.9 after the tree's repair (-1.6 placed), -18.7 after the incremental global-route repair
+     - 0.0 after the tree's repair, -61.6 after the global-route repair
+     - 15.0 after the tree, +10.0 after the global-route repair (FF)
+     - 0
+     - not reached
+     - 12,118 after the scan swap (55.7% of the outline)
      - ``repaired-rtl.rst``
