@@ -3294,6 +3294,84 @@ module anafi_xfb_tb #(
                      vertex_cycles, GAP_VIS_VERTEX_CYCLES));
   endtask
 
+  // Every slot takes the whole vertex at a stride of 32 dwords from dword 4, so each record touches three
+  // lines and the fourth line of the stride stays empty, and a capture burst is at most a run of three
+  // linked lines. Four slots make twelve lines a vertex, far more than W can carry beside four-beat
+  // visibility bursts that always wait, so the eight-beat rule sets the share. With one slot in four picked
+  // at a time, each slot has time to refill its whole next run into its head queue before its next turn.
+  localparam real THREE_LINE_CAPTURE_SHARE = 0.6;
+
+  task automatic run_vis_three();
+    int low;
+    int high;
+    int capture_beats;
+    int vis_beats;
+    int three_line_bursts;
+    int other_bursts;
+    int burst_beats [int];
+    int lengths [5];
+    longint first_cycle;
+    longint last_cycle;
+    real share;
+    pace_all(100);
+    l2_b_min = '{1, 1};
+    l2_b_max = '{1, 1};
+    draw_sequence = range(0, 1023);
+    record_throughput = 1;
+    log_beats = 1;
+    check_w_idle = 1;
+    vis_auto = 1;
+    vis_auto_length = 3;
+    for (int s = 0; s < 4; s++) begin
+      send_bind(s, slot_region(s) + 40'h76_0000, 32'h0100_0000);
+      send_layout(s, 32, 4, 0, 16);
+    end
+    round_robin = 3;
+    void'(send_draw(4'hF, 1, 8, 14, 14, 1));
+    while (acked_versions != total_versions)
+      @(posedge clk);
+    vis_auto = 0;
+    send_query();
+    send_fence();
+    wait_done(40000);
+
+    // the first and last tenth of the capture beats leave out the start and the end
+    low = throughput_cycle.size() / 10;
+    high = throughput_cycle.size() * 9 / 10;
+    first_cycle = throughput_cycle[low];
+    last_cycle = throughput_cycle[high];
+    capture_beats = high - low;
+    vis_beats = 0;
+    foreach (vis_beat_cycle[i])
+      if (vis_beat_cycle[i] > first_cycle && vis_beat_cycle[i] <= last_cycle)
+        vis_beats++;
+    share = real'(capture_beats) / real'(capture_beats + vis_beats);
+
+    // burst lengths in the same window
+    foreach (log_burst[i])
+      if (log_cycle[i] > first_cycle && log_cycle[i] <= last_cycle)
+        burst_beats[log_burst[i]] = burst_beats.exists(log_burst[i]) ? burst_beats[log_burst[i]] + 1 : 1;
+    lengths = '{0, 0, 0, 0, 0};
+    foreach (burst_beats[b])
+      lengths[burst_beats[b]]++;
+    three_line_bursts = lengths[3];
+    other_bursts = lengths[1] + lengths[2] + lengths[4];
+
+    $display("vis_three: cycles %0d to %0d, %0d capture beats in bursts of one to four lines %0d %0d %0d %0d, %0d visibility beats, longest capture run %0d beats, %0d idle W cycles beside a waiting burst",
+             first_cycle, last_cycle, capture_beats, lengths[1], lengths[2], lengths[3], lengths[4], vis_beats,
+             capture_run_peak, w_idle_cycles);
+    $display("FIGURE vis_three_capture_share %0.3f", share);
+
+    // The share is stated for three-line bursts, so the run must have built them. The two bursts cut at the
+    // window's edges and 1% of the rest may have another length.
+    if (other_bursts > 2 + three_line_bursts / 100)
+      fail($sformatf("vis_three: %0d capture bursts in the window were not three lines long, %0d were", other_bursts,
+                     three_line_bursts));
+    if (share > THREE_LINE_CAPTURE_SHARE + 0.01 || share < THREE_LINE_CAPTURE_SHARE - 0.01)
+      fail($sformatf("vis_three: capture took %0.3f of the W beats in three-line bursts beside four-beat visibility bursts that always wait, stated %0.3f",
+                     share, THREE_LINE_CAPTURE_SHARE));
+  endtask
+
   // W cycle of a draw's first logged capture beat
   function automatic longint first_write(int draw);
     foreach (log_draw[i])
@@ -4215,6 +4293,7 @@ module anafi_xfb_tb #(
         "vis_ahead": run_vis_ahead();
         "vis_stall": run_vis_stall();
         "vis_gap": run_vis_gap();
+        "vis_three": run_vis_three();
         "overlap_stream": run_overlap_stream();
         "line_close": run_line_close();
         "displaced": run_displaced();
