@@ -176,7 +176,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - With three-line capture bursts beside four-beat visibility bursts that always wait, capture gets 6 of every 10 W beats, not the stated eight of every twelve.
      - low
      - The specification (Throughput) now says that capture gets as many whole bursts as fit in eight beats: 8 of 12 W beats with bursts of one, two or four lines, 6 of 10 with three-line bursts, and as few as five beats a run with mixed lengths. The simulation of the AXI master alone gives capture shares of 0.667 and 0.600.
-     - none
+     - ``vis_three``: four slots each take the whole vertex at a stride of 32 dwords from dword 4, so every capture burst is a run of three lines, beside four-beat visibility bursts that always wait. Capture takes 0.599 of the W beats at 2 and 4 lanes and 0.600 at 3 (stated 0.600), and every burst in the measured window has three lines but the one cut at its edge.
    * - T17
      - Slots 0 and 1 bound once over overlapping ranges, then two-vertex draws alternating between them with no ``BIND``. Every draw raises the barrier by overlap. The specification spaced such draws 16 cycles apart, while the interface document spaced only a draw that follows a ``BIND`` and promised no lost cycle for two-vertex draws.
      - medium

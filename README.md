@@ -52,6 +52,7 @@ Done:
 - The primitive-drop change as a patch on a copy of the RTL and bench (`eco/`, `make eco-rtl`, `make eco-bench`), specified in both documents, with its own sign-off configuration (`signoff/anafi_xfb_eco.toml`: the same limits, a `[frozen]` table whose exceptions `scripts/eco_except.py` writes from the ECO stage's lists, and the 3% goal).
 - Constraints by mode, read the same way by the flow and sign-off (`constraints/`); the flow from synthesis to GDS (`flow/`, `Makefile`) with a fixed outline, clock gates at the level of the leaf buffers, a buffer tree for `scan_en`, HB delay cells for hold repair, repair after the tree and twice after global route, hold repair in mode `shift`, a repair round on the routed database that repairs on the extracted wires and routes the whole design again, threshold swaps on the routed wires, and a last repair of slew, capacitance and hold in both modes that routes the changed nets alone (`scripts/eco_rounds.sh`, `flow/eco_fix.tcl`).
 - Hand-off views (`make views`: GDS, LEF, Liberty at SS, TT and FF each written in a session of its own, netlist, SPEF per corner, SDC per mode, pin order).
+- Every case of rows T14 to T24 of the review of the changed architecture (`doc/design_review.rst`) has a bench run that passes at every lane count, or is a rule for software or a document figure. The last of them, `vis_three`, measures a capture share of 0.599 to 0.600 in three-line bursts beside four-beat visibility bursts that always wait, against the 0.600 of row T16.
 - The project's own checks, each with a test that shows it failing on a bad input, and the SRAM path report (`make sram-paths`).
 - Release 1.0 from 30fd68a (`runs/release-1.0.rst`), made on the former RTL; both levels ended SIGNOFF FAIL then.
 
@@ -60,7 +61,6 @@ Open:
 - The layout and sign-off of both levels with this RTL (runs G and H, above). A clean build takes about eight hours at eight threads, more than one working session, and the global-route stage's second repair does not repeat itself from the same inputs, so the result of a clean build is not known in advance. The routes can stop on pins without access point (`DRT-1231`), and each stop costs a session of up to 40 minutes before the script routes that pin's net too. The lists of such pins found on run E4 and E5 are kept in `flow/run_e/`, which the flow of 770f8cf reads and the current flow does not.
 - The ECO level, whose last sign-off on run E4 missed hold at FF by 14.7 ps, 11 slew pins and one V1.S.2 marker (`runs/eco-dry-run.rst`). The stage has since gained a last repair of slew, capacitance and hold in both modes, which has not reached a sign-off.
 - `latency_lines`, the gap-layout rate beside visibility bursts and the cell count, listed under Status.
-- Row T16 of the review of the changed architecture (`doc/design_review.rst`), the capture share beside four-beat visibility bursts when capture bursts have three lines, has no bench run. The other cases of rows T14 to T24 have runs that pass at every lane count, or are rules for software and document figures.
 - CI passed its 13 steps on a fresh clone of 7bef77b (the last commit that changes RTL or scripts) with an empty home folder in 57.3 minutes, beside run G's repair round and a placement run, and on 87e8b4b in 36.1 minutes beside run G's placement and tree. The requirements aim at 20 minutes; global placement takes most of it, so a busy machine takes it over.
 
 ## Tools
