@@ -58,10 +58,11 @@ Done:
 
 Open:
 
-- The layout and sign-off of both levels with this RTL (runs G and H, above). A clean build takes about eight hours at eight threads, more than one working session, and the global-route stage's second repair does not repeat itself from the same inputs, so the result of a clean build is not known in advance. The routes can stop on pins without access point (`DRT-1231`), and each stop costs a session of up to 40 minutes before the script routes that pin's net too. The lists of such pins found on run E4 and E5 are kept in `flow/run_e/`, which the flow of 770f8cf reads and the current flow does not.
+- The layout and sign-off of both levels with this RTL (run I, above). A clean build takes more than one working session at these thread counts. The global-route stage now repairs inside incremental global routing and gave the same figures twice from the same inputs. The detailed route takes about two hours at eight threads. The routes of the later repair stages can stop on pins without access point (`DRT-1231`), and each stop costs a session of up to 40 minutes before the script routes that pin's net too. The lists of such pins found on run E4 and E5 are kept in `flow/run_e/`, which the flow of 770f8cf reads and the current flow does not.
 - The ECO level, whose last sign-off on run E4 missed hold at FF by 14.7 ps, 11 slew pins and one V1.S.2 marker (`runs/eco-dry-run.rst`). The stage has since gained a last repair of slew, capacitance and hold in both modes, which has not reached a sign-off.
 - `latency_lines`, the gap-layout rate beside visibility bursts and the cell count, listed under Status.
-- CI passed its 13 steps on a fresh clone of 7bef77b (the last commit that changes RTL or scripts) with an empty home folder in 57.3 minutes, beside run G's repair round and a placement run, and on 87e8b4b in 36.1 minutes beside run G's placement and tree. The requirements aim at 20 minutes; global placement takes most of it, so a busy machine takes it over.
+- Limits of the review's bench runs: `line_close` fills only 3 of the 8 side-table entries that the staging margin allows, `barrier_clip` cannot show from the ports that the later draw's line was already in the head queue when a burst was cut, and the order checks of `bind_beats` and `overlap_stream` have not been seen to fail on a design with a broken barrier. Mutants, which would show that, are not drawn while `latency_lines` fails.
+- CI passed its 13 steps on a fresh clone of 01e04df with an empty home folder in 52.1 minutes, beside run I's detailed route and a bench run; later commits change the ECO rounds' script, which CI does not run, the bench run `vis_three` and documents. The requirements aim at 20 minutes; global placement takes most of it, so a busy machine takes it over.
 
 ## Tools
 
