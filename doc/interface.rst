@@ -192,7 +192,12 @@ Bits not listed are reserved and ignored. The two low bits of a base address and
 
 ``LIMIT`` sets the number of cycles that a draw may wait for a chunk before ``TIMEOUT`` is raised. The decoder reads commands in order, so a ``LIMIT`` behind a ``DRAW`` that waits for the pending set is read after it. It takes effect when it is read, without waiting for earlier draws to finish, and holds until the next ``LIMIT`` or reset. After reset the limit is 2\ :sup:`20` cycles. A draw counts a cycle as waiting when it has started, the block issues none of its beats and no staging hold stops the issue. A cycle in which pacing holds the issue counts as waiting, so a limit of one cycle raises ``TIMEOUT`` in a paced draw. The count restarts at every issued beat and at every draw start, and ``TIMEOUT`` is raised when it reaches or passes the limit, also when a lower limit is set during a wait.
 
-With the block otherwise idle and the response link ready, the error packet becomes valid between the limit and the limit plus eight cycles after the later of two cycles: the ``DRAW`` handshake plus one cycle for each data beat of the draw taken (two in a paced draw), and the handshake of the draw's last data beat taken.
+With the block otherwise idle and the response link ready, the error packet becomes valid between the limit and the limit plus eight cycles after the latest of these cycles:
+
+- the ``DRAW`` handshake plus one cycle for each data beat of the draw taken
+- the handshake of each data beat of the draw taken plus one cycle for each later data beat of the draw taken, which for the last beat is its own handshake
+
+In a paced draw both count two cycles for each beat.
 
 ``QUERY`` returns the counters of every slot as they stand after every vertex of every earlier draw has been counted, and before any vertex of a later draw. ``FENCE`` returns once every byte that earlier draws write has been written to L2 and L2 has given its write response.
 
@@ -295,7 +300,7 @@ Captured data leaves as INCR bursts of one to four 32-byte lines with ``axi_awid
    * - A fence while lines are held by L2
      - The fence is answered after the last of those lines has its write response.
 
-A visibility burst is accepted on ``vis_aw`` only while fewer than 16 visibility bursts are waiting for their L2 write response and fewer than 32 are waiting for their ``vis_b`` handshake. It is sent to L2 only when all its W beats are inside the block, so that it never holds the W channel while waiting for data. Capture lines have priority on the W channel. A visibility burst waits from the cycle in which all its beats are inside the block and every visibility burst accepted before it has been granted the W channel. From then on, at most ten capture beats go on W ahead of its first beat. Ten occur only when L2 holds ``axi_wready`` low while ``axi_awready`` is high, and with ``axi_wready`` high at most eight go ahead.
+A visibility burst is accepted on ``vis_aw`` only while fewer than 16 visibility bursts are waiting for their L2 write response and fewer than 32 are waiting for their ``vis_b`` handshake. It is sent to L2 only when all its W beats are inside the block, so that it never holds the W channel while waiting for data. Capture lines have priority on the W channel. A visibility burst waits from the cycle in which all its beats are inside the block and the visibility burst accepted before it has sent its last W beat. From then on, at most ten capture beats go on W ahead of its first beat. Ten occur only when L2 holds ``axi_wready`` low while ``axi_awready`` is high, and with ``axi_wready`` high at most eight go ahead.
 
 Reset
 -----

@@ -297,11 +297,13 @@ Visibility bursts use AXI ID 1. A visibility burst enters the 16-entry hazard wi
 
 The capture candidate register holds the burst of one slot, picked round robin among the slots that offer one. A candidate that waits takes the lines that its slot links on in the meantime, within the barrier's clip and the 4 KB page. A candidate whose range overlaps a valid window entry is not granted, and it stays in the register unless another slot offers a burst to take its place. A displaced candidate was never taken, so its lines stay in F untaken and its slot offers them again from the same first line. The slot then waits for its turn in the round robin like any other. It never holds back the visibility grant, so the visibility burst ahead of it always proceeds.
 
-Capture takes W whenever a line is ready, within the eight-beat rule. A visibility burst waits from the first cycle in which it is the oldest burst not yet granted and all its beats are inside the block. While it waits, a capture burst is granted only when the run of capture beats granted since the last visibility grant stays at eight or fewer with it. Capture bursts granted before the wait began are not held back. The job queue has two entries and a burst is granted only when the second is free, so at most two granted bursts are waiting to push their beats, and the W queue can hold two beats of earlier bursts. The visibility burst is granted once the first job has pushed its last beat, so at most
+Capture takes W whenever a line is ready, within the eight-beat rule. A visibility burst is eligible from the first cycle in which it is the oldest burst not yet granted and all its beats are inside the block. While a visibility burst is eligible, a capture burst is granted only when the run of capture beats granted since the last visibility grant stays at eight or fewer with it. Capture bursts granted before then are not held back.
+
+The bound on capture beats ahead of a visibility burst counts from a later cycle. A visibility burst waits from the cycle in which all its beats are inside the block and the visibility burst accepted before it has sent its last W beat. It is eligible from then until its grant. W carries beats in grant order, so every capture beat that goes on W during the wait belongs to a burst granted after the previous visibility grant and counts in the run. If a capture burst is granted during the wait, the run stays at eight or fewer, and so do the beats ahead. Otherwise only bursts granted before the wait go ahead. The job queue has two entries and a burst is granted only when the second is free, so at most two granted bursts are waiting to push their beats, and the W queue can hold two beats of an earlier burst. At most
 
 ``2 + 4 + 4`` = 10 capture beats
 
-go on W from the start of the wait to the visibility burst's first beat. Ten are reached when L2 holds ``axi_wready`` low with ``axi_awready`` high, so the W queue is full while two four-line bursts are granted behind it. A simulation of the AXI master alone, with four slots always offering bursts, random W stalls and sparse visibility bursts, reaches 10 and never more, and 8 with ``axi_wready`` always high, whether or not ``axi_awready`` stalls. The testbench's ``vis_ahead`` run builds the case at the ports and reaches the same two figures. In a cycle without a capture grant the waiting visibility burst is granted, unless all of the following hold, in which case it is held back for that one cycle:
+therefore go on W from the start of the wait to the visibility burst's first beat. Ten are reached when L2 holds ``axi_wready`` low with ``axi_awready`` high, so the W queue is full while two four-line bursts, granted before the visibility burst became eligible, wait behind it. A simulation of the AXI master alone, with four slots always offering bursts, random W stalls and sparse visibility bursts, reaches 10 and never more, and 8 with ``axi_wready`` always high, whether or not ``axi_awready`` stalls. The testbench's ``vis_ahead`` run builds the case at the ports and reaches the same two figures. In a cycle without a capture grant the eligible visibility burst is granted, unless all of the following hold, in which case it is held back for that one cycle:
 
 - the candidate register is empty and a capture burst is loading into it, which can be granted in the next cycle
 - fewer than eight capture beats have been sent since the last visibility grant
