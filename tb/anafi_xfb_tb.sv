@@ -378,8 +378,8 @@ module anafi_xfb_tb #(
   int overtaken_dwords = 0;
 
   // capture beats on W ahead of a waiting visibility burst's first beat
-  // A burst waits at the latest from the edge after the later of its last vis_w beat and the previous
-  // visibility burst's W beats, so the count can only fall short of the design's own.
+  // A burst waits from the edge after the later of its last vis_w beat and the previous visibility burst's
+  // last W beat.
   bit check_vis_ahead = 0;
   int vis_ahead = 0;
   int vis_ahead_peak_low = 0;
@@ -3247,8 +3247,8 @@ module anafi_xfb_tb #(
   endtask
 
   // One slot at a stride of 22 dwords takes the whole vertex, 2.75 lines a vertex, beside four-beat visibility
-  // bursts that always wait. The interface gives about 5.7 cycles a vertex.
-  localparam real GAP_VIS_VERTEX_CYCLES = 5.7;
+  // bursts that always wait. One line every two cycles is 5.5 cycles a vertex.
+  localparam real GAP_VIS_VERTEX_CYCLES = 5.5;
 
   task automatic run_vis_gap();
     int low;
@@ -3289,9 +3289,63 @@ module anafi_xfb_tb #(
     $display("FIGURE vis_gap_share %0.3f", share);
 
     // 1% covers the edges of the window
-    if (vertex_cycles > GAP_VIS_VERTEX_CYCLES * 1.01 || vertex_cycles < GAP_VIS_VERTEX_CYCLES * 0.99)
-      fail($sformatf("vis_gap: %0.3f cycles a vertex at stride 22 beside four-beat visibility bursts, stated %0.1f",
+    if (vertex_cycles > GAP_VIS_VERTEX_CYCLES * 1.01)
+      fail($sformatf("vis_gap: %0.3f cycles a vertex at stride 22 beside four-beat visibility bursts, rated %0.1f",
                      vertex_cycles, GAP_VIS_VERTEX_CYCLES));
+  endtask
+
+  // One slot whose records leave gaps, beside four-beat visibility bursts that always wait, at each stride must
+  // keep at least one capture line every two cycles.
+  task automatic run_vis_gap_strides();
+    int strides [4] = '{18, 20, 22, 28};
+    pace_all(100);
+    l2_b_min = '{1, 1};
+    l2_b_max = '{1, 1};
+    draw_sequence = range(0, 1023);
+    foreach (strides[k]) begin
+      int low;
+      int high;
+      int vis_beats;
+      real line_cycles;
+      real vertex_cycles;
+      real share;
+      throughput_cycle.delete();
+      throughput_bytes.delete();
+      vis_beat_cycle.delete();
+      capture_bytes = 0;
+      record_throughput = 1;
+      vis_auto = 1;
+      vis_auto_length = 3;
+      send_bind(0, slot_region(0) + 40'h70_0000 + 40'(k * 32'h1_0000), 32'h0001_0000);
+      send_layout(0, strides[k], 0, 0, 16);
+      round_robin = 3;
+      void'(send_draw(4'h1, 1, 12, 32, 32, 1));
+      while (acked_versions != total_versions)
+        @(posedge clk);
+      vis_auto = 0;
+      send_query();
+      send_fence();
+      wait_done(40000);
+      record_throughput = 0;
+
+      low = throughput_cycle.size() / 10;
+      high = throughput_cycle.size() * 9 / 10;
+      line_cycles = real'(throughput_cycle[high] - throughput_cycle[low]) / real'(high - low);
+      vertex_cycles = real'(throughput_cycle[high] - throughput_cycle[low]) * 64.0 /
+                      real'(throughput_bytes[high] - throughput_bytes[low]);
+      vis_beats = 0;
+      foreach (vis_beat_cycle[i])
+        if (vis_beat_cycle[i] > throughput_cycle[low] && vis_beat_cycle[i] <= throughput_cycle[high])
+          vis_beats++;
+      share = real'(vis_beats) / real'(throughput_cycle[high] - throughput_cycle[low]);
+      $display("vis_gap_strides: stride %0d dwords, %0.3f cycles a capture line, %0.3f cycles a vertex, visibility share %0.3f",
+               strides[k], line_cycles, vertex_cycles, share);
+      $display("FIGURE vis_gap_line_cycles_%0d %0.3f", strides[k], line_cycles);
+      $display("FIGURE vis_gap_vertex_cycles_%0d %0.3f", strides[k], vertex_cycles);
+      if (line_cycles > 2.0 * 1.01)
+        fail($sformatf("vis_gap_strides: %0.3f cycles a capture line at stride %0d beside four-beat visibility bursts, rated 2.0",
+                       line_cycles, strides[k]));
+    end
   endtask
 
   // Every slot takes the whole vertex at a stride of 32 dwords from dword 4, so each record touches three
@@ -4293,6 +4347,7 @@ module anafi_xfb_tb #(
         "vis_ahead": run_vis_ahead();
         "vis_stall": run_vis_stall();
         "vis_gap": run_vis_gap();
+        "vis_gap_strides": run_vis_gap_strides();
         "vis_three": run_vis_three();
         "overlap_stream": run_overlap_stream();
         "line_close": run_line_close();
