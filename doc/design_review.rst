@@ -170,8 +170,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - T15
      - The performance figures left out visibility traffic, window hazards and later W stalls. One slot at a stride of 22 dwords beside four-beat visibility bursts that always wait needs 0.6875 of the W beats, and the eight-beat rule leaves it 8 of 12, so it cannot drain a beat a cycle. The stall-recovery rates also fail beside visibility bursts, a second stall or a hazard.
      - medium
-     - The interface document (Performance) now gives each figure with its conditions: the drain rate with no visibility traffic, one line every two cycles beside visibility bursts for packed records only, the stride-22 case at about 5.7 cycles a vertex, and the stall-recovery rates with ``axi_wready`` high after the stall, no waiting visibility burst and no hazard.
-     - ``vis_four``, ``vis_one`` (packed records beside visibility bursts), ``stall_rate`` (recovery without visibility traffic), ``vis_gap`` (stride 22 beside four-beat bursts that always wait: 5.748 cycles a vertex at every lane count, against about 5.7), ``vis_stall`` (a W stall of 1,000 cycles beside four-beat bursts that always wait: 1.997 cycles a line before it, queued lines leave at 1.85 cycles a line, the cores are taken again 10 cycles after the release and the stream runs at 1.999, at every lane count). The documents give no recovery figure beside waiting visibility bursts, so ``vis_stall`` judges only the rate before the stall, the beats ahead of each visibility burst (at most 8) and the data.
+     - The interface document (Performance) now gives each figure with its conditions: the drain rate with no visibility traffic, one line every two cycles beside visibility bursts for packed records only, the stride-22 case at 5.5 cycles a vertex, and the stall-recovery rates with ``axi_wready`` high after the stall, no waiting visibility burst and no hazard.
+     - ``vis_four``, ``vis_one`` (packed records beside visibility bursts), ``stall_rate`` (recovery without visibility traffic), ``vis_gap`` (stride 22 beside four-beat bursts that always wait: 5.497 cycles a vertex at every lane count, against 5.5), ``vis_stall`` (a W stall of 1,000 cycles beside four-beat bursts that always wait: 1.997 cycles a line before it, queued lines leave at 1.85 cycles a line, the cores are taken again 10 cycles after the release and the stream runs at 1.999, at every lane count). The documents give no recovery figure beside waiting visibility bursts, so ``vis_stall`` judges only the rate before the stall, the beats ahead of each visibility burst (at most 8) and the data.
    * - T16
      - With three-line capture bursts beside four-beat visibility bursts that always wait, capture gets 6 of every 10 W beats, not the stated eight of every twelve.
      - low
@@ -217,3 +217,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - low
      - The comparator does not wrap. The interface document (Command link) now requires base plus size to be at most 2\ :sup:`40` bytes, and the specification notes why. The block does not check the limit.
      - none (a rule for software)
+   * - T25
+     - One slot at a line-aligned base takes the whole vertex at a stride of 22 or 28 dwords beside four-beat visibility bursts that always wait. While a burst holds W the slot's four-line head queue fills, its partial lines spill into the staging macro, and the first side-table entry raises the staging hold, which stops the stitcher for about seven cycles each way. The slot got 2.090 cycles a capture line at stride 22 and 2.228 at stride 28, below one line every two cycles.
+     - high
+     - While a staging hold is high, the visibility grant is held back for up to three cycles within the eight-beat rule, so lines refilled from the macro reach W first (specification, Staging and the AXI master). The slot keeps one line every two cycles, but not the share that the eight-beat rule allows (4.125 cycles a vertex at stride 22), because the head queue holds four lines and the frozen outline has no room for more.
+     - ``vis_gap_strides``: 1.774, 1.846, 1.999 and 1.866 cycles a capture line at strides 18, 20, 22 and 28 at every lane count, and 1.997 to 2.004 at stride 22 with chunks of 23 to 31 vertices. ``vis_gap``: 5.497 cycles a vertex at stride 22.

@@ -311,6 +311,8 @@ therefore go on W from the start of the wait to the visibility burst's first bea
 
 With a single line loading and nothing else for W the visibility burst goes, so W does not idle beside it.
 
+While a staging hold is high and fewer than eight capture beats have been granted since the last visibility grant, the eligible visibility burst is also held back, for at most three cycles in which it would otherwise be granted. The count of such cycles restarts at every visibility grant. A held slot's lines then come from its macro, about one in two cycles, and the held-back cycles let them reach W ahead of the visibility burst. No capture burst is granted beyond the eight-beat rule, so the bounds above hold.
+
 The visibility data buffer has six entries (``VIS_BEATS``). A burst of n beats is granted at the earliest in the cycle after its last beat is written and pushes one beat a cycle from the cycle after that, so each beat is held for n + 1 cycles after its write. ``vis_wready`` is registered, so a freed entry is written again one cycle after its push at the earliest. An entry is then busy for n + 2 cycles from one write to the next, and one beat a cycle needs n + 2 entries:
 
 ``VIS_BEATS`` = 4 + 2 = 6 entries for bursts of four beats
@@ -328,7 +330,33 @@ A vertex is 64 bytes, four beats of 16 bytes. The stitcher drains one beat a cyc
 
 On the W channel capture uses one beat for each line that it writes, one beat in two with packed records, and the visibility-stream writer takes the remaining beats, or every beat when capture is idle. Capture takes W whenever a line is ready, within the eight-beat rule given under Staging and the AXI master. With packed records the flop queues absorb the waits for visibility bursts, and capture keeps one line every two cycles beside them.
 
-Beside visibility bursts that always wait, the eight-beat rule gives capture as many whole bursts as fit in eight beats between two visibility bursts. That is eight beats with bursts of one, two or four lines, and six with bursts of three lines, so beside four-beat visibility bursts capture has 8 of every 12 W beats in the first case and 6 of every 10 in the second. Mixed burst lengths can end a run at five beats (one line, then four, and the next burst of four waits). The simulation of the AXI master alone gives a capture share of 0.667 with four-line bursts and 0.600 with three-line bursts. One slot whose records leave gaps does not reach that rate beside such bursts, because its lines spill into the staging macro while visibility bursts hold W, and the single port of the macro then limits the slot to half a line a cycle. At a stride of 22 dwords, 2.75 lines a vertex, the eight-beat rule would allow 4.125 cycles a vertex, and the slot drains at 5.7. This is a limit of the design. The testbench's ``vis_gap`` run measures 5.75 cycles a vertex at every lane count.
+Beside visibility bursts that always wait, the eight-beat rule gives capture as many whole bursts as fit in eight beats between two visibility bursts. That is eight beats with bursts of one, two or four lines, and six with bursts of three lines, so beside four-beat visibility bursts capture has 8 of every 12 W beats in the first case and 6 of every 10 in the second. Mixed burst lengths can end a run at five beats (one line, then four, and the next burst of four waits). The simulation of the AXI master alone gives a capture share of 0.667 with four-line bursts and 0.600 with three-line bursts. One slot whose records leave gaps does not reach that share beside such bursts. While a visibility burst holds W, the slot's head queue of four lines fills and its partial lines spill into the staging macro. The first side-table entry raises the staging hold, which stops the stitcher until the macro has drained, and the visibility grant is then held back as given under Staging and the AXI master. The testbench's ``vis_gap_strides`` run gives these rates for one slot at a line-aligned base, with the whole vertex taken and four-beat visibility bursts that always wait, at every lane count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stride (dwords)
+     - Lines a vertex
+     - Cycles a capture line
+     - Cycles a vertex
+   * - 18
+     - 2.25
+     - 1.774
+     - 3.992
+   * - 20
+     - 2.5
+     - 1.846
+     - 4.619
+   * - 22
+     - 2.75
+     - 1.999
+     - 5.497
+   * - 28
+     - 2.5
+     - 1.866
+     - 4.668
+
+At a stride of 22 dwords the eight-beat rule would allow 4.125 cycles a vertex, and the slot keeps one line every two cycles with no margin. Chunks of 31, 29, 27 and 23 vertices at that stride, which move the visibility bursts against the lines, give 2.002, 1.999, 2.004 and 1.997 cycles a capture line, within the 1% that the run allows for the edges of its window. The ``vis_gap`` run gives 5.497 cycles a vertex for a longer draw at that stride.
 
 Latency
 -------

@@ -641,6 +641,7 @@ module anafi_xfb #(
     .beat_data(beat_data),
     .beat_strobe(beat_strobe),
     .lines_queued(lines_queued),
+    .capture_hold(hold),
     .tag_valid(out_tag_valid[0]),
     .tag_kind(out_tag_kind[1:0]),
     .tag_id(out_tag_id[7:0]),

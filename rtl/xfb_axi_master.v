@@ -12,6 +12,7 @@ module xfb_axi_master (
   input [1023:0] beat_data,
   input [127:0] beat_strobe,
   input [27:0] lines_queued,
+  input capture_hold,
 
   input tag_valid,
   input [1:0] tag_kind,
@@ -68,6 +69,7 @@ module xfb_axi_master (
   // a beat stays counted for its burst length plus one cycle and vis_wready is registered, so four beats need six
   localparam VIS_BEATS = 6;
   localparam STREAK = 8;
+  localparam DEFER_CYCLES = 2'd3;
   localparam SOURCE_VIS = 3'd4;
 
   genvar i;
@@ -450,7 +452,21 @@ module xfb_axi_master (
   wire capture_loading = !candidate_valid && pick_valid && streak < STREAK;
   wire capture_backlog = (eligible & linked) != 4'd0;
   wire w_covered = job_valid[0] && (beat_count != job_length[0] || w_queue_full);
-  assign grant_vis = vis_waiting && issue_room && !grant_capture && !(capture_loading && (w_covered || capture_backlog));
+  // while a staging hold is high, a slot's lines wait in its macro and reach
+  // the head queue about one in two cycles. a waiting visibility burst lets
+  // them go first for up to three cycles, within the eight-beat rule.
+  reg [1:0] vis_deferred;
+  wire defer_vis = capture_hold && streak < STREAK && vis_deferred != DEFER_CYCLES;
+  wire vis_ready = vis_waiting && issue_room && !grant_capture && !(capture_loading && (w_covered || capture_backlog));
+  assign grant_vis = vis_ready && !defer_vis;
+
+  always @(posedge clk) begin
+    if (reset || grant_vis)
+      vis_deferred <= 2'd0;
+    else if (vis_ready)
+      vis_deferred <= vis_deferred + 2'd1;
+  end
+
   wire issue = grant_capture || grant_vis;
 
   always @(posedge clk) begin

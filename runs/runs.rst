@@ -456,3 +456,33 @@ Each row is a run of the flow on the full-size design at 0.9375 ns. Setup figure
      - not reached
      - 12,118 after the scan swap (55.7% of the outline)
      - ``repaired-rtl.rst``
+   * - Staging variant: F of six lines
+     - f73ca7e with ``rtl/xfb_staging.v`` changed (not in the tree), two threads
+     - floorplan
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 13,293 after the scan swap (61.2% of the outline)
+     - ``gap-layout-rate.rst``
+   * - Staging variant: lines pass the macro's lines into F
+     - f73ca7e with ``rtl/xfb_staging.v`` changed (not in the tree), four threads
+     - floorplan
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 12,214 after the scan swap (56.2% of the outline)
+     - ``gap-layout-rate.rst``
+   * - Staging variant: the same with a ninth side entry
+     - f73ca7e with ``rtl/xfb_staging.v`` changed (not in the tree), four threads
+     - floorplan
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 12,319 after the scan swap (56.7% of the outline)
+     - ``gap-layout-rate.rst``

@@ -3295,9 +3295,11 @@ module anafi_xfb_tb #(
   endtask
 
   // One slot whose records leave gaps, beside four-beat visibility bursts that always wait, at each stride must
-  // keep at least one capture line every two cycles.
+  // keep at least one capture line every two cycles. Stride 22 runs again with chunks of other sizes, which
+  // move the visibility bursts against the lines.
   task automatic run_vis_gap_strides();
-    int strides [4] = '{18, 20, 22, 28};
+    int strides [8] = '{18, 20, 22, 28, 22, 22, 22, 22};
+    int chunk_vertices [8] = '{32, 32, 32, 32, 31, 29, 27, 23};
     pace_all(100);
     l2_b_min = '{1, 1};
     l2_b_max = '{1, 1};
@@ -3319,7 +3321,7 @@ module anafi_xfb_tb #(
       send_bind(0, slot_region(0) + 40'h70_0000 + 40'(k * 32'h1_0000), 32'h0001_0000);
       send_layout(0, strides[k], 0, 0, 16);
       round_robin = 3;
-      void'(send_draw(4'h1, 1, 12, 32, 32, 1));
+      void'(send_draw(4'h1, 1, 12, chunk_vertices[k], chunk_vertices[k], 1));
       while (acked_versions != total_versions)
         @(posedge clk);
       vis_auto = 0;
@@ -3338,13 +3340,18 @@ module anafi_xfb_tb #(
         if (vis_beat_cycle[i] > throughput_cycle[low] && vis_beat_cycle[i] <= throughput_cycle[high])
           vis_beats++;
       share = real'(vis_beats) / real'(throughput_cycle[high] - throughput_cycle[low]);
-      $display("vis_gap_strides: stride %0d dwords, %0.3f cycles a capture line, %0.3f cycles a vertex, visibility share %0.3f",
-               strides[k], line_cycles, vertex_cycles, share);
-      $display("FIGURE vis_gap_line_cycles_%0d %0.3f", strides[k], line_cycles);
-      $display("FIGURE vis_gap_vertex_cycles_%0d %0.3f", strides[k], vertex_cycles);
+      $display("vis_gap_strides: stride %0d dwords, chunks of %0d, %0.3f cycles a capture line, %0.3f cycles a vertex, visibility share %0.3f",
+               strides[k], chunk_vertices[k], line_cycles, vertex_cycles, share);
+      if (chunk_vertices[k] == 32) begin
+        $display("FIGURE vis_gap_line_cycles_%0d %0.3f", strides[k], line_cycles);
+        $display("FIGURE vis_gap_vertex_cycles_%0d %0.3f", strides[k], vertex_cycles);
+      end else begin
+        $display("FIGURE vis_gap_line_cycles_%0d_chunk_%0d %0.3f", strides[k], chunk_vertices[k], line_cycles);
+      end
+      // 1% covers the edges of the window
       if (line_cycles > 2.0 * 1.01)
-        fail($sformatf("vis_gap_strides: %0.3f cycles a capture line at stride %0d beside four-beat visibility bursts, rated 2.0",
-                       line_cycles, strides[k]));
+        fail($sformatf("vis_gap_strides: %0.3f cycles a capture line at stride %0d with chunks of %0d beside four-beat visibility bursts, rated 2.0",
+                       line_cycles, strides[k], chunk_vertices[k]));
     end
   endtask
 

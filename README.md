@@ -13,7 +13,7 @@ The picture is the design of run I after its global-route stages (`runs/repaired
 - The closed design `anafi_xfb` has not been laid out to the end with this RTL. Run I, `make signoff THREADS=12` from a clean checkout of 41d13de, was restarted at the global-route stage with the flow of 5082615 (`runs/repaired-rtl.rst`). After the tree's repair setup met at SS (+4.9 ps, -1.6 ps once placed), and after the global-route repair it read -18.7 ps (TNS -61.6 ps) with FF hold at +10.0 ps and no overflow. The W queue's late select took the `axi_wready` paths out of the worst list. The run was in detailed routing when this commit was made. The repair stages on the routed database, the finish stage and `signoff run` have not run on it.
 - The ECO level `anafi_xfb_eco` has not been built on a database of this RTL.
 - The bench run `latency,four_slots,latency_lines` fails on `latency_lines`. Four slots that each close two lines on the final beat take 18 cycles at `NUM_LANES` 4 (bound 16) and 21 cycles in a paced draw at 2 and 3 lanes (bound 20). A layout that closes two lines a beat in every slot takes 30 cycles at 3 lanes and 45 at 4. While a run fails, `signoff` measures neither coverage nor mutants, so both read OPEN.
-- One slot whose records leave gaps, beside four-beat visibility bursts that always wait, falls below one capture line every two cycles, because the slot spills into the single-port staging macro and the staging hold then stops the stitcher. The bench's `vis_gap` run measures 5.748 cycles a vertex at stride 22 (rated 5.5), and `vis_gap_strides` measures 2.090 cycles a capture line at stride 22 and 2.228 at stride 28 (rated 2.0), at every lane count. Both stand in `signoff/pending`.
+- One slot whose records leave gaps keeps one capture line every two cycles beside four-beat visibility bursts that always wait, but not the share of W that the eight-beat rule allows. The bench's `vis_gap_strides` run gives 1.774, 1.846, 1.999 and 1.866 cycles a capture line at strides of 18, 20, 22 and 28 dwords at every lane count, so stride 22 meets the rated 2.0 with no margin (5.497 cycles a vertex, where the eight-beat rule allows 4.125), and chunks of other sizes at stride 22 give 1.997 to 2.004, within the run's 1% window allowance. The slot's four-line head queue fills while a visibility burst holds W, and a queue of six lines, which reaches 4.34 cycles a vertex, takes 61.2% of the frozen outline (`runs/gap-layout-rate.rst`).
 - The flow's synthesis gives 68,250 standard cells against the planned 48,000 (run I), and staging takes 14,004 cells in the project's unit count against the 13,000 aimed at.
 - After a BIND the decoder settles its slot-pair overlap flags one pair a cycle, and a draw that does not follow a BIND waits until all are settled. A reading of the RTL suggested that four BINDs in consecutive cycles could delay the next draw by a cycle. The bench's `bind_draw` run sends a DRAW right behind four BINDs and sees its first line 16 cycles after the DRAW handshake, as with settled flags, at every lane count. A second draw sent while the flags are still settling has no run of its own.
 
@@ -32,6 +32,7 @@ Function figures come from `make bench-lanes` and `signoff run --only design,ben
 | DRC, routing and LVS | no overflow and no antenna violation after global route; detailed route not finished when recorded | no marker, no open net |
 | Throughput, at most 2.0 cycles per 32-byte line | 2.000 (`bench_line_cycles`) | 2.000 |
 | One slot beside visibility bursts, 2.0 cycles a line, visibility in the beats left | 2.000 and a share of 0.500 with four-beat and with one-beat bursts; the writer alone 1.000 cycle a beat | 3.017 and 0.663; 2.000 and 0.250; 1.333 to 2.000 cycles a beat |
+| One slot with gaps beside visibility bursts that always wait, one line every two cycles | 1.774 to 1.999 cycles a line at strides 18 to 28 with chunks of 32; 1.997 to 2.004 at stride 22 with other chunk sizes (`vis_gap_strides`) | not run |
 | Any stride, 4 cycles a 64-byte vertex | 3.995 to 4.002 at strides 18 to 28 (`gap_strides`) | 4.049 to 6.745 |
 | Four slots enabled, 4.0 cycles a line at 2 lanes | 4.001 | 4.001 |
 | Capture-to-write latency, at most 16 cycles (draws not paced) | 13 at 2 and 3 lanes, 15 at 4; `latency_lines` misses (above) | 15 |
