@@ -221,4 +221,4 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - One slot at a line-aligned base takes the whole vertex at a stride of 22 or 28 dwords beside four-beat visibility bursts that always wait. While a burst holds W the slot's four-line head queue fills, its partial lines spill into the staging macro, and the first side-table entry raises the staging hold, which stops the stitcher for about seven cycles each way. The slot got 2.090 cycles a capture line at stride 22 and 2.228 at stride 28, below one line every two cycles.
      - high
      - While a staging hold is high, the visibility grant is held back for up to three cycles within the eight-beat rule, so lines refilled from the macro reach W first (specification, Staging and the AXI master). The slot keeps one line every two cycles, but not the share that the eight-beat rule allows (4.125 cycles a vertex at stride 22), because the head queue holds four lines and the frozen outline has no room for more.
-     - ``vis_gap_strides``: 1.774, 1.846, 1.999 and 1.866 cycles a capture line at strides 18, 20, 22 and 28 at every lane count, and 1.997 to 2.004 at stride 22 with chunks of 23 to 31 vertices. ``vis_gap``: 5.497 cycles a vertex at stride 22.
+     - ``vis_gap_strides``: 1.774, 1.846, 1.999 and 1.866 cycles a capture line at strides 18, 20, 22 and 28 at every lane count, and 1.997 to 2.004 at stride 22 with chunks of 23 to 31 vertices. ``vis_gap``: 5.497 cycles a vertex at stride 22. ``vis_gap_slots``: two slots that each take half the vertex give 1.519 to 1.776 cycles a capture line at strides 9 to 14.

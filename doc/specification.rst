@@ -356,7 +356,7 @@ Beside visibility bursts that always wait, the eight-beat rule gives capture as 
      - 1.866
      - 4.668
 
-At a stride of 22 dwords the eight-beat rule would allow 4.125 cycles a vertex, and the slot keeps one line every two cycles with no margin. Chunks of 31, 29, 27 and 23 vertices at that stride, which move the visibility bursts against the lines, give 2.002, 1.999, 2.004 and 1.997 cycles a capture line, within the 1% that the run allows for the edges of its window. The ``vis_gap`` run gives 5.497 cycles a vertex for a longer draw at that stride.
+At a stride of 22 dwords the eight-beat rule would allow 4.125 cycles a vertex, and the slot keeps one line every two cycles with no margin. Chunks of 31, 29, 27 and 23 vertices at that stride, which move the visibility bursts against the lines, give 2.002, 1.999, 2.004 and 1.997 cycles a capture line, within the 1% that the run allows for the edges of its window. The ``vis_gap`` run gives 5.497 cycles a vertex for a longer draw at that stride. Two slots that each take half the vertex at strides of 9, 10, 11 and 14 dwords spill less, since each has a head queue of its own, and give 1.776, 1.599, 1.544 and 1.519 cycles a capture line together (``vis_gap_slots``).
 
 Latency
 -------

@@ -45,7 +45,7 @@
    "+test=latency,four_slots,latency_lines",
    "+test=order,short_draws",
    "+test=layouts,drop_bound,drop_overrun,drop_leftover,drop_slots,stall_rate,gap_strides,line_close",
-   "+test=hazard,aw_after_w,vis_share,vis_four,vis_one,vis_alone,vis_ahead,vis_gap,vis_gap_strides,vis_three,displaced",
+   "+test=hazard,aw_after_w,vis_share,vis_four,vis_one,vis_alone,vis_ahead,vis_gap,vis_gap_strides,vis_gap_slots,vis_three,displaced",
    "+test=rebind,drop_bind,drop_query,overlap,overlap_stream,bind_beats,bind_draw,barrier_clip",
    "+test=backpressure,vis_stall",
    "+test=errors,timeout",

@@ -3355,6 +3355,55 @@ module anafi_xfb_tb #(
     end
   endtask
 
+  // Two slots whose records leave gaps each take half the vertex, beside four-beat visibility bursts that
+  // always wait, and together must keep at least one capture line every two cycles.
+  task automatic run_vis_gap_slots();
+    int strides [4] = '{9, 10, 11, 14};
+    pace_all(100);
+    l2_b_min = '{1, 1};
+    l2_b_max = '{1, 1};
+    draw_sequence = range(0, 1023);
+    foreach (strides[k]) begin
+      int low;
+      int high;
+      real line_cycles;
+      real vertex_cycles;
+      throughput_cycle.delete();
+      throughput_bytes.delete();
+      vis_beat_cycle.delete();
+      capture_bytes = 0;
+      record_throughput = 1;
+      vis_auto = 1;
+      vis_auto_length = 3;
+      send_bind(0, slot_region(0) + 40'h78_0000 + 40'(k * 32'h1_0000), 32'h0001_0000);
+      send_bind(1, slot_region(1) + 40'h78_0000 + 40'(k * 32'h1_0000), 32'h0001_0000);
+      send_layout(0, strides[k], 0, 0, 8);
+      send_layout(1, strides[k], 0, 8, 8);
+      round_robin = 3;
+      void'(send_draw(4'h3, 1, 12, 32, 32, 1));
+      while (acked_versions != total_versions)
+        @(posedge clk);
+      vis_auto = 0;
+      send_query();
+      send_fence();
+      wait_done(40000);
+      record_throughput = 0;
+
+      low = throughput_cycle.size() / 10;
+      high = throughput_cycle.size() * 9 / 10;
+      line_cycles = real'(throughput_cycle[high] - throughput_cycle[low]) / real'(high - low);
+      vertex_cycles = real'(throughput_cycle[high] - throughput_cycle[low]) * 64.0 /
+                      real'(throughput_bytes[high] - throughput_bytes[low]);
+      $display("vis_gap_slots: two slots at stride %0d dwords, %0.3f cycles a capture line, %0.3f cycles a vertex",
+               strides[k], line_cycles, vertex_cycles);
+      $display("FIGURE vis_gap_slots_line_cycles_%0d %0.3f", strides[k], line_cycles);
+      // 1% covers the edges of the window
+      if (line_cycles > 2.0 * 1.01)
+        fail($sformatf("vis_gap_slots: %0.3f cycles a capture line with two slots at stride %0d beside four-beat visibility bursts, rated 2.0",
+                       line_cycles, strides[k]));
+    end
+  endtask
+
   // Every slot takes the whole vertex at a stride of 32 dwords from dword 4, so each record touches three
   // lines and the fourth line of the stride stays empty, and a capture burst is at most a run of three
   // linked lines. Four slots make twelve lines a vertex, far more than W can carry beside four-beat
@@ -4355,6 +4404,7 @@ module anafi_xfb_tb #(
         "vis_stall": run_vis_stall();
         "vis_gap": run_vis_gap();
         "vis_gap_strides": run_vis_gap_strides();
+        "vis_gap_slots": run_vis_gap_slots();
         "vis_three": run_vis_three();
         "overlap_stream": run_overlap_stream();
         "line_close": run_line_close();
