@@ -59,9 +59,12 @@ report_slack "global route"
 # that the detailed router follows are the ones repaired on. A full route after each of two repairs moved other
 # nets far enough to leave setup at -120.2 ps on run I's database, where one incremental repair of the same
 # routes reached -18.7 ps. A second incremental repair overflowed the routes there (GRT-0116).
+# Setup repair skips buffer removal, because on run J's database a removal made the incremental router's edge
+# usage wrap to 65535 and stop the stage (GRT-0228). With that alone skipped the repaired routes read -77.3 ps
+# there, and with pin swaps and gate clones skipped as well, so that no move but buffering adds a net, -23.5 ps.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 50
+repair_timing -setup -setup_margin 0 -repair_tns 50 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 set cells_before [cell_count]
 if {[catch {repair_hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 10} message]} {
   note "hold repair stopped: $message"
