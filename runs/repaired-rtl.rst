@@ -259,3 +259,65 @@ The global-route stage gave the same figures and the same wire length (1,035,493
 Run G's repair round took more than three hours and did not finish. Two changes to the stages after the route follow from it: the threshold swaps now come ahead of the rounds on the routed wires (fd1371a), since a swap needs no routing, and a round that starts from met setup and hold keeps its database (7011023). Neither has run yet.
 
 Not run when this was recorded: the end of run I's detailed route and everything after it (the swaps, the repair stages on the routed database, the finish stage, the views, ``signoff run`` and the project's layout, scan and reset scripts on a netlist), and the ECO level.
+
+Run J: the RTL of the gap-layout change
+---------------------------------------
+
+Run J is ``make signoff THREADS=8`` in a fresh clone of 50479a9, whose AXI master holds the visibility grant back while a staging hold is high (``gap-layout-rate.rst``). The build folder started empty. The stages up to the tree are those of the commit, and the flow from the global-route stage on is that of d2ae206, which differs only in that stage's setup repair.
+
+The global-route stage of 50479a9 stopped in its incremental repair:
+
+::
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (181, 145) usage=65535 limit=3300
+   Error: grt_repair.tcl, 64 GRT-0228
+
+Probes on the tree's database at four threads isolated the cause. With ``repair_design`` alone inside the incremental routing the stage routes cleanly, and without ``repair_design`` the setup repair stops at the same edge, so a move of ``repair_timing`` makes the router's edge usage wrap below zero. With buffer removal skipped the stage completes and the repaired routes read -77.3 ps at SS (TNS -558.4 ps). With pin swaps and gate clones skipped as well, so that no move but buffering adds a net, they read -23.5 ps (TNS -144.1 ps). d2ae206 uses the second setting, and run J was restarted from the global-route stage with it. The stages before it have the same inputs and were kept by their keys.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run I (41d13de)
+     - Run J
+   * - Standard cells in synthesis
+     - 68,250
+     - 68,109
+   * - Cell area after the scan swap, utilization of the outline
+     - 12,118 um2, 55.74%
+     - 12,112 um2, 55.71%
+   * - Setup WNS / TNS at SS after placement repair and legalization, ideal clocks
+     - -22.1 / -102.9 ps
+     - -5.3 / -22.8 ps
+   * - Register insertion delay mean / skew at SS
+     - 345.2 / 101.3 ps
+     - 348.1 / 96.1 ps
+   * - Worst register clock slew at SS
+     - 48.5 ps
+     - 50.8 ps
+   * - SRAM lead over its launching registers at SS
+     - 19.6 to 46.8 ps
+     - 6.6 to 55.5 ps
+   * - Setup WNS / TNS at SS after the tree's repair
+     - +4.9 / 0.0 ps (-1.6 / -12.0 ps once placed)
+     - +4.4 / 0.0 ps (-6.1 / -19.2 ps once placed)
+   * - Hold buffers after the tree
+     - 4,241
+     - 4,307
+   * - Setup WNS / TNS at SS on the first global route
+     - -134.3 / -7,443.0 ps
+     - -191.4 / -7,635.4 ps
+   * - Setup WNS / TNS at SS after the global-route repair
+     - -18.7 / -61.6 ps
+     - -23.5 / -144.1 ps
+   * - Hold WNS at FF after the global-route repair
+     - +10.0 ps
+     - +2.2 ps
+   * - Global-route usage, overflow
+     - 36.4%, 0
+     - 36.3%, 0
+   * - Cells after the global-route stage
+     - 78,278
+     - 78,413
+
+The antenna check after the global-route stage found no violation, and the shift-mode repair after it added 117 cells, with shift hold at +11.0 ps at FF. At FF two staging macros are clocked 6.9 and 11.8 ps after their launching registers (``u_staging1`` and ``u_staging2``), while the specification's window of 0 to 100 ps applies at SS, where all sixteen lead by 6.6 to 55.5 ps.

@@ -4,30 +4,30 @@ Anafi-XFB is the transform-feedback capture unit of a tile-based mobile GPU's bi
 
 ![Placed layout, cells coloured by unit](doc/layout.png)
 
-The picture is the design of run I after its global-route stages (`runs/repaired-rtl.rst`, RTL of 41d13de, flow of 5082615), whose cells the detailed route keeps. It is drawn by `scripts/layout_image.py` from a DEF of that database with taps and fillers left out. The chunk-buffer and sequence-table macros stand in four rows on the west side, and the four staging macros form the column east of the centre, with the packer lanes west of it and the AXI master along the east edge.
+The picture is the design of run J after its global-route stages (`runs/repaired-rtl.rst`, RTL of 50479a9, flow of d2ae206), whose cells the detailed route keeps. It is drawn by `scripts/layout_image.py` from a DEF of that database with taps and fillers left out. The chunk-buffer and sequence-table macros stand in four rows on the west side, and the four staging macros form the column east of the centre, with the packer lanes west of it and the AXI master along the east edge.
 
 ## Status
 
 **Neither level is signed off.** A level is signed off when `make signoff` from a clean checkout gives SIGNOFF PASS at both levels and the project's scripts pass. No such run has finished on the RTL of this commit, and each miss below stands in `signoff/pending`.
 
-- The closed design `anafi_xfb` has not been laid out to the end with this RTL. Run I, `make signoff THREADS=12` from a clean checkout of 41d13de, was restarted at the global-route stage with the flow of 5082615 (`runs/repaired-rtl.rst`). After the tree's repair setup met at SS (+4.9 ps, -1.6 ps once placed), and after the global-route repair it read -18.7 ps (TNS -61.6 ps) with FF hold at +10.0 ps and no overflow. The W queue's late select took the `axi_wready` paths out of the worst list. The run was in detailed routing when this commit was made. The repair stages on the routed database, the finish stage and `signoff run` have not run on it.
+- The closed design `anafi_xfb` has not been laid out to the end with this RTL. Run J, `make signoff THREADS=8` from a clean checkout of 50479a9, stopped in the global-route stage on a wrap of the incremental router's edge usage (`GRT-0228`) and was restarted there with the flow of d2ae206, whose setup repair skips buffer removal, pin swaps and gate clones (`runs/repaired-rtl.rst`). After the tree's repair setup met at SS (+4.4 ps, -6.1 ps once placed), and after the global-route repair it read -23.5 ps (TNS -144.1 ps) with FF hold at +2.2 ps and no overflow. The run was in detailed routing when this commit was made. The repair stages on the routed database, the finish stage and `signoff run` have not run on it.
 - The ECO level `anafi_xfb_eco` has not been built on a database of this RTL.
 - The bench run `latency,four_slots,latency_lines` fails on `latency_lines`. Four slots that each close two lines on the final beat take 18 cycles at `NUM_LANES` 4 (bound 16) and 21 cycles in a paced draw at 2 and 3 lanes (bound 20). A layout that closes two lines a beat in every slot takes 30 cycles at 3 lanes and 45 at 4. While a run fails, `signoff` measures neither coverage nor mutants, so both read OPEN.
 - One slot whose records leave gaps keeps one capture line every two cycles beside four-beat visibility bursts that always wait, but not the share of W that the eight-beat rule allows. The bench's `vis_gap_strides` run gives 1.774, 1.846, 1.999 and 1.866 cycles a capture line at strides of 18, 20, 22 and 28 dwords at every lane count, so stride 22 meets the rated 2.0 with no margin (5.497 cycles a vertex, where the eight-beat rule allows 4.125), and chunks of other sizes at stride 22 give 1.997 to 2.004, within the run's 1% window allowance. The slot's four-line head queue fills while a visibility burst holds W, and a queue of six lines, which reaches 4.34 cycles a vertex, takes 61.2% of the frozen outline (`runs/gap-layout-rate.rst`).
-- The flow's synthesis gives 68,250 standard cells against the planned 48,000 (run I), and staging takes 14,004 cells in the project's unit count against the 13,000 aimed at.
+- The flow's synthesis gives 68,109 standard cells against the planned 48,000 (run J), and staging takes 14,004 cells in the project's unit count of run I's RTL, whose staging this RTL keeps, against the 13,000 aimed at.
 - After a BIND the decoder settles its slot-pair overlap flags one pair a cycle, and a draw that does not follow a BIND waits until all are settled. A reading of the RTL suggested that four BINDs in consecutive cycles could delay the next draw by a cycle. The bench's `bind_draw` run sends a DRAW right behind four BINDs and sees its first line 16 cycles after the DRAW handshake, as with settled flags, at every lane count. A second draw sent while the flags are still settling has no run of its own.
 
 Every timing figure through an SRAM is an estimate, since the macro views are typical only. The macros are derated 1.53 late and 0.70 early at every corner, which bounds the kit's own cells between TT and SS or FF (runs up to F used 1.10 and 0.90). `make sram-paths` reports the read and write path slacks of each macro on their own.
 
-Function figures come from `make bench-lanes` and `signoff run --only design,bench,coverage,mutants` on this commit. Layout figures come from run I (`runs/repaired-rtl.rst`). The last layout that `signoff` judged is run E5 (`runs/respin-flow.rst`), built from the former RTL (ceb378f) with the former SRAM derate, a bench without the runs that failed then, and a build folder reused from run E4. Its figures are given for comparison only.
+Function figures come from `make bench-lanes` and `signoff run --only design,bench,coverage,mutants` on this commit. Layout figures come from run J (`runs/repaired-rtl.rst`). The last layout that `signoff` judged is run E5 (`runs/respin-flow.rst`), built from the former RTL (ceb378f) with the former SRAM derate, a bench without the runs that failed then, and a build folder reused from run E4. Its figures are given for comparison only.
 
-| Target (specification) | This RTL; layout figures of run I, flow's own figures | Run E5, former RTL (comparison) |
+| Target (specification) | This RTL; layout figures of run J, flow's own figures | Run E5, former RTL (comparison) |
 | --- | --- | --- |
-| Clock 0.9375 ns, setup at SS with 5% OCV and 30 ps uncertainty | +4.9 ps after the tree's repair; -18.7 ps (TNS -61.6 ps) after the global-route repair, not yet routed | WNS +7.0 ps, sign-off |
-| Hold at SS and FF with 8 ps uncertainty | FF +10.0 ps, SS +17.4 ps after the global-route repair | FF +2.7 ps in both modes, sign-off |
+| Clock 0.9375 ns, setup at SS with 5% OCV and 30 ps uncertainty | +4.4 ps after the tree's repair; -23.5 ps (TNS -144.1 ps) after the global-route repair, not yet routed | WNS +7.0 ps, sign-off |
+| Hold at SS and FF with 8 ps uncertainty | FF +2.2 ps, SS +20.7 ps after the global-route repair | FF +2.7 ps in both modes, sign-off |
 | Slew, capacitance and fanout | not measured | worst slew 286.5 ps against 320 ps |
-| Register clock slew within 60 ps, port-register skew | 48.5 ps at SS after the tree; register skew 101.3 ps at SS | 51.7 ps at TT; port-register skew 44.2 ps |
-| SRAM clock 0 to 100 ps ahead of its launching registers (estimate) | 19.6 to 46.8 ps at SS, 6.5 to 31.1 ps at FF after the tree | 16.6 to 47.4 ps at SS |
+| Register clock slew within 60 ps, port-register skew | 50.8 ps at SS after the tree; register skew 96.1 ps at SS | 51.7 ps at TT; port-register skew 44.2 ps |
+| SRAM clock 0 to 100 ps ahead of its launching registers (estimate) | 6.6 to 55.5 ps at SS after the tree; at FF -11.8 to 31.5 ps | 16.6 to 47.4 ps at SS |
 | Static IR drop within 3% per rail at 3 mW per SRAM | not measured | VDD 1.84%, VSS 1.58% |
 | DRC, routing and LVS | no overflow and no antenna violation after global route; detailed route not finished when recorded | no marker, no open net |
 | Throughput, at most 2.0 cycles per 32-byte line | 2.000 (`bench_line_cycles`) | 2.000 |
@@ -37,8 +37,8 @@ Function figures come from `make bench-lanes` and `signoff run --only design,ben
 | Four slots enabled, 4.0 cycles a line at 2 lanes | 4.001 | 4.001 |
 | Capture-to-write latency, at most 16 cycles (draws not paced) | 13 at 2 and 3 lanes, 15 at 4; `latency_lines` misses (above) | 15 |
 | Overlapping bindings, later draw's data remains | 0 stale dwords (`overlap`) | 128 of 367 stale |
-| About 48,000 cells (plan) | 68,250 in synthesis, 78,278 after the global-route stage | 70,190 in synthesis, 78,942 after layout |
-| Outline at 56%, die at most 38,500.5 um2 | 55.74% (12,118 um2 of cells after the scan swap); die 175.608 x 219.24 um = 38,500 um2 | 55.7%; the same die |
+| About 48,000 cells (plan) | 68,109 in synthesis, 78,413 after the global-route stage | 70,190 in synthesis, 78,942 after layout |
+| Outline at 56%, die at most 38,500.5 um2 | 55.71% (12,112 um2 of cells after the scan swap); die 175.608 x 219.24 um = 38,500 um2 | 55.7%; the same die |
 | Coverage and mutants | not measured while `latency_lines` fails | 100% lines and branches; mutants 100%, control 95% |
 | SLVT at most 32% of cells, 16 scan chains | not measured | 1.1%; 16 chains shift |
 | Primitive-drop ECO, same targets, under 3% of instances changed | not built | ECO level of run E4: 2.28%, hold and slew missed |
@@ -59,11 +59,11 @@ Done:
 
 Open:
 
-- The layout and sign-off of both levels with this RTL (run I, above). A clean build takes more than one working session at these thread counts. The global-route stage now repairs inside incremental global routing and gave the same figures twice from the same inputs. The detailed route takes about two hours at eight threads. The routes of the later repair stages can stop on pins without access point (`DRT-1231`), and each stop costs a session of up to 40 minutes before the script routes that pin's net too. The lists of such pins found on run E4 and E5 are kept in `flow/run_e/`, which the flow of 770f8cf reads and the current flow does not.
+- The layout and sign-off of both levels with this RTL (run J, above). A clean build takes more than one working session at these thread counts. The global-route stage repairs inside incremental global routing and gave the same figures at four and at eight threads from the same inputs. The detailed route takes about two hours at eight threads. The routes of the later repair stages can stop on pins without access point (`DRT-1231`), and each stop costs a session of up to 40 minutes before the script routes that pin's net too. The lists of such pins found on run E4 and E5 are kept in `flow/run_e/`, which the flow of 770f8cf reads and the current flow does not.
 - The ECO level, whose last sign-off on run E4 missed hold at FF by 14.7 ps, 11 slew pins and one V1.S.2 marker (`runs/eco-dry-run.rst`). The stage has since gained a last repair of slew, capacitance and hold in both modes, which has not reached a sign-off.
-- `latency_lines`, the gap-layout rate beside visibility bursts and the cell count, listed under Status.
+- `latency_lines`, the gap-layout rate beside visibility bursts, which meets one line every two cycles with no margin and not the eight-beat share, and the cell count, listed under Status.
 - Limits of the review's bench runs: `line_close` fills only 3 of the 8 side-table entries that the staging margin allows, `barrier_clip` cannot show from the ports that the later draw's line was already in the head queue when a burst was cut, and the order checks of `bind_beats` and `overlap_stream` have not been seen to fail on a design with a broken barrier. Mutants, which would show that, are not drawn while `latency_lines` fails.
-- CI passed its 13 steps on a fresh clone of 01e04df with an empty home folder in 52.1 minutes, beside run I's detailed route and a bench run; later commits change the ECO rounds' script, which CI does not run, the bench run `vis_three` and documents. The requirements aim at 20 minutes; global placement takes most of it, so a busy machine takes it over.
+- CI passed its 13 steps on a fresh clone of 8b1f6e7 with an empty home folder in 31.2 minutes, beside run J's global-route stage and two probes of it; later commits change the global-route stage's script, which CI does not run, the records and documents. The requirements aim at 20 minutes; global placement takes most of it, so a busy machine takes it over.
 
 ## Tools
 
