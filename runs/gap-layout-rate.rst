@@ -108,6 +108,8 @@ Each variant was simulated with the bench's ``vis_gap`` and ``vis_gap_strides`` 
      - 2.045 and 2.337
      - 2.099 and 2.109
 
+With the hold-back limited to cycles in which a capture burst is offered, three cycles gave the same figures within 0.013. Without a limit it stopped: ``vis_gap_slots`` at stride 14 hit the bench's watchdog at 400,000 cycles, so the limit of three cycles also keeps the visibility burst from waiting on capture for good.
+
 A head queue of six lines is the only variant that comes near the share that the eight-beat rule allows (4.338 cycles a vertex at stride 22, against 4.125), but it does not fit the outline. Holding the visibility grant back while F is crowded only idles W. The rate at stride 22 moves by up to 0.2 cycles a line with the length of the hold-back, so the figure depends on where the visibility bursts fall against the spill cycle.
 
 Change
