@@ -166,7 +166,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A visibility burst begins to wait while L2 holds ``axi_wready`` low with ``axi_awready`` high. The W queue holds two capture beats and two four-line capture bursts are already granted, so ten capture beats go ahead of it, against the stated bound of eight. The plan gave no bound on granted bursts that have not yet pushed their beats.
      - medium
      - The job queue has two entries and a grant needs the second free, so at most 2 + 4 + 4 = 10 capture beats go ahead of a waiting visibility burst, and eight with ``axi_wready`` high. Three grants in consecutive cycles cannot occur. The bound is derived in the specification (Staging and the AXI master) and stated in the interface document (Visibility stream and L2). A simulation of the AXI master alone reaches 10 and never more.
-     - ``vis_ahead``: with four slots streaming and one visibility burst at a time, at most 10 capture beats go on W ahead of a burst that begins to wait while L2 holds ``axi_wready`` low with ``axi_awready`` high, or right after such a stall, and at most 8 with ``axi_wready`` high, at every lane count. The count runs on W from the later of the burst's last ``vis_w`` beat and the previous visibility burst's W beats.
+     - ``vis_ahead``: with four slots streaming and one visibility burst at a time, at most 10 capture beats go on W ahead of a burst that begins to wait while L2 holds ``axi_wready`` low with ``axi_awready`` high, or right after such a stall, and at most 8 with ``axi_wready`` high, at every lane count. The count runs on W from the later of the burst's last ``vis_w`` beat and the previous visibility burst's last W beat.
    * - T15
      - The performance figures left out visibility traffic, window hazards and later W stalls. One slot at a stride of 22 dwords beside four-beat visibility bursts that always wait needs 0.6875 of the W beats, and the eight-beat rule leaves it 8 of 12, so it cannot drain a beat a cycle. The stall-recovery rates also fail beside visibility bursts, a second stall or a hazard.
      - medium
