@@ -54,6 +54,25 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 if {$phase eq "choose"} {
+  # cells whose other flavour is barred keep their master
+  # The hold delay cells (HB*xp*) are in the design, but their twins are barred with every xp cell, and the swap
+  # then took a buffer of the other flavour, a cell of another function (run J: HB4xp67 to BUFx4).
+  set kept 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem flavour]} {
+      continue
+    }
+    set twin $stem[expr {$flavour eq "L" ? "SL" : "L"}]
+    foreach pattern $dont_use_cells {
+      if {[string match $pattern $twin]} {
+        $inst setDoNotTouch 1
+        incr kept
+        break
+      }
+    }
+  }
+  note "threshold swaps: $kept cells kept, their other flavour barred"
   report_slack "threshold swaps, before"
   repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_last_gasp
   check_flavour_swaps $before
