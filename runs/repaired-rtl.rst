@@ -321,3 +321,26 @@ Probes on the tree's database at four threads isolated the cause. With ``repair_
      - 78,413
 
 The antenna check after the global-route stage found no violation, and the shift-mode repair after it added 117 cells, with shift hold at +11.0 ps at FF. At FF two staging macros are clocked 6.9 and 11.8 ps after their launching registers (``u_staging1`` and ``u_staging2``), while the specification's window of 0 to 100 ps applies at SS, where all sixteen lead by 6.6 to 55.5 ps.
+
+The detailed route of run J took about two hours at eight threads and ended with no marker after 8 passes (33,760 markers after the first, 6,141 after the second, 361 after the fourth). On the extracted wires setup at SS reads -96.3 ps (TNS -7,370.3 ps), with hold at +21.2 ps at SS and +5.8 ps at FF. The worst paths run from the lanes' ``line_valid`` registers into staging 1 and 2, where the valid of each slot selects the lane's line for 256 data bits:
+
+::
+
+   lanes[0].u_lane.line_valid[2]$_SDFF_PP0_/QN   408.70
+   hold19182/Y (HB4xp67_ASAP7_75t_L)             501.14
+   place11763 to place11759, five buffers with fanouts of 26 to 47   964.53
+   _090713_/Y (OAI22x1_ASAP7_75t_L)             1088.57
+   hold18355/Y (HB4xp67_ASAP7_75t_L)            1196.05
+   u_staging2.macro.memory/wd_in[160]           1258.08   required 1161.80   slack -96.28
+
+Two hold delay cells stand on the path, one behind the launching register, whose other loads need hold, and one at the macro's input, which is clocked ahead of its launching registers. From the register's output to the macro's pin the path takes 849 ps, of which the five buffers of the select take 463 ps and the two delay cells 197 ps.
+
+The threshold swaps on the routed wires ran here for the first time and stopped on the project's own check of the swaps:
+
+::
+
+   Error: eco_vt.tcl, 70 threshold swaps changed hold17097 from HB4xp67_ASAP7_75t_L to BUFx4_ASAP7_75t_SL
+
+The SL twins of the hold delay cells are barred with every xp cell, so ``repair_timing`` took a fast buffer of another function in their place, and its estimate of +5.4 ps rested on that. From cd2fd1c the choose phase keeps every cell whose twin is barred (6,358 cells), and the run was restarted at the repair stage. Its 218 swaps need no routing and take setup at SS to -38.1 ps (TNS -191.8 ps) on the extracted wires, with FF hold unchanged at +5.8 ps. The repair round that follows routes the whole design again, and it was running when this was recorded.
+
+Not run on run J when this was recorded: the end of the repair round, the last repair, the finish stage, the views, ``signoff run`` and the project's layout, scan and reset scripts, and the ECO level.

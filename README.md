@@ -10,7 +10,7 @@ The picture is the design of run J after its global-route stages (`runs/repaired
 
 **Neither level is signed off.** A level is signed off when `make signoff` from a clean checkout gives SIGNOFF PASS at both levels and the project's scripts pass. No such run has finished on the RTL of this commit, and each miss below stands in `signoff/pending`.
 
-- The closed design `anafi_xfb` has not been laid out to the end with this RTL. Run J, `make signoff THREADS=8` from a clean checkout of 50479a9, stopped in the global-route stage on a wrap of the incremental router's edge usage (`GRT-0228`) and was restarted there with the flow of d2ae206, whose setup repair skips buffer removal, pin swaps and gate clones (`runs/repaired-rtl.rst`). After the tree's repair setup met at SS (+4.4 ps, -6.1 ps once placed), and after the global-route repair it read -23.5 ps (TNS -144.1 ps) with FF hold at +2.2 ps and no overflow. The run was in detailed routing when this commit was made. The repair stages on the routed database, the finish stage and `signoff run` have not run on it.
+- The closed design `anafi_xfb` has not been laid out to the end with this RTL. Run J, `make signoff THREADS=8` from a clean checkout of 50479a9, was restarted twice: at the global-route stage with d2ae206, whose setup repair skips the moves that made the incremental router's edge usage wrap (`GRT-0228`), and at the repair stage with cd2fd1c, whose threshold swaps keep the hold delay cells (`runs/repaired-rtl.rst`). After the global-route repair setup read -23.5 ps at SS with no overflow. The detailed route ended with no marker, and on its extracted wires setup reads -96.3 ps (TNS -7,370.3 ps), on the lanes' line selects into staging 1 and 2, with FF hold at +5.8 ps. The threshold swaps take setup to -38.1 ps (TNS -191.8 ps). The repair round that routes the whole design again was running when this commit was made. The last repair, the finish stage and `signoff run` have not run on it.
 - The ECO level `anafi_xfb_eco` has not been built on a database of this RTL.
 - The bench run `latency,four_slots,latency_lines` fails on `latency_lines`. Four slots that each close two lines on the final beat take 18 cycles at `NUM_LANES` 4 (bound 16) and 21 cycles in a paced draw at 2 and 3 lanes (bound 20). A layout that closes two lines a beat in every slot takes 30 cycles at 3 lanes and 45 at 4. While a run fails, `signoff` measures neither coverage nor mutants, so both read OPEN.
 - One slot whose records leave gaps keeps one capture line every two cycles beside four-beat visibility bursts that always wait, but not the share of W that the eight-beat rule allows. The bench's `vis_gap_strides` run gives 1.774, 1.846, 1.999 and 1.866 cycles a capture line at strides of 18, 20, 22 and 28 dwords at every lane count, so stride 22 meets the rated 2.0 with no margin (5.497 cycles a vertex, where the eight-beat rule allows 4.125), and chunks of other sizes at stride 22 give 1.997 to 2.004, within the run's 1% window allowance. The slot's four-line head queue fills while a visibility burst holds W, and a queue of six lines, which reaches 4.34 cycles a vertex, takes 61.2% of the frozen outline (`runs/gap-layout-rate.rst`).
@@ -23,13 +23,13 @@ Function figures come from `make bench-lanes` and `signoff run --only design,ben
 
 | Target (specification) | This RTL; layout figures of run J, flow's own figures | Run E5, former RTL (comparison) |
 | --- | --- | --- |
-| Clock 0.9375 ns, setup at SS with 5% OCV and 30 ps uncertainty | +4.4 ps after the tree's repair; -23.5 ps (TNS -144.1 ps) after the global-route repair, not yet routed | WNS +7.0 ps, sign-off |
-| Hold at SS and FF with 8 ps uncertainty | FF +2.2 ps, SS +20.7 ps after the global-route repair | FF +2.7 ps in both modes, sign-off |
+| Clock 0.9375 ns, setup at SS with 5% OCV and 30 ps uncertainty | -23.5 ps (TNS -144.1 ps) after the global-route repair; -96.3 ps routed and extracted, -38.1 ps (TNS -191.8 ps) after the threshold swaps | WNS +7.0 ps, sign-off |
+| Hold at SS and FF with 8 ps uncertainty | FF +5.8 ps, SS +16.9 ps after the threshold swaps (extracted) | FF +2.7 ps in both modes, sign-off |
 | Slew, capacitance and fanout | not measured | worst slew 286.5 ps against 320 ps |
 | Register clock slew within 60 ps, port-register skew | 50.8 ps at SS after the tree; register skew 96.1 ps at SS | 51.7 ps at TT; port-register skew 44.2 ps |
 | SRAM clock 0 to 100 ps ahead of its launching registers (estimate) | 6.6 to 55.5 ps at SS after the tree; at FF -11.8 to 31.5 ps | 16.6 to 47.4 ps at SS |
 | Static IR drop within 3% per rail at 3 mW per SRAM | not measured | VDD 1.84%, VSS 1.58% |
-| DRC, routing and LVS | no overflow and no antenna violation after global route; detailed route not finished when recorded | no marker, no open net |
+| DRC, routing and LVS | no overflow and no antenna violation after global route; no marker after detailed route; DRC and LVS not run | no marker, no open net |
 | Throughput, at most 2.0 cycles per 32-byte line | 2.000 (`bench_line_cycles`) | 2.000 |
 | One slot beside visibility bursts, 2.0 cycles a line, visibility in the beats left | 2.000 and a share of 0.500 with four-beat and with one-beat bursts; the writer alone 1.000 cycle a beat | 3.017 and 0.663; 2.000 and 0.250; 1.333 to 2.000 cycles a beat |
 | One slot with gaps beside visibility bursts that always wait, one line every two cycles | 1.774 to 1.999 cycles a line at strides 18 to 28 with chunks of 32; 1.997 to 2.004 at stride 22 with other chunk sizes (`vis_gap_strides`) | not run |
