@@ -341,6 +341,6 @@ The threshold swaps on the routed wires ran here for the first time and stopped 
 
    Error: eco_vt.tcl, 70 threshold swaps changed hold17097 from HB4xp67_ASAP7_75t_L to BUFx4_ASAP7_75t_SL
 
-The SL twins of the hold delay cells are barred with every xp cell, so ``repair_timing`` took a fast buffer of another function in their place, and its estimate of +5.4 ps rested on that. From cd2fd1c the choose phase keeps every cell whose twin is barred (6,358 cells), and the run was restarted at the repair stage. Its 218 swaps need no routing and take setup at SS to -38.1 ps (TNS -191.8 ps) on the extracted wires, with FF hold unchanged at +5.8 ps. The repair round that follows routes the whole design again, and it was running when this was recorded.
+The SL twins of the hold delay cells are barred with every xp cell, so ``repair_timing`` took a fast buffer of another function in their place, and its estimate of +5.4 ps rested on that. From cd2fd1c the choose phase keeps every cell whose twin is barred (6,358 cells), and the run was restarted at the repair stage. Its 218 swaps need no routing and take setup at SS to -38.1 ps (TNS -191.8 ps) on the extracted wires, with FF hold unchanged at +5.8 ps. The repair round that follows repaired setup on the extracted wires to +15.0 ps at SS by its estimate, with FF hold at -4.6 ps ahead of the round's hold repair. It moved the clock taps of staging 1 and 2, whose leads had fallen to 1.8 and -8.2 ps, to taps where they lead by 26.4 and 38.4 ps, added or resized 139 cells, and was routing the whole design again when this was recorded.
 
 Not run on run J when this was recorded: the end of the repair round, the last repair, the finish stage, the views, ``signoff run`` and the project's layout, scan and reset scripts, and the ECO level.

@@ -10,7 +10,7 @@ The picture is the design of run J after its global-route stages (`runs/repaired
 
 **Neither level is signed off.** A level is signed off when `make signoff` from a clean checkout gives SIGNOFF PASS at both levels and the project's scripts pass. No such run has finished on the RTL of this commit, and each miss below stands in `signoff/pending`.
 
-- The closed design `anafi_xfb` has not been laid out to the end with this RTL. Run J, `make signoff THREADS=8` from a clean checkout of 50479a9, was restarted twice: at the global-route stage with d2ae206, whose setup repair skips the moves that made the incremental router's edge usage wrap (`GRT-0228`), and at the repair stage with cd2fd1c, whose threshold swaps keep the hold delay cells (`runs/repaired-rtl.rst`). After the global-route repair setup read -23.5 ps at SS with no overflow. The detailed route ended with no marker, and on its extracted wires setup reads -96.3 ps (TNS -7,370.3 ps), on the lanes' line selects into staging 1 and 2, with FF hold at +5.8 ps. The threshold swaps take setup to -38.1 ps (TNS -191.8 ps). The repair round that routes the whole design again was running when this commit was made. The last repair, the finish stage and `signoff run` have not run on it.
+- The closed design `anafi_xfb` has not been laid out to the end with this RTL. Run J, `make signoff THREADS=8` from a clean checkout of 50479a9, was restarted twice: at the global-route stage with d2ae206, whose setup repair skips the moves that made the incremental router's edge usage wrap (`GRT-0228`), and at the repair stage with cd2fd1c, whose threshold swaps keep the hold delay cells (`runs/repaired-rtl.rst`). After the global-route repair setup read -23.5 ps at SS with no overflow. The detailed route ended with no marker, and on its extracted wires setup reads -96.3 ps (TNS -7,370.3 ps), on the lanes' line selects into staging 1 and 2, with FF hold at +5.8 ps. The threshold swaps take setup to -38.1 ps (TNS -191.8 ps). The repair round estimates +15.0 ps on the extracted wires before its route, and it was routing the whole design again when this commit was made. The last repair, the finish stage and `signoff run` have not run on it.
 - The ECO level `anafi_xfb_eco` has not been built on a database of this RTL.
 - The bench run `latency,four_slots,latency_lines` fails on `latency_lines`. Four slots that each close two lines on the final beat take 18 cycles at `NUM_LANES` 4 (bound 16) and 21 cycles in a paced draw at 2 and 3 lanes (bound 20). A layout that closes two lines a beat in every slot takes 30 cycles at 3 lanes and 45 at 4. While a run fails, `signoff` measures neither coverage nor mutants, so both read OPEN.
 - One slot whose records leave gaps keeps one capture line every two cycles beside four-beat visibility bursts that always wait, but not the share of W that the eight-beat rule allows. The bench's `vis_gap_strides` run gives 1.774, 1.846, 1.999 and 1.866 cycles a capture line at strides of 18, 20, 22 and 28 dwords at every lane count, so stride 22 meets the rated 2.0 with no margin (5.497 cycles a vertex, where the eight-beat rule allows 4.125), and chunks of other sizes at stride 22 give 1.997 to 2.004, within the run's 1% window allowance. The slot's four-line head queue fills while a visibility burst holds W, and a queue of six lines, which reaches 4.34 cycles a vertex, takes 61.2% of the frozen outline (`runs/gap-layout-rate.rst`).
