@@ -496,7 +496,7 @@ Power and clock tree
 
 M1 and M2 carry the standard-cell rails. M5 and M6 carry straps, with a macro grid on M5 over each SRAM, and M7 joins them to M8 and M9, which carry the chip's power and hold the block's supply pins. Signals use M1 to M7. The static IR drop must stay within 3% on VDD and on VSS with 3 mW in each SRAM. It is judged with the chip's bumps taken as a 50 um grid for each rail, VSS at multiples of 50 um from the die origin and VDD offset by 25 um in both axes. Each bump feeds every M9 strap of its rail that lies within its 16 um pad, through three points 6 um apart along the strap, and a bump with no such strap feeds nothing. ``scripts/power_sources.tcl`` writes the points into the sign-off configuration.
 
-The clock enters at the south edge. Every register is clocked straight from a leaf driver placed among a cluster of at most 32 registers: its clock gate, or a copy of that gate, for gated registers, and a leaf buffer for the rest. The tree is built with M5 wire parasitics from the root to the leaf drivers only, so gated and ungated registers lie one stage below the same tree, and no delay chain is needed at the root to match deep gated branches. A gate copy shares the enable and test-enable nets of its gate, so placement repair buffers the enables of every copy. The SRAM clock pins are taken off the root net and get buffers of their own, fed from the tree where the arrival puts each SRAM about 40 ps, one leaf stage, ahead of the registers that launch into it, which reduces hold buffering at its inputs. At the slow corner each SRAM's lead over the mean arrival of those registers must lie between 0 and 100 ps. Placement repair sees the same offsets (the leaf drivers one leaf stage ahead of the registers, the SRAMs 40 ps ahead), so gate enables and SRAM inputs are closed before the tree is built. Clock nets are routed on M4 to M7 at the default width. The clock-tree stage gives double spacing on every layer to every clock net that reaches no register: the tree above the leaf drivers, the nets into the leaf drivers and the SRAM clock nets. A repair round on the routed database, which runs only while setup or hold misses, narrows this to double spacing on M4 to M7 and gives the nets into the leaf drivers the default rule. The nets out of the leaf drivers have the default rule in both cases. The scan chains are stitched one clock branch at a time. LVT is the main flavour and gives the flops and clock buffers. SLVT is used only where repair needs it and stays at or below 32% of cells.
+The clock enters at the south edge. Every register is clocked straight from a leaf driver placed among a cluster of at most 32 registers: its clock gate, or a copy of that gate, for gated registers, and a leaf buffer for the rest. The tree is built with M5 wire parasitics from the root to the leaf drivers only, so gated and ungated registers lie one stage below the same tree, and no delay chain is needed at the root to match deep gated branches. A gate copy shares the enable and test-enable nets of its gate, so placement repair buffers the enables of every copy. The SRAM clock pins are taken off the root net and get buffers of their own, fed from the tree where the arrival puts each SRAM about 40 ps, one leaf stage, ahead of the registers that launch into it, which reduces hold buffering at its inputs. At the slow corner each SRAM's lead over the mean arrival of those registers must lie between 0 and 100 ps. Placement repair sees the same offsets (the leaf drivers one leaf stage ahead of the registers, the SRAMs 40 ps ahead), so gate enables and SRAM inputs are closed before the tree is built. Clock nets are routed on M4 to M7 at the default width. The clock-tree stage gives double spacing on every layer to every clock net that reaches no register: the tree above the leaf drivers, the nets into the leaf drivers and the SRAM clock nets. A repair round on the routed database, which runs only while setup or hold misses, narrows this to double spacing on M4 to M7 and gives the nets into the leaf drivers the default rule. The nets out of the leaf drivers have the default rule in both cases. The closed design's final database of run J went through one repair round and has the round's rule: 64 clock nets with double spacing on M4 to M7 and 224 nets into the leaf drivers with the default rule. The scan chains are stitched one clock branch at a time. LVT is the main flavour and gives the flops and clock buffers. SLVT is used only where repair needs it and stays at or below 32% of cells.
 
 Implementation
 --------------

@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/eco_cones.tcl
 source flow/eco_route.tcl
+source flow/pin_cuts.tcl
 read_timing
 read_db $build/results/final.odb
 set_dont_use $dont_use_cells
@@ -895,7 +896,11 @@ foreach net [$block getNets] {
 # design's repair rounds, and a route from no wires stopped on none. Routing is not frozen.
 set stuck_file $eco/eco_stuck_pins.txt
 set rerouted [lsort -unique [concat $rerouted [pin_nets [list $stuck_file]]]]
+# V1 blockages around the clock gates' pin cuts stand while the router runs (flow/pin_cuts.tcl).
+set cut_blockages [add_pin_cut_blockages]
+note "[llength $cut_blockages] V1 blockages at the clock gates' pin cuts while routing"
 set markers [route_changed_nets $rerouted $reports/eco_route_drc.rpt $stuck_file full]
+remove_pin_cut_blockages $cut_blockages
 note "global and detailed route of the whole design, [llength $rerouted] nets of them changed"
 note "detailed route: $markers violations"
 note "nets without wires after the route: [llength [unrouted_nets]]"

@@ -42,7 +42,7 @@ ECO_ROUTE ?= full
 eco: route
 	$(STAGE) eco $(BUILD)/5_3_eco.odb "$(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef $(FLOW_TCL) \
 		flow/eco_route.tcl flow/eco.tcl flow/eco_vt.tcl flow/eco_vt_check.tcl flow/eco_fix.tcl \
-		scripts/eco_rounds.sh" "$(FLOW_SETTINGS) rounds $(ECO_ROUNDS) route $(ECO_ROUTE)" \
+		flow/pin_cuts.tcl flow/eco_cuts.tcl flow/cut_nets.txt scripts/eco_rounds.sh" "$(FLOW_SETTINGS) rounds $(ECO_ROUNDS) route $(ECO_ROUTE)" \
 		env BUILD=$(BUILD) THREADS=$(ROUTE_THREADS) ROUNDS=$(ECO_ROUNDS) ROUTE=$(ECO_ROUTE) OPENROAD=$(OPENROAD) scripts/eco_rounds.sh
 
 # final views and GDS
@@ -169,7 +169,7 @@ RUN_ECO_OPENROAD = env BUILD=$(BUILD) THREADS=$(ECO_THREADS) $(OPENROAD) -no_ini
 eco-layout: $(FINISH_TARGET) eco-synth
 	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/results
 	$(STAGE) eco_layout $(ECO_BUILD)/results/final.odb \
-		"$(BUILD)/results/final.odb $(NETLIST) $(ECO_NETLIST) $(FLOW_TCL) flow/eco_cones.tcl flow/eco_route.tcl flow/eco_layout.tcl" \
+		"$(BUILD)/results/final.odb $(NETLIST) $(ECO_NETLIST) $(FLOW_TCL) flow/eco_cones.tcl flow/eco_route.tcl flow/pin_cuts.tcl flow/eco_layout.tcl" \
 		"$(FLOW_SETTINGS)" $(RUN_ECO_OPENROAD) -log $(ECO_BUILD)/logs/eco_layout.log flow/eco_layout.tcl
 	$(STAGE) eco_swaps $(ECO_BUILD)/final/final.odb \
 		"$(ECO_BUILD)/results/final.odb $(ECO_BUILD)/results/final.spef $(BUILD)/results/final.odb $(ECO_BUILD)/reports/eco_removed.toml \

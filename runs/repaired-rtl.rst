@@ -343,4 +343,44 @@ The threshold swaps on the routed wires ran here for the first time and stopped 
 
 The SL twins of the hold delay cells are barred with every xp cell, so ``repair_timing`` took a fast buffer of another function in their place, and its estimate of +5.4 ps rested on that. From cd2fd1c the choose phase keeps every cell whose twin is barred (6,358 cells), and the run was restarted at the repair stage. Its 218 swaps need no routing and take setup at SS to -38.1 ps (TNS -191.8 ps) on the extracted wires, with FF hold unchanged at +5.8 ps. The repair round that follows repaired setup on the extracted wires to +15.0 ps at SS by its estimate, with FF hold at -4.6 ps ahead of the round's hold repair. It moved the clock taps of staging 1 and 2, whose leads had fallen to 1.8 and -8.2 ps, to taps where they lead by 26.4 and 38.4 ps, added or resized 139 cells, and was routing the whole design again when this was recorded.
 
-Not run on run J when this was recorded: the end of the repair round, the last repair, the finish stage, the views, ``signoff run`` and the project's layout, scan and reset scripts, and the ECO level.
+The round was cut off by the end of a working session and ran again from its start on the same inputs (``make signoff THREADS=8`` in the same clone, whose stages up to the threshold swaps were kept by their keys). Its first session gave the same +15.0 ps estimate and the same 139 cells. The second session repaired on new global routes of the whole design: setup at SS read -138.0 ps (TNS -2,444.1 ps) on them and -61.8 ps (TNS -235.9 ps) after the repair, which added or resized 760 cells, with FF hold at +6.5 ps. The whole design was routed again with no marker and no net left without wires. On the extracted wires setup read -109.9 ps at SS (TNS -587.1 ps) and hold -0.5 ps at FF, 899 cells having changed in the round. The round therefore did not meet, and with one round asked for the stage went on. The threshold swaps on the round's wires chose 17 cells and took setup to -73.3 ps (TNS -282.2 ps), with FF hold at +0.6 ps. The four worst endpoints were then ``u_staging3.head_entry[0..3].data[81]``, behind one buffer from ``lanes[1].u_lane.line_valid[3]`` that drove 65.9 fF: its D pins saw 618 ps of slew and 206 ps of wire delay. The next endpoint met by +7.3 ps.
+
+The electrical repair found 110 pins over 288 ps of slew (the kit's 320 ps less 10%) or over their capacitance limit, among them those four D pins, and buffered 32 nets halfway between driver and loads. Hold repair at a margin of 5 ps added 11 delay cells in mode func and none in mode shift. The 86 changed nets were routed alone with no marker. On the extracted wires setup reads +6.4 ps at SS (TNS 0), hold +17.3 ps at SS and +5.0 ps at FF in both modes, and no pin is over its slew or capacitance limit at SS. The finish stage placed 5,483 taps and 257,762 fillers and wrote the GDS.
+
+The first sign-off run of the final database (``scripts/signoff.sh``, so with the views and the project's scripts beside it) ended SIGNOFF FAIL with 21 checks passed. Slack, electrical, clocks, LVS, routing, IR drop, power and equivalence passed. ``drc`` failed on two V1.S.2 markers ("Min. corner-to-corner spacing between two V1 instances, both with a 5 nm M2 end-cap: 23 nm") at (64.90, 6.85) and (171.93, 140.77) um. ``gatesim`` failed on the gate-level runs of ``test=latency,four_slots,latency_lines``, which fail on ``latency_lines`` as the RTL run does, and ``goals`` found no figure ``bench_latency_cycles``, since that figure comes from the same run. The bench, coverage and mutants were open on their listed rows (``runs/excerpts/run-j-signoff.txt``).
+
+Both markers lie at the clock pin of an ``ICGx8DC_ASAP7_75t_L`` turned R180: ``lanes[1].u_lane.two_spill.entries[0].entry_gate.gate_copy7`` on ``clknet_leaf_213_clk`` and ``u_axi_master.w_entry[1].gate.gate_copy8`` on ``clknet_leaf_107_clk``. The GDS shows two V1 cuts at each: the router's cut on the pin's M1 finger at local (2.304 to 2.322, 0.180 to 0.198) um, and the cell's own cut of the same pin at (2.332 to 2.350, 0.144 to 0.162) um, under the pin's M2 strip. They are 10 nm apart in x and 18 nm in y, 20.6 nm corner to corner. The technology LEF gives V1 a spacing of 18 nm, so the router sees no violation, while the deck asks 23 nm. The marker that the ECO level of run E4 left at (104.11, 6.85) um lay at a clock net too.
+
+``flow/eco_cuts.tcl``, a stage after the electrical repair, destroys the wires of the nets that ``flow/cut_nets.txt`` lists (here the two clock nets), puts a V1 blockage 5 nm wider on every side over each V1 cut of the clock pin of every clock gate (8,448 blockages on 1,612 gates, ``flow/pin_cuts.tcl``), routes the two nets again with every other wire kept, and takes the blockages away. The router's cut must then stay 18 nm from the blockage, which is 23 nm from the pin's cut along an axis and 25 nm corner to corner. The detailed route took 28.5 minutes at eight threads (17 markers after the first pass, none after the fourth), and on the extracted wires setup, hold and the slew and capacitance limits read as before to 0.1 ps. The stage took 39 minutes in all.
+
+The second sign-off run, on the new final database with ``signoff/pending`` holding rows for the gate-level runs and the goal, ended **SIGNOFF OPEN**: 22 checks passed, none failed, and bench, coverage, mutants, gatesim and goals are open, all on ``latency_lines``. The project's nine steps beside it passed (views, SRAM paths, layout figures, scan shift and reset checks on the final netlist, and the tests that show the last three failing on bad inputs). ``scripts/signoff.sh`` counts the sign-off step as passed as well, since the command exits with 0 on OPEN; its verdict is the one above. The run wrote 77 figures to ``signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off of run J, second run)
+     - Value
+   * - Setup WNS at SS, TT, FF (func)
+     - +6.4, +104.8, +140.8 ps
+   * - Hold WNS at SS, TT, FF (func and shift)
+     - +18.0, +14.0, +5.0 ps
+   * - Clock latency, register skew, port-register skew, register clock slew
+     - 306.0 ps, 99.4 ps, 35.4 ps, 59.2 ps
+   * - SRAM lead over the launching registers (``make layout-figures``)
+     - 18.4 to 59.2 ps at SS, 4.3 to 31.6 ps at FF
+   * - Static IR drop
+     - 1.92% (13.4 mV)
+   * - Power (workload of the bench)
+     - 121.9 mW, 96.0 mW of it the SRAMs' estimate
+   * - DRC markers judged, LVS, router violations
+     - 0 in 80 of 396 windows, pass, 0
+   * - Cells: synthesis (``signoff``), placed
+     - 68,093, 78,986
+   * - Cell area, die area
+     - 14,343.6 um2, 38,500.3 um2
+   * - SLVT share, scan chains
+     - 1.8% of placed cells, 16 chains of 1,266 to 1,267 flops (``make scan-shift`` on the final netlist)
+   * - Wire length, vias
+     - 859,938 um, 973,069
+
+Not run on run J: the ECO level. Its stage routes the whole design again with the V1 blockages from this commit on.

@@ -487,12 +487,12 @@ Each row is a run of the flow on the full-size design at 0.9375 ns. Setup figure
      - 12,319 after the scan swap (56.7% of the outline)
      - ``gap-layout-rate.rst``
    * - Gap-layout RTL, run J (clean checkout)
-     - 50479a9, global-route stage on from d2ae206, repair stage from cd2fd1c, eight threads
-     - detailed route (0 markers) and threshold swaps; the repair round was running when recorded
-     - +4.4 after the tree's repair (-6.1 placed), -23.5 after the incremental global-route repair, -96.3 routed (extracted), -38.1 after the threshold swaps
-     - 0.0 after the tree's repair, -144.1 after the global-route repair, -7,370.3 routed, -191.8 after the swaps
-     - 15.0 after the tree, +2.2 after the global-route repair, +5.8 routed (FF)
+     - 50479a9, global-route stage on from d2ae206, repair stage from cd2fd1c, listed nets' route from the commit that records it, eight threads
+     - GDS and sign-off of the closed design (SIGNOFF OPEN on ``latency_lines`` alone); ECO level not run
+     - +4.4 after the tree's repair (-6.1 placed), -23.5 after the incremental global-route repair, -96.3 routed (extracted), -38.1 after the threshold swaps, -109.9 after the round, -73.3 after its swaps, +6.4 after the electrical repair and in sign-off
+     - 0.0 after the tree's repair, -144.1 after the global-route repair, -7,370.3 routed, -191.8 after the swaps, -587.1 after the round, 0 in sign-off
+     - 15.0 after the tree, +2.2 after the global-route repair, +5.8 routed (FF), -0.5 after the round, +5.0 in sign-off (FF, both modes)
      - 0
-     - 0 router markers
-     - 12,112 after the scan swap (55.7% of the outline)
-     - ``repaired-rtl.rst``
+     - 0 router markers; sign-off DRC 2 V1.S.2 markers, then 0 after the listed nets' route
+     - 12,112 after the scan swap (55.7% of the outline), 14,343.6 placed in sign-off
+     - ``repaired-rtl.rst``, ``excerpts/run-j-signoff.txt``, ``signoff.csv``

@@ -7,6 +7,8 @@
 # stages of their own (scripts/stage.sh), keyed on their input database and scripts, so that a later run with
 # more rounds starts after the last round it keeps. A last stage buffers the nets over the slew or capacitance
 # limit in the extracted timing, repairs hold in both modes and routes the changed nets alone (flow/eco_fix.tcl).
+# Then the nets of flow/cut_nets.txt (CUT_NETS), whose V1 cuts the rule deck flagged beside a clock gate's pin
+# cut, are routed again with V1 blockages around those cuts (flow/eco_cuts.tcl, flow/pin_cuts.tcl).
 # When a round's detailed route stops on DRT-1231 (a pin without access point), the session ends with status 3
 # after listing the pin, and a new session routes the round's nets again together with that pin's net, at
 # most ATTEMPTS sessions a round. With ROUTE=full, the first session ends with status 4 after its repair on
@@ -57,14 +59,17 @@ if [ "${1:-}" = swaps ]; then
   exit 0
 fi
 
-# electrical repair: eco_rounds.sh fix INPUT OUTPUT, a new session after each stop on a pin without access point
-if [ "${1:-}" = fix ]; then
+# electrical repair: eco_rounds.sh fix INPUT OUTPUT, and the listed nets' route beside the clock gates' pin cuts:
+# eco_rounds.sh cuts INPUT OUTPUT; a new session after each stop on a pin without access point
+if [ "${1:-}" = fix ] || [ "${1:-}" = cuts ]; then
+  script=flow/eco_fix.tcl
+  [ "$1" = cuts ] && script=flow/eco_cuts.tcl
   rm -f "$build/$3".* "$build/${3}"_* "$build/reports/${3}"_* "$build/logs/${3}"_*
   attempt=1
   while :; do
     status=0
     ECO_INPUT=$2 ECO_OUTPUT=$3 "$openroad" -no_init -exit -threads "$threads" -log "$build/logs/${3}_$attempt.log" \
-      flow/eco_fix.tcl || status=$?
+      $script || status=$?
     if [ $status -eq 0 ]; then
       exit 0
     fi
@@ -125,8 +130,17 @@ scripts/stage.sh eco_fix "$build/5_3_eco_fix.odb" \
 grep -q '^nets without wires after the route: 0$' "$build/reports/5_3_eco_fix_summary.txt" ||
   { echo "eco_rounds: open nets or no count in $build/reports/5_3_eco_fix_summary.txt" >&2; exit 1; }
 
-cp "$build/5_3_eco_fix.odb" "$build/5_3_eco.odb"
-cp "$build/5_3_eco_fix.spef" "$build/5_3_eco.spef"
+# the listed nets routed again beside V1 blockages at the clock gates' pin cuts (flow/eco_cuts.tcl)
+cut_nets=${CUT_NETS:-flow/cut_nets.txt}
+scripts/stage.sh eco_cuts "$build/5_3_eco_cuts.odb" \
+  "$build/5_3_eco_fix.odb $build/5_3_eco_fix.spef flow/setup.tcl constraints/func.sdc \
+  flow/eco_route.tcl flow/pin_cuts.tcl flow/eco_cuts.tcl $cut_nets" "func $threads" \
+  env ECO_CUT_NETS="$cut_nets" "$0" cuts 5_3_eco_fix 5_3_eco_cuts
+grep -q '^nets without wires after the route: 0$' "$build/reports/5_3_eco_cuts_summary.txt" ||
+  { echo "eco_rounds: open nets or no count in $build/reports/5_3_eco_cuts_summary.txt" >&2; exit 1; }
+
+cp "$build/5_3_eco_cuts.odb" "$build/5_3_eco.odb"
+cp "$build/5_3_eco_cuts.spef" "$build/5_3_eco.spef"
 cat $summaries "$build/reports/5_3_eco_vt_summary.txt" "$build/reports/5_3_eco_fix_summary.txt" \
-  > "$build/reports/5_3_eco_summary.txt"
-echo "eco_rounds: 5_3_eco is $last with threshold swaps and the electrical repair"
+  "$build/reports/5_3_eco_cuts_summary.txt" > "$build/reports/5_3_eco_summary.txt"
+echo "eco_rounds: 5_3_eco is $last with threshold swaps, the electrical repair and the listed nets' route"
