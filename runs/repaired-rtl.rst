@@ -383,4 +383,6 @@ The second sign-off run, on the new final database with ``signoff/pending`` hold
    * - Wire length, vias
      - 859,938 um, 973,069
 
+The deck of ``drc`` runs on 80 of the die's 396 windows of 10 um, drawn by the run's seed. Five further draws on the same final database, ``signoff run signoff/anafi_xfb.toml --only drc --seed N`` for N from 2 to 6 (each with an ``--out`` of its own, three or four cores each), each passed ``drc`` with no V1.S.2 marker, its check taking 589 to 820 s. Counted by the extent of the cells in each window's clip, the six draws together cover at least 234 of the 396 windows. The other windows have not been checked, and the main route and the repair round had no blockages.
+
 Not run on run J: the ECO level. Its stage routes the whole design again with the V1 blockages from this commit on.

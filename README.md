@@ -11,7 +11,7 @@ The picture is the final database of run J (`runs/repaired-rtl.rst`, RTL of 5047
 **Neither level is signed off.** A level is signed off when `make signoff` from a clean checkout gives SIGNOFF PASS at both levels and the project's scripts pass. Each miss below stands in `signoff/pending`.
 
 - The closed design `anafi_xfb` is laid out to GDS on the RTL of this commit (run J, `make signoff THREADS=8` from a clean checkout of 50479a9, continued with the flow of later commits as `runs/repaired-rtl.rst` tells). Its sign-off, `signoff run` on the final database of the flow of this commit, ends **SIGNOFF OPEN**: 22 checks pass, among them slack (setup +6.4 ps at SS, hold +5.0 ps at FF in both modes), electrical, clocks, DRC, LVS, routing, IR drop, power, equivalence, RTL, crossings and constraints, and the project's layout, SRAM-path, scan and reset scripts pass (`scripts/signoff.sh` also counts the sign-off step as passed, since the command exits with 0 on OPEN). The open checks are bench, coverage, mutants, gatesim and goals, all from the one bench run that fails on `latency_lines` (below); no check fails. The run's figures are in `runs/signoff.csv` and `runs/excerpts/run-j-signoff.txt`.
-- The first sign-off of run J's final database failed DRC on two V1.S.2 markers. The router had dropped a V1 on the M1 finger of a clock gate's clock pin 20.6 nm corner to corner from the pin's own V1, where the technology LEF allows 18 nm and the rule deck asks 23. A stage after the electrical repair (`flow/eco_cuts.tcl`) routes the nets that `flow/cut_nets.txt` lists again while V1 blockages stand around every clock gate's pin cuts (`flow/pin_cuts.tcl`), with timing unchanged. The deck runs on 80 of the die's 396 windows, so a V1 in the same place at a clock gate in a window that it did not draw has not been looked for. The main route and the repair round route without the blockages; the ECO level's whole-design route has them from this commit.
+- The first sign-off of run J's final database failed DRC on two V1.S.2 markers. The router had dropped a V1 on the M1 finger of a clock gate's clock pin 20.6 nm corner to corner from the pin's own V1, where the technology LEF allows 18 nm and the rule deck asks 23. A stage after the electrical repair (`flow/eco_cuts.tcl`) routes the nets that `flow/cut_nets.txt` lists again while V1 blockages stand around every clock gate's pin cuts (`flow/pin_cuts.tcl`), with timing unchanged. The deck runs on 80 of the die's 396 windows. Five further draws on the same database (`signoff run --only drc --seed 2` to `6`) each passed `drc`; the six draws together cover at least 234 of the 396 windows, counted by the extent of the cells in each, and the rest have not been checked. The main route and the repair round route without the blockages; the ECO level's whole-design route has them from this commit.
 - The ECO level `anafi_xfb_eco` has not been built on a database of this RTL.
 - The bench run `latency,four_slots,latency_lines` fails on `latency_lines`. Four slots that each close two lines on the final beat take 18 cycles at `NUM_LANES` 4 (bound 16) and 21 cycles in a paced draw at 2 and 3 lanes (bound 20). A layout that closes two lines a beat in every slot takes 30 cycles at 3 lanes and 45 at 4. While a run fails, `signoff` measures neither coverage nor mutants, the gate-level runs of the same run fail as well, and the goal on `bench_latency_cycles` has no figure, since that figure comes from the same run. All five stand in `signoff/pending`.
 - One slot whose records leave gaps keeps one capture line every two cycles beside four-beat visibility bursts that always wait, but not the share of W that the eight-beat rule allows. The bench's `vis_gap_strides` run gives 1.774, 1.846, 1.999 and 1.866 cycles a capture line at strides of 18, 20, 22 and 28 dwords at every lane count, so stride 22 meets the rated 2.0 with no margin (5.497 cycles a vertex, where the eight-beat rule allows 4.125), and chunks of other sizes at stride 22 give 1.997 to 2.004, within the run's 1% window allowance. The slot's four-line head queue fills while a visibility burst holds W, and a queue of six lines, which reaches 4.34 cycles a vertex, takes 61.2% of the frozen outline (`runs/gap-layout-rate.rst`).
@@ -30,7 +30,7 @@ Function figures come from `make bench-lanes` and from the sign-off of run J. La
 | Register clock slew within 60 ps, port-register skew | 59.2 ps; port-register skew 35.4 ps; register skew 99.4 ps at SS (sign-off) | 51.7 ps at TT; port-register skew 44.2 ps |
 | SRAM clock 0 to 100 ps ahead of its launching registers (estimate) | 18.4 to 59.2 ps at SS, 4.3 to 31.6 ps at FF (`make layout-figures` on the final database) | 16.6 to 47.4 ps at SS |
 | Static IR drop within 3% per rail at 3 mW per SRAM | 1.92% (13.4 mV), sign-off | VDD 1.84%, VSS 1.58% |
-| DRC, routing and LVS | DRC, routing and LVS pass in sign-off (80 of 396 windows drawn by the deck); the first sign-off run found two V1.S.2 markers, which the listed nets' route took away | no marker, no open net |
+| DRC, routing and LVS | DRC, routing and LVS pass in sign-off (80 of 396 windows drawn by the deck, and five more draws pass, at least 234 windows in all); the first sign-off run found two V1.S.2 markers, which the listed nets' route took away | no marker, no open net |
 | Throughput, at most 2.0 cycles per 32-byte line | 2.000 (`bench_line_cycles`) | 2.000 |
 | One slot beside visibility bursts, 2.0 cycles a line, visibility in the beats left | 2.000 and a share of 0.500 with four-beat and with one-beat bursts; the writer alone 1.000 cycle a beat | 3.017 and 0.663; 2.000 and 0.250; 1.333 to 2.000 cycles a beat |
 | One slot with gaps beside visibility bursts that always wait, one line every two cycles | 1.774 to 1.999 cycles a line at strides 18 to 28 with chunks of 32; 1.997 to 2.004 at stride 22 with other chunk sizes (`vis_gap_strides`) | not run |
@@ -61,7 +61,7 @@ Done:
 Open:
 
 - Sign-off of the closed design waits only on `latency_lines` (run J, above). A clean build takes more than one working session at these thread counts: on run J synthesis to the tree took about 35 minutes, the global-route stage 50, the detailed route two hours, the repair round an hour and 50 minutes, the last repair 42 minutes, the listed nets' route 39 and sign-off 23, all at eight threads. The routes of the repair stages can stop on pins without access point (`DRT-1231`), and each stop costs a session of up to 40 minutes before the script routes that pin's net too; run J had none. The lists of such pins found on run E4 and E5 are kept in `flow/run_e/`, which the flow of 770f8cf reads and the current flow does not.
-- The V1 blockages stand in the ECO level's route and in the listed nets' route, but not in the closed design's main route or its repair round, whose keys would change with them. The list of nets (`flow/cut_nets.txt`) holds the two that sign-off's drc found on run J; the deck drew 80 of 396 windows, so other clock gates may have the same V1 in windows it did not draw.
+- The V1 blockages stand in the ECO level's route and in the listed nets' route, but not in the closed design's main route or its repair round, whose keys would change with them. The list of nets (`flow/cut_nets.txt`) holds the two that sign-off's drc found on run J. Six draws of the deck cover at least 234 of the 396 windows, so other clock gates may have the same V1 in the windows that none of them drew.
 - The ECO level on run J's database, whose last sign-off on run E4 missed hold at FF by 14.7 ps, 11 slew pins and one V1.S.2 marker (`runs/eco-dry-run.rst`). The stage has since gained a last repair of slew, capacitance and hold in both modes and the V1 blockages in its route, and neither has reached a sign-off.
 - `latency_lines`, the gap-layout rate beside visibility bursts, which meets one line every two cycles with no margin and not the eight-beat share, and the cell count, listed under Status.
 - Limits of the review's bench runs: `line_close` fills only 3 of the 8 side-table entries that the staging margin allows, `barrier_clip` cannot show from the ports that the later draw's line was already in the head queue when a burst was cut, and the order checks of `bind_beats` and `overlap_stream` have not been seen to fail on a design with a broken barrier. Mutants, which would show that, are not drawn while `latency_lines` fails.
