@@ -65,7 +65,7 @@ Open:
 - The ECO level on run J's database, whose last sign-off on run E4 missed hold at FF by 14.7 ps, 11 slew pins and one V1.S.2 marker (`runs/eco-dry-run.rst`). The stage has since gained a last repair of slew, capacitance and hold in both modes and the V1 blockages in its route, and neither has reached a sign-off.
 - `latency_lines`, the gap-layout rate beside visibility bursts, which meets one line every two cycles with no margin and not the eight-beat share, and the cell count, listed under Status.
 - Limits of the review's bench runs: `line_close` fills only 3 of the 8 side-table entries that the staging margin allows, `barrier_clip` cannot show from the ports that the later draw's line was already in the head queue when a burst was cut, and the order checks of `bind_beats` and `overlap_stream` have not been seen to fail on a design with a broken barrier. Mutants, which would show that, are not drawn while `latency_lines` fails.
-- CI passed its 13 steps on a fresh clone of ef0e77c with an empty home folder in 29.0 minutes, beside run J's repair round; later commits change only the records and this file. The requirements aim at 20 minutes; global placement takes most of it, so a busy machine takes it over.
+- CI passed its 13 steps on a fresh clone of 650bdd2 with an empty home folder in 23.6 minutes, beside the first sign-off DRC draws; later commits change only the records and this file. The requirements aim at 20 minutes; global placement takes most of it, so a busy machine takes it over.
 
 ## Tools
 
