@@ -43,16 +43,16 @@
   "plusargs": [
    "+test=workload",
    "+test=latency,four_slots,latency_lines",
-   "+test=order,short_draws",
-   "+test=layouts,stall_rate,gap_strides,line_close",
-   "+test=hazard,aw_after_w,vis_share,vis_four,vis_one,vis_alone,vis_ahead,vis_gap,vis_gap_strides,vis_gap_slots,vis_three,displaced",
-   "+test=rebind,overlap,overlap_stream,bind_beats,bind_draw,barrier_clip",
-   "+test=backpressure,vis_stall",
-   "+test=errors,timeout",
-   "+test=reset",
+   "+test=order,short_draws,layouts,stall_rate,gap_strides,line_close",
+   "+test=hazard,aw_after_w,vis_share,vis_four,vis_one,vis_alone,vis_ahead,vis_gap,vis_gap_strides,vis_gap_slots,vis_three,displaced,vis_idle_packed",
+   "+test=rebind,overlap,overlap_stream,bind_beats,bind_draw,barrier_clip,backpressure,vis_stall",
+   "+test=errors,timeout,reset",
    "+test=mixed +seed=1",
    "+test=mixed +seed=2",
-   "+test=mixed +seed=3"
+   "+test=mixed +seed=3",
+   "+test=vis_gap_matrix_low",
+   "+test=vis_gap_matrix_high",
+   "+test=vis_idle_gap"
   ]
  },
  "spec": "doc/specification.rst",

@@ -373,6 +373,15 @@ module anafi_xfb_tb #(
   bit record_throughput = 0;
   longint vis_beat_cycle [$];
 
+  // W cycles with L2 ready and no beat while the oldest visibility burst with no beat on W yet has had its
+  // address and all its beats inside the block for VIS_WAIT cycles
+  localparam int VIS_WAIT = 4;
+  bit check_vis_wait = 0;
+  int vis_started = 0;
+  int vis_wait_idle = 0;
+  longint vis_wait_idle_first = -1;
+  longint vis_wait_idle_cycle [$];
+
   // writes that overtake a later draw's, counted by a test that judges them once
   bit count_overtakes = 0;
   int overtaken_dwords = 0;
@@ -481,12 +490,23 @@ module anafi_xfb_tb #(
     return policy - 4;
   endfunction
 
-  // last_vertices, when set, is the vertex count of the final chunk
+  // last_vertices, when set, is the vertex count of the final chunk. total_vertices, when set, is the draw's
+  // vertex count, and the chunks are drawn until they reach it, the last one cut to fit.
   function automatic int send_draw(logic [3:0] enabled, int per_primitive, int chunks, int vertices_min, int vertices_max, int policy,
-                                   int last_vertices = 0);
+                                   int last_vertices = 0, int total_vertices = 0);
     int draw;
     int draw_core;
+    int sizes [$];
     placement_t writes [$];
+    if (total_vertices > 0) begin
+      int left;
+      left = total_vertices;
+      while (left > 0) begin
+        sizes.push_back(range(vertices_min, vertices_max < left ? vertices_max : left));
+        left -= sizes[sizes.size() - 1];
+      end
+      chunks = sizes.size();
+    end
     draw = draw_expected.size();
     draw_expected.push_back(0);
     draw_acked.push_back(0);
@@ -500,7 +520,7 @@ module anafi_xfb_tb #(
       int vertices;
       int core;
       core_beat_t beat;
-      vertices = range(vertices_min, vertices_max);
+      vertices = total_vertices > 0 ? sizes[index] : range(vertices_min, vertices_max);
       if (last_vertices > 0 && index == chunks - 1)
         vertices = last_vertices;
       core = pick_core(policy, draw_core);
@@ -1020,6 +1040,15 @@ module anafi_xfb_tb #(
       w_idle_cycles++;
     end
 
+    // idle W beside a visibility burst that has all its beats inside
+    if (check_vis_wait && axi_wready && !axi_wvalid && vis_started < vis_count && vis_wdone_cycle[vis_started] >= 0 &&
+        cycle >= max_cycle(vis_accept_cycle[vis_started], vis_wdone_cycle[vis_started]) + VIS_WAIT) begin
+      if (vis_wait_idle == 0)
+        vis_wait_idle_first = cycle;
+      vis_wait_idle++;
+      vis_wait_idle_cycle.push_back(cycle);
+    end
+
     if (!axi_wready)
       w_low_cycle = cycle;
 
@@ -1075,6 +1104,8 @@ module anafi_xfb_tb #(
           int index;
           if (check_vis_ahead && pend_beats == 0)
             judge_vis_ahead(pend_vis[0], w_cycle);
+          if (pend_beats == 0)
+            vis_started = pend_vis[0] + 1;
           if (pend_beats == pend_length[0])
             vis_last_w_cycle = w_cycle;
           if (record_throughput)
@@ -1299,6 +1330,7 @@ module anafi_xfb_tb #(
     vis_b_done = 0;
     vis_forward_aw = 0;
     vis_forward_w = 0;
+    vis_started = 0;
     pend_id.delete();
     pend_address.delete();
     pend_length.delete();
@@ -1361,6 +1393,10 @@ module anafi_xfb_tb #(
     check_w_idle = 0;
     w_idle_cycles = 0;
     w_idle_first = -1;
+    check_vis_wait = 0;
+    vis_wait_idle = 0;
+    vis_wait_idle_first = -1;
+    vis_wait_idle_cycle.delete();
     quiet_checks = 0;
     wide_bases = 0;
     l2_aw_after_w = 0;
@@ -3250,11 +3286,21 @@ module anafi_xfb_tb #(
   // bursts that always wait. One line every two cycles is 5.5 cycles a vertex.
   localparam real GAP_VIS_VERTEX_CYCLES = 5.5;
 
+  // The gap runs open and close their windows on capture handshakes. The eight-beat rule caps a capture run
+  // at eight lines, so at one line every two cycles the cut can add at most seven cycles to the window's
+  // count, and the allowance shrinks with the lines measured.
+  localparam int GAP_EDGE_CYCLES = 7;
+
+  function automatic real gap_line_bound(int lines);
+    return 2.0 + real'(GAP_EDGE_CYCLES) / real'(lines);
+  endfunction
+
   task automatic run_vis_gap();
     int low;
     int high;
     int vis_beats;
     real vertex_cycles;
+    real bound;
     real share;
     pace_all(100);
     l2_b_min = '{1, 1};
@@ -3283,15 +3329,15 @@ module anafi_xfb_tb #(
       if (vis_beat_cycle[i] > throughput_cycle[low] && vis_beat_cycle[i] <= throughput_cycle[high])
         vis_beats++;
     share = real'(vis_beats) / real'(throughput_cycle[high] - throughput_cycle[low]);
-    $display("vis_gap: stride 22 dwords, cycles %0d to %0d, %0d capture lines, %0d visibility beats, %0.3f cycles a vertex",
-             throughput_cycle[low], throughput_cycle[high], high - low, vis_beats, vertex_cycles);
+    bound = GAP_VIS_VERTEX_CYCLES + real'(GAP_EDGE_CYCLES) * 64.0 /
+            real'(throughput_bytes[high] - throughput_bytes[low]);
+    $display("vis_gap: stride 22 dwords, cycles %0d to %0d, %0d capture lines, %0d visibility beats, %0.3f cycles a vertex, bound %0.4f",
+             throughput_cycle[low], throughput_cycle[high], high - low, vis_beats, vertex_cycles, bound);
     $display("FIGURE vis_gap_vertex_cycles %0.3f", vertex_cycles);
     $display("FIGURE vis_gap_share %0.3f", share);
-
-    // 1% covers the edges of the window
-    if (vertex_cycles > GAP_VIS_VERTEX_CYCLES * 1.01)
-      fail($sformatf("vis_gap: %0.3f cycles a vertex at stride 22 beside four-beat visibility bursts, rated %0.1f",
-                     vertex_cycles, GAP_VIS_VERTEX_CYCLES));
+    if (vertex_cycles > bound)
+      fail($sformatf("vis_gap: %0.3f cycles a vertex at stride 22 beside four-beat visibility bursts, rated %0.1f, bound %0.4f with the window's edges",
+                     vertex_cycles, GAP_VIS_VERTEX_CYCLES, bound));
   endtask
 
   // One slot whose records leave gaps, beside four-beat visibility bursts that always wait, at each stride must
@@ -3310,6 +3356,7 @@ module anafi_xfb_tb #(
       int vis_beats;
       real line_cycles;
       real vertex_cycles;
+      real bound;
       real share;
       throughput_cycle.delete();
       throughput_bytes.delete();
@@ -3340,18 +3387,18 @@ module anafi_xfb_tb #(
         if (vis_beat_cycle[i] > throughput_cycle[low] && vis_beat_cycle[i] <= throughput_cycle[high])
           vis_beats++;
       share = real'(vis_beats) / real'(throughput_cycle[high] - throughput_cycle[low]);
-      $display("vis_gap_strides: stride %0d dwords, chunks of %0d, %0.3f cycles a capture line, %0.3f cycles a vertex, visibility share %0.3f",
-               strides[k], chunk_vertices[k], line_cycles, vertex_cycles, share);
+      bound = gap_line_bound(high - low);
+      $display("vis_gap_strides: stride %0d dwords, chunks of %0d, %0d capture lines, %0.3f cycles a capture line, bound %0.4f, %0.3f cycles a vertex, visibility share %0.3f",
+               strides[k], chunk_vertices[k], high - low, line_cycles, bound, vertex_cycles, share);
       if (chunk_vertices[k] == 32) begin
         $display("FIGURE vis_gap_line_cycles_%0d %0.3f", strides[k], line_cycles);
         $display("FIGURE vis_gap_vertex_cycles_%0d %0.3f", strides[k], vertex_cycles);
       end else begin
         $display("FIGURE vis_gap_line_cycles_%0d_chunk_%0d %0.3f", strides[k], chunk_vertices[k], line_cycles);
       end
-      // 1% covers the edges of the window
-      if (line_cycles > 2.0 * 1.01)
-        fail($sformatf("vis_gap_strides: %0.3f cycles a capture line at stride %0d with chunks of %0d beside four-beat visibility bursts, rated 2.0",
-                       line_cycles, strides[k], chunk_vertices[k]));
+      if (line_cycles > bound)
+        fail($sformatf("vis_gap_strides: %0.3f cycles a capture line at stride %0d with chunks of %0d beside four-beat visibility bursts, rated 2.0, bound %0.4f with the window's edges",
+                       line_cycles, strides[k], chunk_vertices[k], bound));
     end
   endtask
 
@@ -3368,6 +3415,7 @@ module anafi_xfb_tb #(
       int high;
       real line_cycles;
       real vertex_cycles;
+      real bound;
       throughput_cycle.delete();
       throughput_bytes.delete();
       vis_beat_cycle.delete();
@@ -3394,14 +3442,165 @@ module anafi_xfb_tb #(
       line_cycles = real'(throughput_cycle[high] - throughput_cycle[low]) / real'(high - low);
       vertex_cycles = real'(throughput_cycle[high] - throughput_cycle[low]) * 64.0 /
                       real'(throughput_bytes[high] - throughput_bytes[low]);
-      $display("vis_gap_slots: two slots at stride %0d dwords, %0.3f cycles a capture line, %0.3f cycles a vertex",
-               strides[k], line_cycles, vertex_cycles);
+      bound = gap_line_bound(high - low);
+      $display("vis_gap_slots: two slots at stride %0d dwords, %0d capture lines, %0.3f cycles a capture line, bound %0.4f, %0.3f cycles a vertex",
+               strides[k], high - low, line_cycles, bound, vertex_cycles);
       $display("FIGURE vis_gap_slots_line_cycles_%0d %0.3f", strides[k], line_cycles);
-      // 1% covers the edges of the window
-      if (line_cycles > 2.0 * 1.01)
-        fail($sformatf("vis_gap_slots: %0.3f cycles a capture line with two slots at stride %0d beside four-beat visibility bursts, rated 2.0",
-                       line_cycles, strides[k]));
+      if (line_cycles > bound)
+        fail($sformatf("vis_gap_slots: %0.3f cycles a capture line with two slots at stride %0d beside four-beat visibility bursts, rated 2.0, bound %0.4f with the window's edges",
+                       line_cycles, strides[k], bound));
     end
+  endtask
+
+  // One slot takes the whole vertex at a stride, beside visibility bursts of one length that always wait. The
+  // draw has 900 vertices in chunks of 1 to 32, dealt to the cores in turn. Figures cover the middle eight
+  // tenths of the capture lines.
+  localparam int GAP_VERTICES = 900;
+
+  task automatic gap_stream(logic [39:0] base, int stride, int length, output int lines, output real line_cycles,
+                            output real vis_share, output real idle_share);
+    int low;
+    int high;
+    int vis_beats;
+    int idle;
+    longint first_cycle;
+    longint last_cycle;
+    throughput_cycle.delete();
+    throughput_bytes.delete();
+    vis_beat_cycle.delete();
+    vis_wait_idle_cycle.delete();
+    capture_bytes = 0;
+    record_throughput = 1;
+    vis_auto = 1;
+    vis_auto_length = length - 1;
+    send_bind(0, base, 32'h0100_0000);
+    send_layout(0, stride, 0, 0, 16);
+    round_robin = 3;
+    void'(send_draw(4'h1, 1, 0, 1, 32, 1, 0, GAP_VERTICES));
+    while (acked_versions != total_versions)
+      @(posedge clk);
+    vis_auto = 0;
+    send_query();
+    send_fence();
+    wait_done(40000);
+    record_throughput = 0;
+
+    low = throughput_cycle.size() / 10;
+    high = throughput_cycle.size() * 9 / 10;
+    first_cycle = throughput_cycle[low];
+    last_cycle = throughput_cycle[high];
+    vis_beats = 0;
+    foreach (vis_beat_cycle[i])
+      if (vis_beat_cycle[i] > first_cycle && vis_beat_cycle[i] <= last_cycle)
+        vis_beats++;
+    idle = 0;
+    foreach (vis_wait_idle_cycle[i])
+      if (vis_wait_idle_cycle[i] > first_cycle && vis_wait_idle_cycle[i] <= last_cycle)
+        idle++;
+    lines = high - low;
+    line_cycles = real'(last_cycle - first_cycle) / real'(lines);
+    vis_share = real'(vis_beats) / real'(last_cycle - first_cycle);
+    idle_share = real'(idle) / real'(last_cycle - first_cycle);
+  endtask
+
+  // Every stride from 17 to 32 dwords makes at least half a line a cycle at one beat a cycle, from a
+  // line-aligned base and from 12 and 28 bytes into a line, so each must keep one line every two cycles.
+  task automatic run_vis_gap_matrix(string name, int stride_low, int stride_high);
+    int bases [3] = '{0, 12, 28};
+    int layout;
+    int over;
+    int worst_stride;
+    int worst_base;
+    real worst;
+    pace_all(100);
+    l2_b_min = '{1, 1};
+    l2_b_max = '{1, 1};
+    draw_sequence = range(0, 1023);
+    layout = 0;
+    over = 0;
+    worst = 0.0;
+    worst_stride = 0;
+    worst_base = 0;
+    for (int stride = stride_low; stride <= stride_high; stride++)
+      foreach (bases[b]) begin
+        int lines;
+        real line_cycles;
+        real vis_share;
+        real idle_share;
+        real bound;
+        gap_stream(slot_region(0) + 40'h40_0000 + 40'(layout * 32'h4_0000) + 40'(bases[b]), stride, 4, lines,
+                   line_cycles, vis_share, idle_share);
+        layout++;
+        bound = gap_line_bound(lines);
+        $display("%s: stride %0d dwords from %0d bytes into a line, %0d capture lines, %0.3f cycles a capture line, bound %0.4f, visibility share %0.3f%s",
+                 name, stride, bases[b], lines, line_cycles, bound, vis_share, line_cycles > bound ? ", over" : "");
+        if (line_cycles > bound)
+          over++;
+        if (line_cycles > worst) begin
+          worst = line_cycles;
+          worst_stride = stride;
+          worst_base = bases[b];
+        end
+      end
+    $display("FIGURE %s_line_cycles_worst %0.3f", name, worst);
+    $display("FIGURE %s_worst_stride %0d", name, worst_stride);
+    $display("FIGURE %s_worst_base_bytes %0d", name, worst_base);
+    $display("FIGURE %s_layouts_over %0d", name, over);
+
+    // one check for the whole set, so that a run with many misses still reaches its other tests
+    if (over > 0)
+      fail($sformatf("%s: %0d of %0d layouts over one capture line every two cycles beside four-beat visibility bursts, the worst %0.3f at stride %0d from %0d bytes into a line",
+                     name, over, layout, worst, worst_stride, worst_base));
+  endtask
+
+  // W must not idle while a visibility burst waits with all its beats inside, beside packed records or one
+  // slot whose records leave gaps, with bursts of one beat and of four.
+  task automatic run_vis_idle(string name, bit packed_records);
+    int gap_strides [6] = '{18, 20, 22, 23, 30, 31};
+    int lengths [2] = '{1, 4};
+    int strides [$];
+    int layout;
+    int worst_stride;
+    int worst_length;
+    real worst;
+    if (packed_records)
+      strides.push_back(16);
+    else
+      foreach (gap_strides[k])
+        strides.push_back(gap_strides[k]);
+    pace_all(100);
+    l2_b_min = '{1, 1};
+    l2_b_max = '{1, 1};
+    draw_sequence = range(0, 1023);
+    check_vis_wait = 1;
+    layout = 0;
+    worst = 0.0;
+    worst_stride = strides[0];
+    worst_length = lengths[0];
+    foreach (strides[k])
+      foreach (lengths[j]) begin
+        int lines;
+        int idle_before;
+        real line_cycles;
+        real vis_share;
+        real idle_share;
+        idle_before = vis_wait_idle;
+        gap_stream(slot_region(0) + 40'h20_0000 + 40'(layout * 32'h4_0000), strides[k], lengths[j], lines,
+                   line_cycles, vis_share, idle_share);
+        layout++;
+        $display("%s: stride %0d dwords, bursts of %0d beats, W shares capture %0.3f visibility %0.3f idle %0.3f, %0d idle W cycles in the whole stream",
+                 name, strides[k], lengths[j], 1.0 / line_cycles, vis_share, idle_share, vis_wait_idle - idle_before);
+        if (idle_share > worst) begin
+          worst = idle_share;
+          worst_stride = strides[k];
+          worst_length = lengths[j];
+        end
+      end
+    $display("FIGURE %s_idle_share_worst %0.3f", name, worst);
+    $display("FIGURE %s_idle_cycles %0d", name, vis_wait_idle);
+    if (vis_wait_idle > 0)
+      fail($sformatf("%s: W idle with L2 ready in %0d cycles while a visibility burst waited with all its beats inside, the first in cycle %0d, the worst share %0.3f at stride %0d with bursts of %0d beats",
+                     name, vis_wait_idle, vis_wait_idle_first, worst, worst_stride, worst_length));
   endtask
 
   // Every slot takes the whole vertex at a stride of 32 dwords from dword 4, so each record touches three
@@ -4405,6 +4604,10 @@ module anafi_xfb_tb #(
         "vis_gap": run_vis_gap();
         "vis_gap_strides": run_vis_gap_strides();
         "vis_gap_slots": run_vis_gap_slots();
+        "vis_gap_matrix_low": run_vis_gap_matrix("vis_gap_matrix_low", 17, 24);
+        "vis_gap_matrix_high": run_vis_gap_matrix("vis_gap_matrix_high", 25, 32);
+        "vis_idle_packed": run_vis_idle("vis_idle_packed", 1);
+        "vis_idle_gap": run_vis_idle("vis_idle_gap", 0);
         "vis_three": run_vis_three();
         "overlap_stream": run_overlap_stream();
         "line_close": run_line_close();
