@@ -312,7 +312,7 @@ Every valid and ready output is low from the fifth rising edge of ``clk`` at whi
 Performance
 -----------
 
-The block has ``NUM_LANES`` packer lanes (2, 3 or 4, fixed when it is built). With all four cores streaming, enabled slots that number no more than the lanes, L2 always ready and no visibility traffic, the block drains one beat a cycle, which is 16 captured bytes a cycle or a 64-byte vertex every four cycles, for every stride, offset, first dword and base, as long as the enabled slots together make no more than one line a cycle. With packed records that together take the whole vertex, from a line-aligned base, that is one 32-byte line every two cycles. The visibility stream uses the W beats that capture leaves, and every W beat when capture is idle. Beside visibility bursts, packed records that together take the whole vertex keep one line every two cycles, whether the bursts are of one beat or four. Records that leave gaps make more lines than beats, and beside visibility bursts that always wait they can fall below one beat a cycle. One slot at a stride of 18 to 28 dwords from a line-aligned base, taking the whole vertex, drains 1.77 to 2.00 cycles a line beside four-beat visibility bursts that always wait. At a stride of 22 dwords it needs 0.6875 of the W beats and drains a vertex in about 5.5 cycles instead of 4, one line every two cycles. A draw that enables more slots than there are lanes is drained at half that rate, one beat every two cycles, so with such records it writes one 32-byte line every four cycles. Capture-to-write latency, from the handshake of a draw's final data beat to the W handshake of that draw's last line, with every earlier chunk drained, the block otherwise idle and L2 ready, is at most 16 cycles for a draw that enables no more slots than there are lanes. A draw that enables more slots than lanes is drained at half rate, so the beats of its final chunk fall behind the link by one cycle each, and its latency is at most 17 cycles plus the number of beats of its final chunk ahead of the final beat.
+The block has ``NUM_LANES`` packer lanes (2, 3 or 4, fixed when it is built). With all four cores streaming, enabled slots that number no more than the lanes, L2 always ready and no visibility traffic, the block drains one beat a cycle, which is 16 captured bytes a cycle or a 64-byte vertex every four cycles, for every stride, offset, first dword and base, as long as the enabled slots together make no more than one line a cycle. With packed records that together take the whole vertex, from a line-aligned base, that is one 32-byte line every two cycles. The visibility stream uses the W beats that capture leaves, and every W beat when capture is idle. Beside visibility bursts, packed records that together take the whole vertex keep one line every two cycles, whether the bursts are of one beat or four. Records that leave gaps make more lines than beats, and beside visibility bursts that always wait they can fall below one beat a cycle, but not below one line every two cycles. One slot at a stride of 17 to 32 dwords, from a line-aligned base or from 12 or 28 bytes into a line, taking the whole vertex, drains 1.51 to 2.00 cycles a line beside four-beat visibility bursts that always wait. At a stride of 22 dwords it needs 0.6875 of the W beats, takes about two thirds of them and drains a vertex in about 4.14 cycles instead of 4. While a visibility burst waits with all its beats inside the block, W carries a beat in every cycle in which L2 is ready. A draw that enables more slots than there are lanes is drained at half that rate, one beat every two cycles, so with such records it writes one 32-byte line every four cycles. Capture-to-write latency, from the handshake of a draw's final data beat to the W handshake of that draw's last line, with every earlier chunk drained, the block otherwise idle and L2 ready, is at most 16 cycles for a draw that enables no more slots than there are lanes. A draw that enables more slots than lanes is drained at half rate, so the beats of its final chunk fall behind the link by one cycle each, and its latency is at most 17 cycles plus the number of beats of its final chunk ahead of the final beat.
 
 A draw raises the rebinding barrier when a ``BIND`` came since the previous draw, or when one of its enabled slots has a range that overlaps a different slot enabled by a draw since the last barrier. A ``QUERY``, a ``FENCE`` and a draw that raises the barrier each start at least 16 cycles after the previous one of them. In a stream of draws that are not paced, raise no barrier and whose data already waits in the rings, a draw of one vertex takes at most eight cycles, a draw of zero chunks adds at most eight cycles, and draws of two vertices or more lose no cycle to the start of the next draw. A paced draw of v vertices takes at most 8v + 1 cycles. A stream of one-vertex or two-vertex draws that each raise the barrier takes 16 cycles a draw. This includes draws with a ``BIND`` before each, and draws that alternate between two slots bound once over overlapping ranges, with no ``BIND`` between them.
 

@@ -526,8 +526,11 @@ module anafi_xfb #(
   wire [3:0] burst_valid;
   wire [139:0] burst_address;
   wire [7:0] burst_length;
+  wire [3:0] burst_grows;
   wire [3:0] burst_take;
   wire [7:0] burst_take_length;
+  wire [3:0] offer_held;
+  wire [3:0] vis_ahead;
   wire [3:0] beat_pop;
   wire [1023:0] beat_data;
   wire [127:0] beat_strobe;
@@ -549,8 +552,11 @@ module anafi_xfb #(
     .burst_valid(burst_valid[0]),
     .burst_address(burst_address[0+:35]),
     .burst_length(burst_length[0+:2]),
+    .burst_grows(burst_grows[0]),
     .burst_take(burst_take[0]),
     .burst_take_length(burst_take_length[0+:2]),
+    .offer_held(offer_held[0]),
+    .vis_ahead(vis_ahead[0]),
     .beat_pop(beat_pop[0]),
     .beat_data(beat_data[0+:256]),
     .beat_strobe(beat_strobe[0+:32]),
@@ -571,8 +577,11 @@ module anafi_xfb #(
     .burst_valid(burst_valid[1]),
     .burst_address(burst_address[35+:35]),
     .burst_length(burst_length[2+:2]),
+    .burst_grows(burst_grows[1]),
     .burst_take(burst_take[1]),
     .burst_take_length(burst_take_length[2+:2]),
+    .offer_held(offer_held[1]),
+    .vis_ahead(vis_ahead[1]),
     .beat_pop(beat_pop[1]),
     .beat_data(beat_data[256+:256]),
     .beat_strobe(beat_strobe[32+:32]),
@@ -593,8 +602,11 @@ module anafi_xfb #(
     .burst_valid(burst_valid[2]),
     .burst_address(burst_address[70+:35]),
     .burst_length(burst_length[4+:2]),
+    .burst_grows(burst_grows[2]),
     .burst_take(burst_take[2]),
     .burst_take_length(burst_take_length[4+:2]),
+    .offer_held(offer_held[2]),
+    .vis_ahead(vis_ahead[2]),
     .beat_pop(beat_pop[2]),
     .beat_data(beat_data[512+:256]),
     .beat_strobe(beat_strobe[64+:32]),
@@ -615,8 +627,11 @@ module anafi_xfb #(
     .burst_valid(burst_valid[3]),
     .burst_address(burst_address[105+:35]),
     .burst_length(burst_length[6+:2]),
+    .burst_grows(burst_grows[3]),
     .burst_take(burst_take[3]),
     .burst_take_length(burst_take_length[6+:2]),
+    .offer_held(offer_held[3]),
+    .vis_ahead(vis_ahead[3]),
     .beat_pop(beat_pop[3]),
     .beat_data(beat_data[768+:256]),
     .beat_strobe(beat_strobe[96+:32]),
@@ -635,13 +650,15 @@ module anafi_xfb #(
     .burst_valid(burst_valid),
     .burst_address(burst_address),
     .burst_length(burst_length),
+    .burst_grows(burst_grows),
     .burst_take(burst_take),
     .burst_take_length(burst_take_length),
+    .offer_held(offer_held),
+    .vis_ahead(vis_ahead),
     .beat_pop(beat_pop),
     .beat_data(beat_data),
     .beat_strobe(beat_strobe),
     .lines_queued(lines_queued),
-    .capture_hold(hold),
     .tag_valid(out_tag_valid[0]),
     .tag_kind(out_tag_kind[1:0]),
     .tag_id(out_tag_id[7:0]),

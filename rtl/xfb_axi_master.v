@@ -6,13 +6,15 @@ module xfb_axi_master (
   input [3:0] burst_valid,
   input [139:0] burst_address,
   input [7:0] burst_length,
+  input [3:0] burst_grows,
   output [3:0] burst_take,
   output [7:0] burst_take_length,
+  output [3:0] offer_held,
+  output [3:0] vis_ahead,
   output [3:0] beat_pop,
   input [1023:0] beat_data,
   input [127:0] beat_strobe,
   input [27:0] lines_queued,
-  input capture_hold,
 
   input tag_valid,
   input [1:0] tag_kind,
@@ -69,7 +71,6 @@ module xfb_axi_master (
   // a beat stays counted for its burst length plus one cycle and vis_wready is registered, so four beats need six
   localparam VIS_BEATS = 6;
   localparam STREAK = 8;
-  localparam DEFER_CYCLES = 2'd3;
   localparam SOURCE_VIS = 3'd4;
 
   genvar i;
@@ -345,7 +346,6 @@ module xfb_axi_master (
   wire candidate_load = !candidate_valid || grant_capture || (hazard && pick_valid);
 
   wire [3:0] eligible;
-  wire [3:0] linked;
   wire [7:0] clipped_length;
 
   generate
@@ -357,7 +357,7 @@ module xfb_axi_master (
 
       assign eligible[s] = burst_valid[s] && !(candidate_valid && candidate_slot == s) && (!barrier_active || remaining != 7'd0);
       assign clipped_length[2*s +: 2] = clip ? room : length;
-      assign linked[s] = length != 2'd0;
+      assign offer_held[s] = candidate_valid && candidate_slot == s;
     end
   endgenerate
 
@@ -369,15 +369,25 @@ module xfb_axi_master (
   wire [1:0] pick_offset = rotated_eligible[0] ? 2'd0 : (rotated_eligible[1] ? 2'd1 : (rotated_eligible[2] ? 2'd2 : 2'd3));
   wire [1:0] pick = round_robin + 2'd1 + pick_offset;
   assign pick_valid = eligible != 4'd0;
-  wire [34:0] pick_address = burst_address[35*pick +: 35];
   wire [1:0] pick_length = clipped_length[2*pick +: 2];
+
+  // a slot whose candidate is held shows the burst behind it, which loads
+  // at the grant when no other slot offers, so one slot can be granted in
+  // consecutive cycles. behind a barrier it loads one line, which its clip
+  // always leaves room for.
+  wire [6:0] held_remaining = barrier_remaining[7*candidate_slot +: 7];
+  wire follow_room = !barrier_active || held_remaining > {5'd0, candidate_length} + 7'd1;
+  wire follow = grant_capture && !pick_valid && burst_valid[candidate_slot] && follow_room;
+  wire [1:0] follow_length = barrier_active ? 2'd0 : burst_length[2*candidate_slot +: 2];
+  wire [1:0] load_slot = pick_valid ? pick : candidate_slot;
+  wire [34:0] load_address = burst_address[35*load_slot +: 35];
 
   always @(posedge clk) begin
     if (reset) begin
       candidate_valid <= 1'b0;
       round_robin <= 2'd3;
     end else if (candidate_load) begin
-      candidate_valid <= pick_valid;
+      candidate_valid <= pick_valid || follow;
       if (pick_valid)
         round_robin <= pick;
     end
@@ -387,20 +397,23 @@ module xfb_axi_master (
 
   xfb_clock_gate candidate_gate (
     .clk(clk),
-    .enable(candidate_load && pick_valid),
+    .enable(candidate_load && (pick_valid || follow)),
     .scan_en(scan_en),
     .gated_clk(candidate_clock)
   );
 
   always @(posedge candidate_clock) begin
-    candidate_slot <= pick;
-    candidate_address <= pick_address;
+    candidate_slot <= load_slot;
+    candidate_address <= load_address;
   end
 
   // a waiting candidate takes the lines that its slot links on meanwhile
-  wire [1:0] held_length = clipped_length[2*candidate_slot +: 2];
-  wire [1:0] length_next = candidate_load ? pick_length : held_length;
-  wire [6:0] line_next = candidate_load ? pick_address[6:0] : candidate_address[6:0];
+  wire [1:0] grown_length = candidate_length + {1'b0, burst_grows[candidate_slot] && candidate_length != 2'd3};
+  wire [1:0] held_room = held_remaining[1:0] - 2'd1;
+  wire held_clip = barrier_active && held_remaining < 7'd4 && held_room < grown_length;
+  wire [1:0] held_length = held_clip ? held_room : grown_length;
+  wire [1:0] length_next = follow ? follow_length : (candidate_load ? pick_length : held_length);
+  wire [6:0] line_next = candidate_load ? load_address[6:0] : candidate_address[6:0];
 
   always @(posedge clk) begin
     candidate_length <= length_next;
@@ -445,27 +458,11 @@ module xfb_axi_master (
   assign grant_capture = candidate_valid && !hazard && issue_room && capture_room && (!vis_waiting || streak_after <= STREAK);
 
   // a burst loading into the empty candidate register is granted in the next
-  // cycle, and a waiting visibility burst lets it go first while the W queue
-  // has a beat for that cycle or the burst links more than one line. for a
-  // single line with one beat or none queued the visibility burst goes,
-  // because W would idle otherwise.
+  // cycle, and a waiting visibility burst lets it go first only while the W
+  // queue has a beat for that cycle, so W never idles for it
   wire capture_loading = !candidate_valid && pick_valid && streak < STREAK;
-  wire capture_backlog = (eligible & linked) != 4'd0;
   wire w_covered = job_valid[0] && (beat_count != job_length[0] || w_queue_full);
-  // while a staging hold is high, a slot's lines wait in its macro and reach
-  // the head queue about one in two cycles. a waiting visibility burst lets
-  // them go first for up to three cycles, within the eight-beat rule.
-  reg [1:0] vis_deferred;
-  wire defer_vis = capture_hold && streak < STREAK && vis_deferred != DEFER_CYCLES;
-  wire vis_ready = vis_waiting && issue_room && !grant_capture && !(capture_loading && (w_covered || capture_backlog));
-  assign grant_vis = vis_ready && !defer_vis;
-
-  always @(posedge clk) begin
-    if (reset || grant_vis)
-      vis_deferred <= 2'd0;
-    else if (vis_ready)
-      vis_deferred <= vis_deferred + 2'd1;
-  end
+  assign grant_vis = vis_waiting && issue_room && !grant_capture && !(capture_loading && w_covered);
 
   wire issue = grant_capture || grant_vis;
 
@@ -605,6 +602,16 @@ module xfb_axi_master (
   // write data channel
   wire [2:0] source = job_source[0];
   wire from_vis = source == SOURCE_VIS;
+
+  // a visibility job is queued and no other slot has lines waiting
+  wire vis_queued = (job_valid[0] && job_source[0] == SOURCE_VIS) || (job_valid[1] && job_source[1] == SOURCE_VIS);
+
+  generate
+    for (s = 0; s < 4; s = s + 1) begin : slot_alone
+      wire [27:0] others = lines_queued & ~({21'd0, 7'h7f} << (7*s));
+      assign vis_ahead[s] = vis_queued && others == 28'd0;
+    end
+  endgenerate
 
   // the beat is picked by and-or terms on one-hot selects, which map to fewer cells than a
   // multiplexer on a binary pointer. a slot shows its head line only while it is popped, so the

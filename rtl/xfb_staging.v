@@ -19,8 +19,11 @@ module xfb_staging #(
   output burst_valid,
   output [34:0] burst_address,
   output [1:0] burst_length,
+  output burst_grows,
   input burst_take,
   input [1:0] burst_take_length,
+  input offer_held,
+  input vis_ahead,
   input beat_pop,
   output [255:0] beat_data,
   output [31:0] beat_strobe,
@@ -47,6 +50,7 @@ module xfb_staging #(
   // the previous address is not reset, since the first line after reset
   // always goes to the empty head queue, where its link is never looked at.
   reg [34:0] previous_address;
+  reg previous_side;
   wire [7:0] in_dword_strobe;
 
   generate
@@ -69,6 +73,7 @@ module xfb_staging #(
 
   always @(posedge previous_clock) begin
     previous_address <= in_address;
+    previous_side <= in_partial || !in_sequential;
   end
 
   // occupancy
@@ -312,21 +317,45 @@ module xfb_staging #(
   wire [HEAD_DEPTH-1:0] offer_third = {offer_second[HEAD_DEPTH-2:0], offer_second[HEAD_DEPTH-1]};
   wire [HEAD_DEPTH-1:0] offer_fourth = {offer_third[HEAD_DEPTH-2:0], offer_third[HEAD_DEPTH-1]};
 
+  // while the master holds this slot's burst as its candidate, the burst
+  // behind it is shown instead, counted from the length the candidate holds
+  wire [2:0] held_lines = {1'b0, burst_take_length} + 3'd1;
+  reg [HEAD_DEPTH-1:0] behind_select;
+
+  always @(*) begin
+    case (burst_take_length)
+      2'd0: behind_select = offer_second;
+      2'd1: behind_select = offer_third;
+      2'd2: behind_select = offer_fourth;
+      default: behind_select = offer_select;
+    endcase
+  end
+
+  wire [HEAD_DEPTH-1:0] show_select = offer_held ? behind_select : offer_select;
+  wire [2:0] show_count = offer_held ? (offer_count > held_lines ? offer_count - held_lines : 3'd0) : offer_count;
+
   always @(*) begin
     offer_address = 35'd0;
     for (k = 0; k < HEAD_DEPTH; k = k + 1)
-      offer_address = offer_address | (head_address[35*k +: 35] & {35{offer_select[k]}});
+      offer_address = offer_address | (head_address[35*k +: 35] & {35{show_select[k]}});
   end
 
-  wire offer_empty = offer_count == 3'd0;
-  wire bypass = to_head && offer_empty;
-  wire run_one = offer_count > 3'd1 && (head_link & offer_second) != 4'd0;
-  wire run_two = run_one && offer_count > 3'd2 && (head_link & offer_third) != 4'd0;
-  wire run_three = run_two && offer_count > 3'd3 && (head_link & offer_fourth) != 4'd0;
+  wire offer_empty = show_count == 3'd0;
+  wire bypass = to_head && offer_empty && (!offer_held || offer_count == held_lines);
+  wire [HEAD_DEPTH-1:0] show_second = {show_select[HEAD_DEPTH-2:0], show_select[HEAD_DEPTH-1]};
+  wire [HEAD_DEPTH-1:0] show_third = {show_second[HEAD_DEPTH-2:0], show_second[HEAD_DEPTH-1]};
+  wire [HEAD_DEPTH-1:0] show_fourth = {show_third[HEAD_DEPTH-2:0], show_third[HEAD_DEPTH-1]};
+  wire run_one = show_count > 3'd1 && (head_link & show_second) != 4'd0;
+  wire run_two = run_one && show_count > 3'd2 && (head_link & show_third) != 4'd0;
+  wire run_three = run_two && show_count > 3'd3 && (head_link & show_fourth) != 4'd0;
 
   assign burst_valid = !offer_empty || bypass;
   assign burst_address = offer_empty ? in_address : offer_address;
   assign burst_length = run_three ? 2'd3 : (run_two ? 2'd2 : (run_one ? 2'd1 : 2'd0));
+
+  // a held burst takes one more line when the line behind it links on,
+  // since lines enter F one a cycle
+  assign burst_grows = offer_held && !offer_empty && (head_link & show_select) != 4'd0;
   assign beat_data = front_data;
 
   generate
@@ -370,11 +399,18 @@ module xfb_staging #(
   assign lines_queued = untaken_arrived;
 
   // throttle
+  // the hold also rises when F fills with lines that would open side entries
+  // while a visibility burst is granted ahead of them and no other slot has
+  // lines. the stitcher then pauses before the first line spills, and most of
+  // the lines still in flight find room in F as it drains, rather than in the
+  // macro, whose port refills F only between arriving lines.
+  wire head_full = head_count_next == HEAD_DEPTH && previous_side && vis_ahead;
+
   always @(posedge clk) begin
     if (reset)
       hold <= 1'b0;
     else
-      hold <= macro_count_next > MACRO_DEPTH - MARGIN || side_count_next > SIDE_HOLD;
+      hold <= macro_count_next > MACRO_DEPTH - MARGIN || side_count_next > SIDE_HOLD || head_full;
   end
 
 endmodule
