@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later from the plan alone. After the re-spin of the staging units and the lanes, the changed specification was reviewed once more by a reviewer who had only the requirements and the specification (rows T3 to T8), and again after the change to the AXI and ingress port registers and the specification of the primitive-drop change (rows T9 to T13). The later changes to the W arbitration, the visibility data buffer, the staging burst offer, the side table, the overlap barrier, the shared crossbar copy and the ORed read data were reviewed in the same way (rows T14 to T24). Rows T1 and T2 came from the stitcher model and the lanes' own checks during the re-spin. A row whose fix reads open is not yet fixed. Its covering run is in the sign-off bench and fails, and the miss stands in ``signoff/pending``. Each finding below was worked through as a concrete case. The covering test is a run of the top-level testbench (``+test=NAME``), a Murphi model (``make model``) or a flow run recorded in ``runs/``.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later from the plan alone. After the re-spin of the staging units and the lanes, the changed specification was reviewed once more by a reviewer who had only the requirements and the specification (rows T3 to T8), and again after the change to the AXI and ingress port registers and the specification of the primitive-drop change (rows T9 to T13). The later changes to the W arbitration, the visibility data buffer, the staging burst offer, the side table, the overlap barrier, the shared crossbar copy and the ORed read data were reviewed in the same way (rows T14 to T24). Rows T25 and T26 came from bench runs of one slot beside visibility bursts that always wait, and the change that fixed them (the follow-on candidate, the staging hold at a full F and the visibility hold rule) was reviewed in the same way (rows T27 to T29). Rows T1 and T2 came from the stitcher model and the lanes' own checks during the re-spin. A row whose fix reads open is not yet fixed. Its covering run is in the sign-off bench and fails, and the miss stands in ``signoff/pending``. Each finding below was worked through as a concrete case. The covering test is a run of the top-level testbench (``+test=NAME``), a Murphi model (``make model``) or a flow run recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R4
      - Alternating capture and visibility bursts give capture at most half the W beats, about 2.07 cycles a line against 2.0, and waiting for full bursts pushes latency to about 25 cycles.
      - high
-     - Capture takes W whenever a line is ready, and a waiting visibility burst goes after at most eight consecutive capture beats. It is held back for one cycle only for a capture burst that loads into an empty candidate register while W has a beat for the next cycle or more than one line is offered. A waiting candidate takes the lines that its slot links on meanwhile, staging offers a slot's next burst while the last one is sent, and visibility bursts go back to back from a data buffer of six beats. The runs pass: 2.000 cycles a line in the workload and beside one-beat or four-beat visibility bursts, with a visibility share of 0.500, 1.000 cycle a beat for visibility bursts alone, 3.995 to 4.002 cycles a vertex at strides of 18 to 28 dwords, and a latency of 13 cycles (15 at four lanes).
+     - Capture takes W whenever a line is ready, and a waiting visibility burst goes after at most eight consecutive capture beats. It is held back for one cycle only for a capture burst that loads into an empty candidate register while W has a beat for the next cycle. A waiting candidate takes the lines that its slot links on meanwhile, staging offers a slot's next burst while the last one is sent, the same slot's next burst loads at the grant, and visibility bursts go back to back from a data buffer of six beats. The runs pass: 2.000 cycles a line in the workload and beside one-beat or four-beat visibility bursts, with a visibility share of 0.500, 1.000 cycle a beat for visibility bursts alone, 3.995 to 4.002 cycles a vertex at strides of 18 to 28 dwords, and a latency of 13 cycles (15 at four lanes).
      - ``workload`` (``line_cycles``), ``latency`` (``latency_cycles``, one and four buffers), ``vis_four``, ``vis_one``, ``vis_alone``, ``gap_strides``
    * - R5
      - A core drained while its chunk arrives needs a write and a read per beat on one port, 3.0 cycles a line, and its last beat is read too late for the latency budget.
@@ -170,8 +170,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - T15
      - The performance figures left out visibility traffic, window hazards and later W stalls. One slot at a stride of 22 dwords beside four-beat visibility bursts that always wait needs 0.6875 of the W beats, and the eight-beat rule leaves it 8 of 12, so it cannot drain a beat a cycle. The stall-recovery rates also fail beside visibility bursts, a second stall or a hazard.
      - medium
-     - The interface document (Performance) now gives each figure with its conditions: the drain rate with no visibility traffic, one line every two cycles beside visibility bursts for packed records only, the stride-22 case at 5.5 cycles a vertex, and the stall-recovery rates with ``axi_wready`` high after the stall, no waiting visibility burst and no hazard.
-     - ``vis_four``, ``vis_one`` (packed records beside visibility bursts), ``stall_rate`` (recovery without visibility traffic), ``vis_gap`` (stride 22 beside four-beat bursts that always wait: 5.497 cycles a vertex at every lane count, against 5.5), ``vis_stall`` (a W stall of 1,000 cycles beside four-beat bursts that always wait: 1.997 cycles a line before it, queued lines leave at 1.85 cycles a line, the cores are taken again 10 cycles after the release and the stream runs at 1.999, at every lane count). The documents give no recovery figure beside waiting visibility bursts, so ``vis_stall`` judges only the rate before the stall, the beats ahead of each visibility burst (at most 8) and the data.
+     - The interface document (Performance) now gives each figure with its conditions: the drain rate with no visibility traffic, one line every two cycles beside visibility bursts for packed records only, the stride-22 case beside four-beat bursts that always wait (now about 4.14 cycles a vertex), and the stall-recovery rates with ``axi_wready`` high after the stall, no waiting visibility burst and no hazard.
+     - ``vis_four``, ``vis_one`` (packed records beside visibility bursts), ``stall_rate`` (recovery without visibility traffic), ``vis_gap`` (stride 22 beside four-beat bursts that always wait: 4.143 cycles a vertex at every lane count, against 5.5), ``vis_stall`` (a W stall of 1,000 cycles beside four-beat bursts that always wait: 1.997 cycles a line before it, queued lines leave at 2.00 cycles a line while the slot goes on streaming, the cores are taken again 11 cycles after the release and the stream runs at 1.998, at every lane count). The documents give no recovery figure beside waiting visibility bursts, so ``vis_stall`` judges only the rate before the stall, the beats ahead of each visibility burst (at most 8) and the data.
    * - T16
      - With three-line capture bursts beside four-beat visibility bursts that always wait, capture gets 6 of every 10 W beats, not the stated eight of every twelve.
      - low
@@ -220,5 +220,25 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - T25
      - One slot at a line-aligned base takes the whole vertex at a stride of 22 or 28 dwords beside four-beat visibility bursts that always wait. While a burst holds W the slot's four-line head queue fills, its partial lines spill into the staging macro, and the first side-table entry raises the staging hold, which stops the stitcher for about seven cycles each way. The slot got 2.090 cycles a capture line at stride 22 and 2.228 at stride 28, below one line every two cycles.
      - high
-     - While a staging hold is high, the visibility grant is held back for up to three cycles within the eight-beat rule, so lines refilled from the macro reach W first (specification, Staging and the AXI master). The slot keeps one line every two cycles, but not the share that the eight-beat rule allows (4.125 cycles a vertex at stride 22), because the head queue holds four lines and the frozen outline has no room for more.
-     - ``vis_gap_strides``: 1.774, 1.846, 1.999 and 1.866 cycles a capture line at strides 18, 20, 22 and 28 at every lane count, and 1.997 to 2.004 at stride 22 with chunks of 23 to 31 vertices. ``vis_gap``: 5.497 cycles a vertex at stride 22. ``vis_gap_slots``: two slots that each take half the vertex give 1.519 to 1.776 cycles a capture line at strides 9 to 14.
+     - Staging also raises its hold when F fills with lines that would need side-table entries while a visibility job is queued and no other slot has lines, so the stitcher pauses before the first line spills into the macro. The candidate register loads the same slot's next burst at the grant, so a slot can be granted in consecutive cycles and lines that do not link leave at up to one a cycle (specification, Staging and the AXI master). A visibility hold-back of three cycles, which an earlier fix had added, is removed.
+     - ``vis_gap_matrix_low`` and ``vis_gap_matrix_high``: one slot at strides of 17 to 32 dwords from a line-aligned base and from 12 and 28 bytes into a line, 1.509 to 2.000 cycles a capture line at every lane count (2.000 only where the layout makes one line every two cycles). ``vis_gap_strides``: 1.776, 1.599, 1.507 and 1.599 at strides 18, 20, 22 and 28, and 1.506 to 1.512 at stride 22 with chunks of 23 to 31 vertices. ``vis_gap``: 4.143 cycles a vertex at stride 22, against the 4.125 that the eight-beat rule allows. ``vis_gap_slots``: two slots that each take half the vertex give 1.525 to 1.776 cycles a capture line at strides 9 to 14.
+   * - T26
+     - One slot at a stride of 18 to 31 dwords beside visibility bursts that always wait. The visibility burst was held back while a multi-line capture burst loaded into the empty candidate register, or for up to three cycles while a staging hold was high, even when no granted burst had a beat for W, so W idled beside a visibility burst that had all its beats inside: up to 0.187 of the W cycles with one-beat bursts at stride 22 and 0.137 with four-beat bursts at stride 31.
+     - high
+     - The visibility burst now waits only while the bursts already granted have a beat for W in the next cycle and a capture burst is loading. Otherwise it is granted, so W never idles beside it.
+     - ``vis_idle_gap``: no idle W cycle with L2 ready beside one slot at strides 18, 20, 22, 23, 30 and 31 with bursts of one and four beats, at every lane count. ``vis_idle_packed``: none beside packed records.
+   * - T27
+     - The specification said that behind the rebinding barrier the burst behind a granted candidate loads as one line, for which the slot's count always has room. When the candidate holds the slot's last lines ahead of the barrier, the line behind it was staged after the barrier, and loading it would send it ahead of an earlier draw's line at the same address.
+     - high
+     - The text was wrong, not the design. Behind the barrier the burst loads only when the slot's count of lines ahead of the barrier is larger than the number of lines granted, and then as one line (specification, Staging and the AXI master).
+     - ``barrier_clip``, ``rebind``, ``overlap_stream``, ``mixed``: no line of a later draw goes ahead of an earlier draw's line. A probe in a scratch copy of the bench counted 5 loads and 2 refusals behind the barrier in ``barrier_clip``, 355 and 13 in the ``rebind`` line and 4 and 7 in ``mixed``.
+   * - T28
+     - Slot 0's burst overlaps a visibility burst that waits for its L2 response, and slot 1 offers one-line bursts. At each grant of slot 1, slot 0 offers too, so round robin loads slot 0, which is blocked, and slot 1 displaces it in the next cycle. Slot 1 gets one line every two cycles and W idles in between for the whole round trip.
+     - medium
+     - None. The interface document (Performance) states its rates only while no queued line overlaps a visibility burst in the hazard window, the block keeps making progress, and a slot got at most one grant in two cycles in this case before the follow-on candidate as well. A blocked flag per slot would cost four flops and a change to the pick.
+     - ``displaced`` (slot 1 drains while slot 0 waits for the response); no run measures a rate beside a blocked slot.
+   * - T29
+     - Two sentences of the specification did not match the design. The hold at a full F left out the condition that no other slot has lines, and it claimed that the stitcher pauses before the first line spills, while the beats already issued still bring about three lines into the macro. The visibility hold rule said that the granted bursts have a beat for W in the next cycle, which can be read as a beat shown on W, under which reading W would idle.
+     - low
+     - Both sentences are corrected: the hold names all four conditions and says that fewer lines spill, and the rule reads a beat to push into the W queue in the next cycle.
+     - ``vis_gap_matrix_low``, ``vis_gap_matrix_high``, ``vis_idle_gap``, ``vis_idle_packed``

@@ -271,7 +271,7 @@ Lines of one binding never overlap, so the order between slots matters only wher
 
 Staging raises its registered hold when, after the current cycle's arrivals, refills and releases, the macro will have fewer than eight free rows or the side table will hold any entry. The stitcher stops issuing beats while any hold is high. Eight is the margin. Seven beats can still reach staging after the last cycle with hold low: the beat issued in that cycle and one in each of the six registers from the issue register to the lane's line register, which is the staging input (cycles 3 to 8 in the latency table). The stitcher model's counterexample (Anafi-XFB protocol models) shows all seven. Their 112 bytes close at most six lines of one slot, four full lines and one partial line at each of at most two vertex ends, and a lane with two contexts can hold two more lines in its spill entries. A cycle with hold low therefore starts with at most 56 lines in the macro and an empty side table, and the eight lines that can still arrive fit in both. A stage added between the stitcher and the staging input needs a larger margin.
 
-Staging also raises the hold when F will be full, the last line to arrive was partial or did not follow the line before it, and a visibility burst holds an entry of the AXI master's job queue. A visibility burst then keeps the slot's lines off W for four cycles, and the lines that arrive meanwhile would spill into the macro and open side-table entries. With the hold raised at a full F the stitcher pauses before the first line spills, and most of the lines still in flight find room in F as it drains. This condition only adds cycles with hold high, so the margin above still holds. Full lines that follow each other do not raise it, so the lines of packed records queue in the macro without stopping the stitcher while a slot waits behind the hazard window or a W stall.
+Staging also raises the hold when F will be full, the last line to arrive was partial or did not follow the line before it, a visibility burst holds an entry of the AXI master's job queue, and no other slot has lines that are not yet taken. A visibility burst then keeps the slot's lines off W for four cycles, and the lines that arrive meanwhile spill into the macro and open side-table entries. With the hold raised at a full F the stitcher pauses about as soon as the first line spills, so fewer lines spill and most of the lines still in flight find room in F as it drains. This condition only adds cycles with hold high, so the margin above still holds. Full lines that follow each other do not raise it, so the lines of packed records queue in the macro without stopping the stitcher while a slot waits behind the hazard window or a W stall.
 
 The hold on the first side-table entry is needed because the macro has a single port. While the macro holds lines, every arriving line must pass through it as well, and a refill read gets only a cycle without an arriving line, so at a line every two cycles or faster the macro cannot empty unless the stitcher pauses. A line with an entry (partial, or not following the line before it) holds the stitcher until it has been refilled, and that is the pause. With one slot streaming after a W stall, a hold from the first entry gives 1.995 cycles a line, a hold from the second 1.994 with one entry more, a hold from the third 2.066 and one from the ninth 2.070. The side table has the hold threshold plus the margin, because every line that can still arrive after the last cycle with hold low may need an entry:
 
@@ -297,7 +297,7 @@ After L2 has held W, a slot that goes on streaming receives a line every two cyc
 
 Visibility bursts use AXI ID 1. A visibility burst enters the 16-entry hazard window when it is accepted on ``vis_aw`` and leaves it at its L2 write response. Its beats wait in the visibility data buffer, and it is granted only when all its beats are inside the block and not reserved by a visibility burst granted before it, so visibility bursts go back to back. Write responses go to a queue for each source, so a stalled ``vis_bready`` never stops ``axi_bready``.
 
-The capture candidate register holds the burst of one slot, picked round robin among the slots that offer one. A candidate that waits takes the lines that its slot links on in the meantime, within the barrier's clip and the 4 KB page. While its burst is held in the register, a slot offers the burst behind it, counted from the length that the candidate holds. When the candidate is granted and no other slot offers a burst, that burst loads into the register at the same edge, so one slot can be granted in consecutive cycles and gets up to a line a cycle even when its lines do not link. While the rebinding barrier is active it loads as one line, for which the slot's count after the grant always has room. A held candidate grows by at most one line a cycle, because lines enter F one a cycle. A candidate whose range overlaps a valid window entry is not granted, and it stays in the register unless another slot offers a burst to take its place. A displaced candidate was never taken, so its lines stay in F untaken and its slot offers them again from the same first line. The slot then waits for its turn in the round robin like any other. It never holds back the visibility grant, so the visibility burst ahead of it always proceeds.
+The capture candidate register holds the burst of one slot, picked round robin among the slots that offer one. A candidate that waits takes the lines that its slot links on in the meantime, within the barrier's clip and the 4 KB page. While its burst is held in the register, a slot offers the burst behind it, counted from the length that the candidate holds. When the candidate is granted and no other slot offers a burst, that burst loads into the register at the same edge, so one slot can be granted in consecutive cycles and gets up to a line a cycle even when its lines do not link. While the rebinding barrier is active it loads only when the slot's count of lines ahead of the barrier is larger than the number of lines granted, and then as one line, so it never holds a line staged after the barrier. A held candidate grows by at most one line a cycle, because lines enter F one a cycle. A candidate whose range overlaps a valid window entry is not granted, and it stays in the register unless another slot offers a burst to take its place. A displaced candidate was never taken, so its lines stay in F untaken and its slot offers them again from the same first line. The slot then waits for its turn in the round robin like any other. It never holds back the visibility grant, so the visibility burst ahead of it always proceeds.
 
 Capture takes W whenever a line is ready, within the eight-beat rule. A visibility burst is eligible from the first cycle in which it is the oldest burst not yet granted and all its beats are inside the block. While a visibility burst is eligible, a capture burst is granted only when the run of capture beats granted since the last visibility grant stays at eight or fewer with it. Capture bursts granted before then are not held back.
 
@@ -309,7 +309,7 @@ therefore go on W from the start of the wait to the visibility burst's first bea
 
 - the candidate register is empty and a capture burst is loading into it, which can be granted in the next cycle
 - fewer than eight capture beats have been sent since the last visibility grant
-- the bursts already granted still have a beat for W in the next cycle
+- the bursts already granted still have a beat to push into the W queue in the next cycle
 
 When nothing else is ready for W the visibility burst goes, so W never idles while a visibility burst is eligible.
 
@@ -332,7 +332,7 @@ On the W channel capture uses one beat for each line that it writes, one beat in
 
 Beside visibility bursts that always wait, the eight-beat rule gives capture as many whole bursts as fit in eight beats between two visibility bursts. That is eight beats with bursts of one, two or four lines, and six with bursts of three lines, so beside four-beat visibility bursts capture has 8 of every 12 W beats in the first case and 6 of every 10 in the second. Mixed burst lengths can end a run at five beats (one line, then four, and the next burst of four waits). The simulation of the AXI master alone gives a capture share of 0.667 with four-line bursts and 0.600 with three-line bursts.
 
-One slot whose records leave gaps makes more than a line every two cycles and comes close to that share. While a visibility burst holds W, the slot's lines wait in its head queue, and the staging hold at a full F (Staging and the AXI master) pauses the stitcher before they spill into the macro. The candidate register takes the slot's next burst in the cycle of each grant, so lines that do not link leave at up to one a cycle. The testbench's ``vis_gap_matrix_low`` and ``vis_gap_matrix_high`` runs take one slot at every stride from 17 to 32 dwords, from a line-aligned base and from 12 and 28 bytes into a line, with the whole vertex taken, one draw of 900 vertices in chunks of 1 to 32 and four-beat visibility bursts that always wait. They give these rates in cycles a capture line, the same at every lane count:
+One slot whose records leave gaps makes more than a line every two cycles and comes close to that share. While a visibility burst holds W, the slot's lines wait in its head queue, and the staging hold at a full F (Staging and the AXI master) pauses the stitcher before they spill into the macro. The candidate register takes the slot's next burst in the cycle of each grant, so lines that do not link leave at up to one a cycle. The testbench's ``vis_gap_matrix_low`` and ``vis_gap_matrix_high`` runs take one slot at every stride from 17 to 32 dwords, from a line-aligned base and from 12 and 28 bytes into a line, with the whole vertex taken, one draw of 900 vertices in chunks of 1 to 32 and four-beat visibility bursts that always wait. They give these rates in cycles a capture line, the same at every lane count. Each layout runs again beside one-beat visibility bursts, and strides of 18, 22, 26 and 30 dwords beside two-beat and three-beat bursts, and none of these runs is slower than one line every two cycles (worst 2.000 with one-beat bursts at strides 24 and 32 from a line-aligned base, 1.779 with two-beat and 1.778 with three-beat bursts).
 
 .. list-table::
    :header-rows: 1
@@ -406,9 +406,9 @@ One slot whose records leave gaps makes more than a line every two cycles and co
      - 1.726
      - 1.728
 
-Strides of 24 and 32 dwords from a line-aligned base make one line every two cycles at one beat a cycle and keep that rate. The runs judge each layout against 2.0 cycles a line plus 7 cycles over the lines measured, because the window opens and closes on capture handshakes and a capture run between two visibility bursts is at most eight lines. At a stride of 22 dwords from a line-aligned base the slot takes 0.663 of the W beats, 4.143 cycles a vertex for a longer draw against the 4.125 that the eight-beat rule allows (``vis_gap``). The ``vis_gap_strides`` run repeats strides 18, 20, 22 and 28 with chunks of 32 vertices (1.776, 1.599, 1.507 and 1.599 cycles a capture line) and stride 22 with chunks of 31, 29, 27 and 23 (1.506 to 1.512). Two slots that each take half the vertex at strides of 9, 10, 11 and 14 dwords give 1.776, 1.599, 1.544 and 1.525 cycles a capture line together (``vis_gap_slots``). With bursts of one to three beats every one of these layouts keeps one line every two cycles as well.
+Strides of 24 and 32 dwords from a line-aligned base make one line every two cycles at one beat a cycle and keep that rate. The runs judge each layout against 2.0 cycles a line plus 7 cycles over the lines measured, because the window opens and closes on capture handshakes and a capture run between two visibility bursts is at most eight lines. At a stride of 22 dwords from a line-aligned base the slot takes 0.663 of the W beats, 4.143 cycles a vertex for a longer draw against the 4.125 that the eight-beat rule allows (``vis_gap``). The ``vis_gap_strides`` run repeats strides 18, 20, 22 and 28 with chunks of 32 vertices (1.776, 1.599, 1.507 and 1.599 cycles a capture line) and stride 22 with chunks of 31, 29, 27 and 23 (1.506 to 1.512). Two slots that each take half the vertex at strides of 9, 10, 11 and 14 dwords give 1.776, 1.599, 1.544 and 1.525 cycles a capture line together (``vis_gap_slots``).
 
-While a visibility burst waits with all its beats inside the block, W carries a beat in every cycle in which L2 is ready. The ``vis_idle_gap`` run checks this beside one slot at strides of 18, 20, 22, 23, 30 and 31 dwords, and ``vis_idle_packed`` beside packed records, each with visibility bursts of one beat and of four, and neither finds an idle cycle.
+While a visibility burst waits with all its beats inside the block, W carries a beat in every cycle in which L2 is ready. The ``vis_idle_gap`` run checks this beside one slot at strides of 18, 20, 22, 23, 30 and 31 dwords, and ``vis_idle_packed`` beside packed records, each with visibility bursts of one beat and of four, and neither finds an idle cycle. ``vis_idle_gap`` also judges the capture rate of its layouts (worst 1.778 cycles a line).
 
 Latency
 -------
@@ -497,7 +497,7 @@ The die is a rectangle taller than wide, with a height-to-width ratio from 1.0 t
 
 The shader-core links cross the first chunk-buffer column on M6, the only horizontal signal layer above the macros' obstructions. Gaps between macros that are too short for tapped rows are placement blockages.
 
-Utilization is the scan-inserted synthesized cell area over the core area left after the macros, their halos and the blocked gaps. The outline is set for 56%: the core area is the macro area, the halos and the blocked gaps plus the cell area divided by 0.56. The macros take 13,247 um2 (eight of 16.72 by 42.0 um, four of 8.36 by 42.0 um and four of 33.25 by 46.8 um). Each has a 2 um halo, clipped at the core edge, which takes 2,666 um2 with the gaps of 0.81 um (three rows) left between the staging macros, and the floorplan leaves no other gap too short for tapped rows. The frozen netlist (``NUM_LANES`` 2) had 12,122 um2 of cells after the scan swap. The outline does not grow with later changes, and the current netlist has 12,115 um2 of cells after the scan swap, 55.7% of the same area.
+Utilization is the scan-inserted synthesized cell area over the core area left after the macros, their halos and the blocked gaps. The outline is set for 56%: the core area is the macro area, the halos and the blocked gaps plus the cell area divided by 0.56. The macros take 13,247 um2 (eight of 16.72 by 42.0 um, four of 8.36 by 42.0 um and four of 33.25 by 46.8 um). Each has a 2 um halo, clipped at the core edge, which takes 2,666 um2 with the gaps of 0.81 um (three rows) left between the staging macros, and the floorplan leaves no other gap too short for tapped rows. The frozen netlist (``NUM_LANES`` 2) had 12,122 um2 of cells after the scan swap. The outline does not grow with later changes, and the netlist of the current RTL has 12,104 um2 of cells after the scan swap, 55.68% of the same area.
 
 .. list-table::
    :header-rows: 1

@@ -288,3 +288,26 @@ The stage ran on run E5's final database with the stage of 99fe90f at ten thread
 The swaps' check then stopped the stage: it refuses a swap set that leaves a hold miss deeper than before, and hold read -5.87 ps before and -5.88 ps after 26 swaps. Such a miss is left to the hold repair that follows, so the check now stops only on a loss of 0.5 ps or more (d00f2da). With that, the 26 swaps took setup to +5.1 ps, and the repair found 167 pins over 288 ps or their capacitance limit. It added 29 slew buffers and 6 hold buffers, took hold to +5.0 ps in both modes and routed 68 nets. The router's first session stopped with ``DRT-1231`` on ``u_staging3.head_entry[3].address[23]$_DFF_P_/SE``, one of the two pins of the closed design's list, which the stage had not passed to this step. The second session, with 69 nets, stopped on ``u_slot_counters.slots[1].generated_count[7]$_SDFF_PP0_/SE``. Each session took about half an hour at 34 GB. The third session was ended with the machine, and its result is not known.
 
 The step now routes the nets of the closed design's list and of a list of the ECO level's own (``flow/eco_layout_stuck_pins.txt``, both pins above) from its first session (595a670). The ECO level has not been signed off on run E5, and the build folder of this run was lost with the machine, so the stage runs again on the closed design's rebuilt database.
+
+ECO stage on run J's database
+-----------------------------
+
+The stage ran on the final database of run J (``make signoff-eco THREADS=8`` in run J's clone, the flow of 650bdd2, RTL of 650d949 with the patch of ``eco/``), with the V1 blockages at the clock gates' pin cuts in its whole-design route and the electrical and hold repair after its swaps. From the stage's log::
+
+    2.2 min  repaired, slow: setup WNS 9.6 ps, TNS 0.0 ps; hold WNS -17.1 ps, TNS -25.5 ps
+    2.2 min  cells: 1672 added, 90 removed, 18 resized (5 of them moved), 0 moved, 70 spares taken and not resized; 2.11% of the 84485 instances of the closed design without fillers, 2.19% with the spares
+    2.3 min  8454 V1 blockages at the clock gates' pin cuts while routing
+   62.9 min  detailed route: 0 violations
+   64.3 min  eco, extracted, slow: setup WNS -45.7 ps, TNS -263.7 ps; hold WNS -14.3 ps, TNS -23.8 ps
+
+Seven added registers of ``lanes[0].shadow_gate`` and ``u_query.drop_gate`` found no leaf driver of their clock with fewer than 32 loads and took the nearest. Threshold swaps chose 78 cells and took setup to +6.2 ps. The electrical and hold repair found 155 pins over the slew limit less 10% or over their capacitance limit, added 31 buffers and 6 hold buffers and routed 75 nets. Its first router session stopped on ``DRT-1231`` at ``u_staging2.head_entry[3].data[34]/SE``, and the second, with that pin's net added, ended with 0 violations. Extracted after it: setup +5.8 ps at SS, hold +5.0 ps at FF in both modes, and 81 pins still over their limits.
+
+Sign-off (``signoff run signoff/anafi_xfb_eco.toml --record``) ended SIGNOFF FAIL with 19 checks passed:
+
+- Failed only on their pending rows, which had no miss left under them and were removed: slack (every item met, setup +5.8 ps at SS and hold +5.0 ps at FF) and drc (no marker in the deck's windows).
+- Failed: ``clocks``, register clock slew 109.9 ps at TT on 40 of 20,415 clock pins, worst ``lanes[0].u_lane.contexts[1].preload_fit[2]/CLK``, a register that the ECO adds.
+- Open, as listed: slew over 320 ps at SS on 81 pins, worst ``u_query.dropped_low[7]/SE`` 390.5 ps. 80 of them are scan-enable pins, of added registers and of staging head-entry registers.
+- Open from ``latency_lines`` as at the closed level: bench, coverage, mutants, gate simulation and the latency goal. The goal of under 3% of instances changed passes at 2.29%.
+- Passed among the others: equivalence, frozen, LVS, routing, IR drop (VDD 1.94%, VSS 1.49%), power (122.1 mW), parasitics, corners, constraints and SDC.
+
+Hold and DRC are met on this level for the first time. The register clock slew and the scan-enable slew of the added registers are the ECO stage's next faults. This database carries the former RTL, so the stage runs again on the database of the current RTL.

@@ -3505,56 +3505,84 @@ module anafi_xfb_tb #(
 
   // Every stride from 17 to 32 dwords makes at least half a line a cycle at one beat a cycle, from a
   // line-aligned base and from 12 and 28 bytes into a line, so each must keep one line every two cycles.
+  // Every layout runs beside bursts of four beats and of one, and strides 18, 22, 26 and 30 also beside
+  // bursts of two and of three. Four-beat bursts run first, so the random chunks of their layouts do not
+  // depend on the other lengths.
   task automatic run_vis_gap_matrix(string name, int stride_low, int stride_high);
     int bases [3] = '{0, 12, 28};
+    int lengths [4] = '{4, 1, 2, 3};
     int layout;
-    int over;
-    int worst_stride;
-    int worst_base;
-    real worst;
+    int over_all;
+    string misses;
     pace_all(100);
     l2_b_min = '{1, 1};
     l2_b_max = '{1, 1};
     draw_sequence = range(0, 1023);
     layout = 0;
-    over = 0;
-    worst = 0.0;
-    worst_stride = 0;
-    worst_base = 0;
-    for (int stride = stride_low; stride <= stride_high; stride++)
-      foreach (bases[b]) begin
-        int lines;
-        real line_cycles;
-        real vis_share;
-        real idle_share;
-        real bound;
-        gap_stream(slot_region(0) + 40'h40_0000 + 40'(layout * 32'h4_0000) + 40'(bases[b]), stride, 4, lines,
-                   line_cycles, vis_share, idle_share);
-        layout++;
-        bound = gap_line_bound(lines);
-        $display("%s: stride %0d dwords from %0d bytes into a line, %0d capture lines, %0.3f cycles a capture line, bound %0.4f, visibility share %0.3f%s",
-                 name, stride, bases[b], lines, line_cycles, bound, vis_share, line_cycles > bound ? ", over" : "");
-        if (line_cycles > bound)
-          over++;
-        if (line_cycles > worst) begin
-          worst = line_cycles;
-          worst_stride = stride;
-          worst_base = bases[b];
+    over_all = 0;
+    misses = "";
+    foreach (lengths[j]) begin
+      int strides [$];
+      int layouts;
+      int over;
+      int worst_stride;
+      int worst_base;
+      real worst;
+      string suffix;
+      strides.delete();
+      for (int stride = stride_low; stride <= stride_high; stride++)
+        if (lengths[j] == 4 || lengths[j] == 1 || stride % 4 == 2)
+          strides.push_back(stride);
+      suffix = lengths[j] == 4 ? "" : $sformatf("_beats_%0d", lengths[j]);
+      layouts = 0;
+      over = 0;
+      worst = 0.0;
+      worst_stride = 0;
+      worst_base = 0;
+
+      foreach (strides[k])
+        foreach (bases[b]) begin
+          int lines;
+          real line_cycles;
+          real vis_share;
+          real idle_share;
+          real bound;
+          gap_stream(slot_region(0) + 40'h40_0000 + 40'(layout * 32'h4_0000) + 40'(bases[b]), strides[k],
+                     lengths[j], lines, line_cycles, vis_share, idle_share);
+          layout++;
+          layouts++;
+          bound = gap_line_bound(lines);
+          $display("%s: bursts of %0d beats, stride %0d dwords from %0d bytes into a line, %0d capture lines, %0.3f cycles a capture line, bound %0.4f, visibility share %0.3f%s",
+                   name, lengths[j], strides[k], bases[b], lines, line_cycles, bound, vis_share,
+                   line_cycles > bound ? ", over" : "");
+          if (line_cycles > bound)
+            over++;
+          if (line_cycles > worst) begin
+            worst = line_cycles;
+            worst_stride = strides[k];
+            worst_base = bases[b];
+          end
         end
-      end
-    $display("FIGURE %s_line_cycles_worst %0.3f", name, worst);
-    $display("FIGURE %s_worst_stride %0d", name, worst_stride);
-    $display("FIGURE %s_worst_base_bytes %0d", name, worst_base);
-    $display("FIGURE %s_layouts_over %0d", name, over);
+
+      $display("FIGURE %s_line_cycles_worst%s %0.3f", name, suffix, worst);
+      $display("FIGURE %s_worst_stride%s %0d", name, suffix, worst_stride);
+      $display("FIGURE %s_worst_base_bytes%s %0d", name, suffix, worst_base);
+      $display("FIGURE %s_layouts_over%s %0d", name, suffix, over);
+      if (over > 0)
+        misses = {misses, $sformatf(", %0d of %0d with %0d-beat bursts, the worst %0.3f at stride %0d from %0d bytes into a line",
+                                    over, layouts, lengths[j], worst, worst_stride, worst_base)};
+      over_all += over;
+    end
 
     // one check for the whole set, so that a run with many misses still reaches its other tests
-    if (over > 0)
-      fail($sformatf("%s: %0d of %0d layouts over one capture line every two cycles beside four-beat visibility bursts, the worst %0.3f at stride %0d from %0d bytes into a line",
-                     name, over, layout, worst, worst_stride, worst_base));
+    if (over_all > 0)
+      fail($sformatf("%s: %0d of %0d layouts over one capture line every two cycles beside visibility bursts%s",
+                     name, over_all, layout, misses));
   endtask
 
   // W must not idle while a visibility burst waits with all its beats inside, beside packed records or one
-  // slot whose records leave gaps, with bursts of one beat and of four.
+  // slot whose records leave gaps, with bursts of one beat and of four. The slot with gaps must also keep one
+  // capture line every two cycles, as in the gap matrix.
   task automatic run_vis_idle(string name, bit packed_records);
     int gap_strides [6] = '{18, 20, 22, 23, 30, 31};
     int lengths [2] = '{1, 4};
@@ -3563,6 +3591,10 @@ module anafi_xfb_tb #(
     int worst_stride;
     int worst_length;
     real worst;
+    int over;
+    int worst_line_stride;
+    int worst_line_length;
+    real worst_line;
     if (packed_records)
       strides.push_back(16);
     else
@@ -3577,6 +3609,10 @@ module anafi_xfb_tb #(
     worst = 0.0;
     worst_stride = strides[0];
     worst_length = lengths[0];
+    over = 0;
+    worst_line = 0.0;
+    worst_line_stride = strides[0];
+    worst_line_length = lengths[0];
     foreach (strides[k])
       foreach (lengths[j]) begin
         int lines;
@@ -3584,23 +3620,43 @@ module anafi_xfb_tb #(
         real line_cycles;
         real vis_share;
         real idle_share;
+        real bound;
         idle_before = vis_wait_idle;
         gap_stream(slot_region(0) + 40'h20_0000 + 40'(layout * 32'h4_0000), strides[k], lengths[j], lines,
                    line_cycles, vis_share, idle_share);
         layout++;
-        $display("%s: stride %0d dwords, bursts of %0d beats, W shares capture %0.3f visibility %0.3f idle %0.3f, %0d idle W cycles in the whole stream",
-                 name, strides[k], lengths[j], 1.0 / line_cycles, vis_share, idle_share, vis_wait_idle - idle_before);
+        bound = gap_line_bound(lines);
+        $display("%s: stride %0d dwords, bursts of %0d beats, W shares capture %0.3f visibility %0.3f idle %0.3f, %0d idle W cycles in the whole stream, %0.3f cycles a capture line, bound %0.4f%s",
+                 name, strides[k], lengths[j], 1.0 / line_cycles, vis_share, idle_share, vis_wait_idle - idle_before,
+                 line_cycles, bound, !packed_records && line_cycles > bound ? ", over" : "");
         if (idle_share > worst) begin
           worst = idle_share;
           worst_stride = strides[k];
           worst_length = lengths[j];
         end
+        if (line_cycles > bound)
+          over++;
+        if (line_cycles > worst_line) begin
+          worst_line = line_cycles;
+          worst_line_stride = strides[k];
+          worst_line_length = lengths[j];
+        end
       end
+
     $display("FIGURE %s_idle_share_worst %0.3f", name, worst);
     $display("FIGURE %s_idle_cycles %0d", name, vis_wait_idle);
     if (vis_wait_idle > 0)
       fail($sformatf("%s: W idle with L2 ready in %0d cycles while a visibility burst waited with all its beats inside, the first in cycle %0d, the worst share %0.3f at stride %0d with bursts of %0d beats",
                      name, vis_wait_idle, vis_wait_idle_first, worst, worst_stride, worst_length));
+
+    // capture rate of the slot with gaps
+    if (!packed_records) begin
+      $display("FIGURE %s_line_cycles_worst %0.3f", name, worst_line);
+      $display("FIGURE %s_layouts_over %0d", name, over);
+      if (over > 0)
+        fail($sformatf("%s: %0d of %0d layouts over one capture line every two cycles beside visibility bursts, the worst %0.3f at stride %0d with bursts of %0d beats",
+                       name, over, layout, worst_line, worst_line_stride, worst_line_length));
+    end
   endtask
 
   // Every slot takes the whole vertex at a stride of 32 dwords from dword 4, so each record touches three
