@@ -412,12 +412,14 @@ module xfb_axi_master (
   wire [1:0] held_room = held_remaining[1:0] - 2'd1;
   wire held_clip = barrier_active && held_remaining < 7'd4 && held_room < grown_length;
   wire [1:0] held_length = held_clip ? held_room : grown_length;
-  wire [1:0] length_next = follow ? follow_length : (candidate_load ? pick_length : held_length);
-  wire [6:0] line_next = candidate_load ? load_address[6:0] : candidate_address[6:0];
+  // both ends are summed ahead of the late load select
+  wire [1:0] load_length = pick_valid ? pick_length : follow_length;
+  wire [7:0] load_end = {1'b0, load_address[6:0]} + {6'd0, load_length};
+  wire [7:0] held_end = {1'b0, candidate_address[6:0]} + {6'd0, held_length};
 
   always @(posedge clk) begin
-    candidate_length <= length_next;
-    candidate_end <= {1'b0, line_next} + {6'd0, length_next};
+    candidate_length <= candidate_load ? load_length : held_length;
+    candidate_end <= candidate_load ? load_end : held_end;
   end
 
   // hazard compare and grant, stage b
