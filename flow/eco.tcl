@@ -6,6 +6,7 @@
 # repairs on new global routes before it routes the whole design.
 source flow/setup.tcl
 source flow/eco_route.tcl
+source flow/pin_cuts.tcl
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 set mode $::env(ECO_MODE)
@@ -411,7 +412,9 @@ foreach net $stuck {
 }
 note "round $round: [llength $stuck] nets on pins without access point, [dict size $rerouted] nets routed in all"
 if {[dict size $rerouted]} {
+  set cut_blockages [add_pin_cut_blockages]
   set markers [route_changed_nets [dict values $rerouted] $reports/${output}_drc.rpt $stuck_file $route_mode]
+  remove_pin_cut_blockages $cut_blockages
 } else {
   set markers 0
   file delete $reports/${output}_drc.rpt

@@ -7,6 +7,7 @@
 # taken out first and put back after it. ECO_FIX_STUCK_PINS names the fixed list of stuck pins (see below).
 source flow/setup.tcl
 source flow/eco_route.tcl
+source flow/pin_cuts.tcl
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 set stuck_file $build/${output}_stuck.txt
@@ -215,7 +216,9 @@ set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-M7 0.15
 global_route -congestion_iterations 30 -congestion_report_file $reports/${output}_congestion.rpt
 utl::teeStringBegin
+set cut_blockages [add_pin_cut_blockages]
 set status [catch {detailed_route -output_drc $reports/${output}_drc.rpt -droute_end_iter 30 -verbose 1} message]
+remove_pin_cut_blockages $cut_blockages
 set log [utl::teeStringEnd]
 if {$status} {
   set pins [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {set pin}]

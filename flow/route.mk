@@ -30,7 +30,7 @@ grt-shift: grt
 	$(call shift_repair,5_1_grt,5_1_shift)
 
 route: grt-shift
-	$(STAGE) route $(BUILD)/5_2_route.odb "$(BUILD)/5_1_shift.odb $(FLOW_TCL) flow/route.tcl" "$(FLOW_SETTINGS)" \
+	$(STAGE) route $(BUILD)/5_2_route.odb "$(BUILD)/5_1_shift.odb $(FLOW_TCL) flow/pin_cuts.tcl flow/route.tcl" "$(FLOW_SETTINGS)" \
 		$(RUN_ROUTE_OPENROAD) -log $(BUILD)/logs/5_2_route.log flow/route.tcl
 
 # repair of the last paths on the routed, extracted database

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/pin_cuts.tcl
 read_timing
 read_db $build/5_1_shift.odb
 set_dont_use $dont_use_cells
@@ -29,7 +30,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # detailed route
 # The first full pass was down to 3 markers after five passes, and 59 more passes removed none of them in over
 # an hour, so the router stops after 30.
+# V1 blockages around the clock gates' pin cuts stand while the router runs (flow/pin_cuts.tcl).
+set cut_blockages [add_pin_cut_blockages]
 detailed_route -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 30 -verbose 1
+remove_pin_cut_blockages $cut_blockages
 
 set markers 0
 if {[file exists $reports/5_2_route_drc.rpt]} {
