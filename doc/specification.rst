@@ -497,7 +497,7 @@ The die is a rectangle taller than wide, with a height-to-width ratio from 1.0 t
 
 The shader-core links cross the first chunk-buffer column on M6, the only horizontal signal layer above the macros' obstructions. Gaps between macros that are too short for tapped rows are placement blockages.
 
-Utilization is the scan-inserted synthesized cell area over the core area left after the macros, their halos and the blocked gaps. The outline is set for 56%: the core area is the macro area, the halos and the blocked gaps plus the cell area divided by 0.56. The macros take 13,247 um2 (eight of 16.72 by 42.0 um, four of 8.36 by 42.0 um and four of 33.25 by 46.8 um). Each has a 2 um halo, clipped at the core edge, which takes 2,666 um2 with the gaps of 0.81 um (three rows) left between the staging macros, and the floorplan leaves no other gap too short for tapped rows. The frozen netlist (``NUM_LANES`` 2) had 12,122 um2 of cells after the scan swap. The outline does not grow with later changes, and the netlist of the current RTL has 12,104 um2 of cells after the scan swap, 55.68% of the same area.
+Utilization is the scan-inserted synthesized cell area over the core area left after the macros, their halos and the blocked gaps. The outline is set for 56%: the core area is the macro area, the halos and the blocked gaps plus the cell area divided by 0.56. The macros take 13,247 um2 (eight of 16.72 by 42.0 um, four of 8.36 by 42.0 um and four of 33.25 by 46.8 um). Each has a 2 um halo, clipped at the core edge, which takes 2,666 um2 with the gaps of 0.81 um (three rows) left between the staging macros, and the floorplan leaves no other gap too short for tapped rows. The frozen netlist (``NUM_LANES`` 2) had 12,122 um2 of cells after the scan swap. The outline does not grow with later changes, and the netlist of the current RTL has 12,126 um2 of cells after the scan swap, 55.78% of the same area.
 
 .. list-table::
    :header-rows: 1
@@ -553,7 +553,7 @@ The clock enters at the south edge. Every register is clocked straight from a le
 Implementation
 --------------
 
-OpenROAD-flow-scripts synthesizes the RTL. The project's own OpenROAD stages then run the floorplan, scan flop swap, power grid, placement with scan stitching by clock branch, clock tree, routing, fill and GDS, each saving a database. ``signoff`` judges the result with the configuration ``signoff/anafi_xfb.toml``, which includes the specification's limits. The design is flat, so the timing that ``signoff`` reports is flat timing.
+OpenROAD-flow-scripts synthesizes the RTL. The project's own OpenROAD stages then run the floorplan, scan flop swap, power grid, placement with scan stitching by clock branch, clock tree, routing, fill and GDS, each saving a database. In every detailed route, V1 blockages 5 nm wider on each side stand over the clock gates' own clock-pin cuts, because the technology LEF lets the router place a V1 on the pin's M1 finger 20.6 nm corner to corner from the pin's cut, where the kit's rule deck asks 23 nm (V1.S.2). ``signoff`` judges the result with the configuration ``signoff/anafi_xfb.toml``, which includes the specification's limits. The design is flat, so the timing that ``signoff`` reports is flat timing.
 
 ECO: primitive drop
 -------------------

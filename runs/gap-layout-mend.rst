@@ -106,9 +106,12 @@ The flow's synthesis and floorplan (``make floorplan THREADS=2`` in scratch clon
    * - f613938
      - 12,104
      - 55.68%
+   * - 1763fae (run K)
+     - 12,126
+     - 55.78%
 
 Not run
 -------
 
 - Two-beat and three-beat visibility bursts run at strides 18, 22, 26 and 30 only, beside one slot.
-- The RTL has not been laid out; the run started from f613938 is recorded in ``runs.rst``.
+- The RTL has not been laid out to the end. Run K's clock-tree stage on f613938 read -24.5 ps at SS after repair on ``u_axi_master.candidate_end``, from ``w_entry_valid`` through the grant, the follow-on select and the sum of line and length. Commit 1763fae forms both sums from early signals and lets the grant select between them, with the same bench figures, and run K was started again from it (``runs.rst``).

@@ -488,7 +488,7 @@ Each row is a run of the flow on the full-size design at 0.9375 ns. Setup figure
      - ``gap-layout-rate.rst``
    * - Gap-layout RTL, run J (clean checkout)
      - 50479a9, global-route stage on from d2ae206, repair stage from cd2fd1c, listed nets' route from the commit that records it, eight threads
-     - GDS and sign-off of the closed design (SIGNOFF OPEN on ``latency_lines`` alone); ECO level not run
+     - GDS and sign-off of the closed design (SIGNOFF OPEN on ``latency_lines`` alone); ECO level in the row below
      - +4.4 after the tree's repair (-6.1 placed), -23.5 after the incremental global-route repair, -96.3 routed (extracted), -38.1 after the threshold swaps, -109.9 after the round, -73.3 after its swaps, +6.4 after the electrical repair and in sign-off
      - 0.0 after the tree's repair, -144.1 after the global-route repair, -7,370.3 routed, -191.8 after the swaps, -587.1 after the round, 0 in sign-off
      - 15.0 after the tree, +2.2 after the global-route repair, +5.8 routed (FF), -0.5 after the round, +5.0 in sign-off (FF, both modes)
@@ -496,3 +496,24 @@ Each row is a run of the flow on the full-size design at 0.9375 ns. Setup figure
      - 0 router markers; sign-off DRC 2 V1.S.2 markers, then 0 after the listed nets' route
      - 12,112 after the scan swap (55.7% of the outline), 14,343.6 placed in sign-off
      - ``repaired-rtl.rst``, ``excerpts/run-j-signoff.txt``, ``signoff.csv``
+   * - ECO stage on run J
+     - 650d949 with the patch of ``eco/``, flow of 650bdd2, eight threads (the stage's own steps at ten)
+     - GDS and sign-off of the ECO level (SIGNOFF FAIL on clocks and stale pending rows; slew open)
+     - +9.6 after the stage's repair, -45.7 routed (extracted), +6.2 after the swaps, +5.8 after the electrical repair and in sign-off
+     - 0.0 after the repair, -263.7 routed, 0 after the swaps and in sign-off
+     - -17.1 after the repair (SS), -7.5 routed (FF), +5.0 after the electrical repair and in sign-off (FF, both modes)
+     - not reported
+     - 0 router markers; sign-off DRC 0 markers in the deck's windows
+     - 14,559.7 placed in sign-off; 2.29% of instances changed
+     - ``eco-dry-run.rst``, ``excerpts/run-j-eco-signoff.txt``, ``signoff.csv``
+   * - Staging trials for the follow-on candidate (``make floorplan``, scratch clones)
+     - four RTL variants between 650d949 and f613938, and 1763fae in run K
+     - floorplan with the scan swap
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 12,120, 12,323, 12,195 and 12,104 after the scan swap (55.75% to 56.68%); 12,126 (55.78%) on 1763fae
+     - ``gap-layout-mend.rst``
+{RUNKROW}

@@ -10,7 +10,7 @@ The picture is the final database of run J (`runs/repaired-rtl.rst`, RTL of 650d
 
 **Neither level is signed off.** A level is signed off when `make signoff` from a clean checkout gives SIGNOFF PASS at both levels and the project's scripts pass. Each miss below stands in `signoff/pending`.
 
-- The RTL of this commit changes the staging units and the AXI master (f613938, `runs/gap-layout-mend.rst`). One slot whose records leave gaps now keeps at least one capture line every two cycles beside visibility bursts that always wait, at every stride from 17 to 32 dwords and from three bases, and W no longer idles beside a waiting visibility burst. The bench passes every run at `NUM_LANES` 2, 3 and 4 except `latency_lines` (below). The flow's synthesis of this RTL gives 12,104 um2 of cells after the scan swap, 55.68% of the frozen outline.
+- The RTL of this commit changes the staging units and the AXI master (f613938 and 1763fae, `runs/gap-layout-mend.rst`). One slot whose records leave gaps now keeps at least one capture line every two cycles beside visibility bursts that always wait, at every stride from 17 to 32 dwords and from three bases, and W no longer idles beside a waiting visibility burst. The bench passes every run at `NUM_LANES` 2, 3 and 4 except `latency_lines` (below). The flow's synthesis of this RTL gives 12,126 um2 of cells after the scan swap, 55.78% of the frozen outline.
 - This RTL has not been laid out yet. {RUNK}
 - Run J, the closed design laid out to GDS on the former RTL (650d949), ended **SIGNOFF OPEN** in its sign-off: 22 checks passed, with setup +6.4 ps at SS, hold +5.0 ps at FF in both modes, and clocks, DRC, LVS, routing and IR drop met. The open checks were bench, coverage, mutants, gatesim and goals, all from `latency_lines` (`runs/repaired-rtl.rst`, `runs/excerpts/run-j-signoff.txt`). Its figures stand in the last column of the table below for comparison.
 - The ECO level on run J's database ended **SIGNOFF FAIL** (`runs/eco-dry-run.rst`, `runs/excerpts/run-j-eco-signoff.txt`). Setup (+5.8 ps at SS), hold (+5.0 ps at FF), DRC and the 3% goal (2.29%) are met for the first time. It fails the register clock slew (109.9 ps at TT on 40 pins, worst on a register that the ECO adds) and misses the slew limit on 81 pins, 80 of them scan-enable pins (worst 390.5 ps at SS on an added register); both stand in `signoff/pending`.
@@ -40,7 +40,7 @@ Function figures in the middle column come from `make bench-lanes` on this commi
 | Capture-to-write latency, at most 16 cycles (draws not paced) | 13 at 2 and 3 lanes, 15 at 4; `latency_lines` misses (above) | 13 and 15 |
 | Overlapping bindings, later draw's data remains | 0 stale dwords (`overlap`) | 0 |
 | About 48,000 cells (plan) | 68,100 standard cells in the flow's synthesis (run K's count follows its synthesis) | 68,109 in the flow's synthesis (68,093 as `signoff` counts), 78,986 placed |
-| Outline at 56%, die at most 38,500.5 um2 | 55.68% (12,104 um2 of cells after the scan swap) | 55.71%; die 175.608 x 219.24 um = 38,500.3 um2, 14,343.6 um2 of cells placed |
+| Outline at 56%, die at most 38,500.5 um2 | 55.78% (12,126 um2 of cells after the scan swap, run K's floorplan) | 55.71%; die 175.608 x 219.24 um = 38,500.3 um2, 14,343.6 um2 of cells placed |
 | Coverage and mutants | not measured while `latency_lines` fails | not measured |
 | SLVT at most 32% of cells, 16 scan chains | not laid out | 1.8%; 16 chains shift on the final netlist |
 | Primitive-drop ECO, same targets, under 3% of instances changed | not laid out | 2.29%; setup, hold and DRC met, register clock slew and 81 slew pins missed |
@@ -53,7 +53,7 @@ Done:
 - Specification (`doc/specification.rst`), interface (`doc/interface.rst`), integration notes with the pin table (`doc/integration.rst`), review table (`doc/design_review.rst`) and the Murphi models (`model/`, `doc/models.rst`, `make model`).
 - RTL of every unit at full size (`rtl/`), simulation models of the macros (`sim/`), the self-checking testbench and its reference model (`tb/`). `make bench-lanes` runs every bench run at `NUM_LANES` 2, 3 and 4 with the staging occupancy and draw tag assertions.
 - The primitive-drop change as a patch on a copy of the RTL and bench (`eco/`, `make eco-rtl`, `make eco-bench`), specified in both documents, with its own sign-off configuration (`signoff/anafi_xfb_eco.toml`: the same limits, a `[frozen]` table whose exceptions `scripts/eco_except.py` writes from the ECO stage's lists, and the 3% goal).
-- Constraints by mode, read the same way by the flow and sign-off (`constraints/`); the flow from synthesis to GDS (`flow/`, `Makefile`) with a fixed outline, clock gates at the level of the leaf buffers, a buffer tree for `scan_en`, HB delay cells for hold repair, repair after the tree and once after global route inside incremental global routing, hold repair in mode `shift`, threshold swaps on the routed wires, a repair round on the routed database only while setup or hold misses, which repairs on the extracted wires and routes the whole design again, threshold swaps again, a last repair of slew, capacitance and hold in both modes that routes the changed nets alone (`scripts/eco_rounds.sh`, `flow/eco_fix.tcl`), and a route of listed nets again beside V1 blockages at the clock gates' pin cuts (`flow/eco_cuts.tcl`, `flow/pin_cuts.tcl`, `flow/cut_nets.txt`).
+- Constraints by mode, read the same way by the flow and sign-off (`constraints/`); the flow from synthesis to GDS (`flow/`, `Makefile`) with a fixed outline, clock gates at the level of the leaf buffers, a buffer tree for `scan_en`, HB delay cells for hold repair, repair after the tree and once after global route inside incremental global routing, hold repair in mode `shift`, threshold swaps on the routed wires, a repair round on the routed database only while setup or hold misses, which repairs on the extracted wires and routes the whole design again, threshold swaps again, a last repair of slew, capacitance and hold in both modes that routes the changed nets alone (`scripts/eco_rounds.sh`, `flow/eco_fix.tcl`), V1 blockages at the clock gates' pin cuts in every detailed route (`flow/pin_cuts.tcl`), and a route of listed nets again beside them for markers that sign-off finds (`flow/eco_cuts.tcl`, `flow/cut_nets.txt`, empty now).
 - Hand-off views (`make views`: GDS, LEF, Liberty at SS, TT and FF each written in a session of its own, netlist, SPEF per corner, SDC per mode, pin order).
 - Every case of rows T14 to T29 of the review of the changed architecture (`doc/design_review.rst`) has a bench run that passes at every lane count, or is a rule for software, a document figure or a case outside the stated rates (T28).
 - The project's own checks, each with a test that shows it failing on a bad input, and the SRAM path report (`make sram-paths`).
@@ -63,7 +63,7 @@ Open:
 
 - Layout of this RTL and its sign-off at both levels (run K, above). A clean build takes more than one working session at these thread counts: on run J synthesis to the tree took about 35 minutes, the global-route stage 50, the detailed route two hours, the repair round an hour and 50 minutes, the last repair 42 minutes, the listed nets' route 39 and sign-off 23, all at eight threads, and the ECO stage and its sign-off about two and a half hours more. The routes of the repair stages can stop on pins without access point (`DRT-1231`), and each stop costs a session of up to 40 minutes before the script routes that pin's net too; the ECO stage on run J had one. The lists of such pins found on run E4 and E5 are kept in `flow/run_e/`, which the flow of 770f8cf reads and the current flow does not.
 - The ECO stage's added registers: their clocks take the nearest leaf driver with fewer than 32 loads, or the nearest when none has room, which gave the clock slew miss on run J's ECO level. 80 of the 81 pins over the slew limit there are scan-enable pins, of added registers and of staging head-entry registers, and the stage's last repair did not clear them.
-- The V1 blockages stand in the ECO level's route and in the listed nets' route, but not in the closed design's main route or its repair round. The list of nets (`flow/cut_nets.txt`) holds the two that sign-off's drc found on run J, so the new layout may need others. On run J six draws of the deck covered at least 234 of the 396 windows.
+- Every detailed route of the flow now has V1 blockages around the clock gates' pin cuts (0b45f6b), where run J had them only in the listed nets' route and the ECO level's route; no database of this flow has been checked by sign-off's drc yet. On run J six draws of the deck covered at least 234 of the 396 windows.
 - `latency_lines` and the cell count, listed under Status.
 - A slot whose burst waits behind the hazard window takes turns with a streaming slot and halves its grants (review row T28). The interface states no rate for that case, and no bench run measures it.
 - Limits of the review's bench runs: `line_close` fills only 3 of the 8 side-table entries that the staging margin allows, `barrier_clip` cannot show from the ports that the later draw's line was already in the head queue when a burst was cut, and the order checks of `bind_beats` and `overlap_stream` have not been seen to fail on a design with a broken barrier. Mutants, which would show that, are not drawn while `latency_lines` fails.
