@@ -292,7 +292,7 @@ The step now routes the nets of the closed design's list and of a list of the EC
 ECO stage on run J's database
 -----------------------------
 
-The stage ran on the final database of run J (``make signoff-eco THREADS=8`` in run J's clone, the flow of 650bdd2, RTL of 650d949 with the patch of ``eco/``), with the V1 blockages at the clock gates' pin cuts in its whole-design route and the electrical and hold repair after its swaps. From the stage's log::
+The stage ran on the final database of run J (``make signoff-eco THREADS=8`` in run J's clone, the flow of 650bdd2, RTL of 50479a9 with the patch of ``eco/``), with the V1 blockages at the clock gates' pin cuts in its whole-design route and the electrical and hold repair after its swaps. From the stage's log::
 
     2.2 min  repaired, slow: setup WNS 9.6 ps, TNS 0.0 ps; hold WNS -17.1 ps, TNS -25.5 ps
     2.2 min  cells: 1672 added, 90 removed, 18 resized (5 of them moved), 0 moved, 70 spares taken and not resized; 2.11% of the 84485 instances of the closed design without fillers, 2.19% with the spares

@@ -497,7 +497,7 @@ Each row is a run of the flow on the full-size design at 0.9375 ns. Setup figure
      - 12,112 after the scan swap (55.7% of the outline), 14,343.6 placed in sign-off
      - ``repaired-rtl.rst``, ``excerpts/run-j-signoff.txt``, ``signoff.csv``
    * - ECO stage on run J
-     - 650d949 with the patch of ``eco/``, flow of 650bdd2, eight threads (the stage's own steps at ten)
+     - 50479a9 with the patch of ``eco/``, flow of 650bdd2, eight threads (the stage's own steps at ten)
      - GDS and sign-off of the ECO level (SIGNOFF FAIL on clocks and stale pending rows; slew open)
      - +9.6 after the stage's repair, -45.7 routed (extracted), +6.2 after the swaps, +5.8 after the electrical repair and in sign-off
      - 0.0 after the repair, -263.7 routed, 0 after the swaps and in sign-off
@@ -507,7 +507,7 @@ Each row is a run of the flow on the full-size design at 0.9375 ns. Setup figure
      - 14,559.7 placed in sign-off; 2.29% of instances changed
      - ``eco-dry-run.rst``, ``excerpts/run-j-eco-signoff.txt``, ``signoff.csv``
    * - Staging trials for the follow-on candidate (``make floorplan``, scratch clones)
-     - four RTL variants between 650d949 and f613938, and 1763fae in run K
+     - four RTL variants between 50479a9 and f613938, and 1763fae in run K
      - floorplan with the scan swap
      - not timed
      - not timed

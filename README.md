@@ -4,7 +4,7 @@ Anafi-XFB is the transform-feedback capture unit of a tile-based mobile GPU's bi
 
 ![Placed layout, cells coloured by unit](doc/layout.png)
 
-The picture is the final database of run J (`runs/repaired-rtl.rst`, RTL of 650d949, before the staging and AXI master change of this RTL), drawn by `scripts/layout_image.py` from the DEF of the finish stage with taps and fillers left out. The chunk-buffer and sequence-table macros stand in four rows on the west side, and the four staging macros form the column east of the centre, with the packer lanes west of it and the AXI master along the east edge.
+The picture is the final database of run J (`runs/repaired-rtl.rst`, RTL of 50479a9, before the staging and AXI master change of this RTL), drawn by `scripts/layout_image.py` from the DEF of the finish stage with taps and fillers left out. The chunk-buffer and sequence-table macros stand in four rows on the west side, and the four staging macros form the column east of the centre, with the packer lanes west of it and the AXI master along the east edge.
 
 ## Status
 
@@ -12,7 +12,7 @@ The picture is the final database of run J (`runs/repaired-rtl.rst`, RTL of 650d
 
 - The RTL of this commit changes the staging units and the AXI master (f613938 and 1763fae, `runs/gap-layout-mend.rst`). One slot whose records leave gaps now keeps at least one capture line every two cycles beside visibility bursts that always wait, at every stride from 17 to 32 dwords and from three bases, and W no longer idles beside a waiting visibility burst. The bench passes every run at `NUM_LANES` 2, 3 and 4 except `latency_lines` (below). The flow's synthesis of this RTL gives 12,126 um2 of cells after the scan swap, 55.78% of the frozen outline.
 - This RTL has not been laid out yet. {RUNK}
-- Run J, the closed design laid out to GDS on the former RTL (650d949), ended **SIGNOFF OPEN** in its sign-off: 22 checks passed, with setup +6.4 ps at SS, hold +5.0 ps at FF in both modes, and clocks, DRC, LVS, routing and IR drop met. The open checks were bench, coverage, mutants, gatesim and goals, all from `latency_lines` (`runs/repaired-rtl.rst`, `runs/excerpts/run-j-signoff.txt`). Its figures stand in the last column of the table below for comparison.
+- Run J, the closed design laid out to GDS on the former RTL (50479a9), ended **SIGNOFF OPEN** in its sign-off: 22 checks passed, with setup +6.4 ps at SS, hold +5.0 ps at FF in both modes, and clocks, DRC, LVS, routing and IR drop met. The open checks were bench, coverage, mutants, gatesim and goals, all from `latency_lines` (`runs/repaired-rtl.rst`, `runs/excerpts/run-j-signoff.txt`). Its figures stand in the last column of the table below for comparison.
 - The ECO level on run J's database ended **SIGNOFF FAIL** (`runs/eco-dry-run.rst`, `runs/excerpts/run-j-eco-signoff.txt`). Setup (+5.8 ps at SS), hold (+5.0 ps at FF), DRC and the 3% goal (2.29%) are met for the first time. It fails the register clock slew (109.9 ps at TT on 40 pins, worst on a register that the ECO adds) and misses the slew limit on 81 pins, 80 of them scan-enable pins (worst 390.5 ps at SS on an added register); both stand in `signoff/pending`.
 - The bench run `latency,four_slots,latency_lines` fails on `latency_lines`. Four slots that each close two lines on the final beat take 18 cycles at `NUM_LANES` 4 (bound 16) and 21 cycles in a paced draw at 2 and 3 lanes (bound 20). A layout that closes two lines a beat in every slot takes 30 cycles at 3 lanes and 45 at 4. While a run fails, `signoff` measures neither coverage nor mutants, the gate-level runs of the same run fail as well, and the goal on `bench_latency_cycles` has no figure, since that figure comes from the same run. All five stand in `signoff/pending`.
 - The flow's synthesis gives about 68,100 standard cells against the planned 48,000 (68,109 on run J), and staging takes 14,004 cells in the project's unit count of run I's RTL against the 13,000 aimed at.
@@ -22,7 +22,7 @@ Every timing figure through an SRAM is an estimate, since the macro views are ty
 
 Function figures in the middle column come from `make bench-lanes` on this commit's RTL and are the same at 2, 3 and 4 lanes unless a row says otherwise. Layout figures come from run J on the former RTL, whose second sign-off run on the final database gave them (`runs/repaired-rtl.rst`).
 
-| Target (specification) | This RTL (bench, flow's synthesis) | Run J, RTL of 650d949 (layout and sign-off) |
+| Target (specification) | This RTL (bench, flow's synthesis) | Run J, RTL of 50479a9 (layout and sign-off) |
 | --- | --- | --- |
 | Clock 0.9375 ns, setup at SS with 5% OCV and 30 ps uncertainty | not laid out | WNS +6.4 ps (TT +104.8 ps, FF +140.8 ps) |
 | Hold at SS and FF with 8 ps uncertainty | not laid out | FF +5.0 ps, TT +14.0 ps, SS +18.0 ps in both modes |
@@ -33,7 +33,7 @@ Function figures in the middle column come from `make bench-lanes` on this commi
 | DRC, routing and LVS | not laid out | pass (80 of 396 windows drawn by the deck, five more draws pass, at least 234 windows in all) |
 | Throughput, at most 2.0 cycles per 32-byte line | 2.000 (`bench_line_cycles`) | 2.000 |
 | One slot beside visibility bursts, 2.0 cycles a line, visibility in the beats left | 2.000 and a share of 0.500 with four-beat and with one-beat bursts; the writer alone 1.000 cycle a beat | the same |
-| One slot with gaps beside visibility bursts that always wait, one line every two cycles | 1.509 to 2.000 cycles a line at strides 17 to 32 from three bases, with four-beat and one-beat bursts (`vis_gap_matrix_low`, `_high`; 2.000 only where the layout itself makes one line every two cycles); 4.143 cycles a vertex at stride 22 (`vis_gap`, the eight-beat rule allows 4.125) | 1.774 to 2.364 cycles a line; 25 of 48 layouts over (the same runs on the RTL of 650d949) |
+| One slot with gaps beside visibility bursts that always wait, one line every two cycles | 1.509 to 2.000 cycles a line at strides 17 to 32 from three bases, with four-beat and one-beat bursts (`vis_gap_matrix_low`, `_high`; 2.000 only where the layout itself makes one line every two cycles); 4.143 cycles a vertex at stride 22 (`vis_gap`, the eight-beat rule allows 4.125) | 1.774 to 2.364 cycles a line; 25 of 48 layouts over (the same runs on that RTL) |
 | W never idle beside a waiting visibility burst | no idle cycle (`vis_idle_gap`, `vis_idle_packed`) | 5,815 idle cycles beside gap layouts |
 | Any stride, 4 cycles a 64-byte vertex | 3.995 to 4.000 at strides 18 to 28 (`gap_strides`) | 3.995 to 4.002 |
 | Four slots enabled, 4.0 cycles a line at 2 lanes | 4.001 | 4.001 |
