@@ -61,7 +61,7 @@ Done:
 
 Open:
 
-- Layout of this RTL and its sign-off at both levels (run K, above). A clean build takes more than one working session at these thread counts: on run J synthesis to the tree took about 35 minutes, the global-route stage 50, the detailed route two hours, the repair round an hour and 50 minutes, the last repair 42 minutes, the listed nets' route 39 and sign-off 23, all at eight threads, and the ECO stage and its sign-off about two and a half hours more. The routes of the repair stages can stop on pins without access point (`DRT-1231`), and each stop costs a session of up to 40 minutes before the script routes that pin's net too; the ECO stage on run J had one. The lists of such pins found on run E4 and E5 are kept in `flow/run_e/`, which the flow of 770f8cf reads and the current flow does not.
+- Layout of this RTL and its sign-off at both levels (run K, above). A clean build takes more than one working session at these thread counts: on run J synthesis to the tree took about 35 minutes, the global-route stage 50, the detailed route two hours, the repair round an hour and 50 minutes, the last repair 42 minutes, the listed nets' route 39 and sign-off 23, all at eight threads, and the ECO stage and its sign-off about two and a half hours more. The routes of the repair stages can stop on pins without access point (`DRT-1231`), and each stop costs a session of up to 40 minutes before the script routes that pin's net too; the ECO stage on run J had one. The lists of such pins found on run E4 and E5 are kept in `flow/run_e/`, which the flow of 770f8cf reads and the current flow does not. Likewise run J's list of nets for the route beside the V1 blockages is kept in `flow/run_j/`, which the flow of 650d949 reads as `flow/cut_nets.txt`.
 - The ECO stage's added registers: their clocks take the nearest leaf driver with fewer than 32 loads, or the nearest when none has room, which gave the clock slew miss on run J's ECO level. 80 of the 81 pins over the slew limit there are scan-enable pins, of added registers and of staging head-entry registers, and the stage's last repair did not clear them.
 - Every detailed route of the flow now has V1 blockages around the clock gates' pin cuts (0b45f6b), where run J had them only in the listed nets' route and the ECO level's route; no database of this flow has been checked by sign-off's drc yet. On run J six draws of the deck covered at least 234 of the 396 windows.
 - `latency_lines` and the cell count, listed under Status.
