@@ -310,4 +310,6 @@ Sign-off (``signoff run signoff/anafi_xfb_eco.toml --record``) ended SIGNOFF FAI
 - Open from ``latency_lines`` as at the closed level: bench, coverage, mutants, gate simulation and the latency goal. The goal of under 3% of instances changed passes at 2.29%.
 - Passed among the others: equivalence, frozen, LVS, routing, IR drop (VDD 1.94%, VSS 1.49%), power (122.1 mW), parasitics, corners, constraints and SDC.
 
+The worst slew pins share one net, ``net13765``: 82 pins over a box of 72.0 by 50.8 um behind the BUFx4f that the last repair put halfway along it. The stage joins each added register to the scan-enable net of the scan flop that it goes in front of, and with at most ten added registers a chain that flop can lie far from the register, so such a net spans several clusters of the closed design's scan-enable tree, whose nets near it hold 40 to 60 pins within about 13 um by 20 um. One buffer a net, as the last repair places it, does not bring such a net under the limit.
+
 Hold and DRC are met on this level for the first time. The register clock slew and the scan-enable slew of the added registers are the ECO stage's next faults. This database carries the former RTL, so the stage runs again on the database of the current RTL.
