@@ -110,6 +110,8 @@ The flow's synthesis and floorplan (``make floorplan THREADS=2`` in scratch clon
      - 12,126
      - 55.78%
 
+Sign-off's gate-level simulation (``signoff run --only gatesim``) on run K's synthesized netlist of 1763fae passes every bench run but ``latency,four_slots,latency_lines``, which fails on ``latency_lines`` as at the RTL level.
+
 Not run
 -------
 
