@@ -11,7 +11,7 @@ The picture is the final database of run J (`runs/repaired-rtl.rst`, RTL of 5047
 **Neither level is signed off.** A level is signed off when `make signoff` from a clean checkout gives SIGNOFF PASS at both levels and the project's scripts pass. Each miss below stands in `signoff/pending`.
 
 - The RTL of this commit changes the staging units and the AXI master (f613938 and 1763fae, `runs/gap-layout-mend.rst`). One slot whose records leave gaps now keeps at least one capture line every two cycles beside visibility bursts that always wait, at every stride from 17 to 32 dwords and from three bases, and W no longer idles beside a waiting visibility burst. The bench passes every run at `NUM_LANES` 2, 3 and 4 except `latency_lines` (below). The flow's synthesis of this RTL gives 12,126 um2 of cells after the scan swap, 55.78% of the frozen outline.
-- Run K lays out this RTL (`make signoff THREADS=8` in a clean clone of 0b45f6b, whose RTL is that of 1763fae and whose flow has the V1 blockages in every route). At this commit it has passed synthesis, the clock tree (setup +4.6 ps at SS and hold +15.0 ps at FF after the tree's repairs, register clock slew 46.9 ps) and global routing (no overflow; -90.2 ps at SS after the repair inside incremental global routing, where run J had -23.5 ps, worst on `u_axi_master.w_entry[0].data[91]`), and its detailed route was running. {ROUTE} Neither level of this RTL has been signed off, and the ECO level has not been built on it.
+- Run K lays out this RTL (`make signoff THREADS=8` in a clean clone of 0b45f6b, whose RTL is that of 1763fae and whose flow has the V1 blockages in every route). At this commit it has passed synthesis, the clock tree (setup +4.6 ps at SS and hold +15.0 ps at FF after the tree's repairs, register clock slew 46.9 ps) and global routing (no overflow; -90.2 ps at SS after the repair inside incremental global routing, where run J had -23.5 ps, worst on `u_axi_master.w_entry[0].data[91]`), and detailed routing, which with 7,479 V1 blockages at 1,409 clock gates ended with 0 violations in 94 minutes. Extracted, the routed database reads -142.5 ps at SS (TNS -4,512.7 ps), worst from `u_axi_master.w_entry_valid[0]` to the W queue's data registers, where run J read -96.3 ps (TNS -7,370.3 ps), and hold +3.5 ps at FF. The flow's repair stages on the routed database were running when this commit was made. Neither level of this RTL has been signed off, and the ECO level has not been built on it.
 - Run J, the closed design laid out to GDS on the former RTL (50479a9), ended **SIGNOFF OPEN** in its sign-off: 22 checks passed, with setup +6.4 ps at SS, hold +5.0 ps at FF in both modes, and clocks, DRC, LVS, routing and IR drop met. The open checks were bench, coverage, mutants, gatesim and goals, all from `latency_lines` (`runs/repaired-rtl.rst`, `runs/excerpts/run-j-signoff.txt`). Its figures stand in the last column of the table below for comparison.
 - The ECO level on run J's database ended **SIGNOFF FAIL** (`runs/eco-dry-run.rst`, `runs/excerpts/run-j-eco-signoff.txt`). Setup (+5.8 ps at SS), hold (+5.0 ps at FF), DRC and the 3% goal (2.29%) are met for the first time. It fails the register clock slew (109.9 ps at TT on 40 pins, worst on a register that the ECO adds) and misses the slew limit on 81 pins, 80 of them scan-enable pins (worst 390.5 ps at SS on an added register); both stand in `signoff/pending`.
 - The bench run `latency,four_slots,latency_lines` fails on `latency_lines`. Four slots that each close two lines on the final beat take 18 cycles at `NUM_LANES` 4 (bound 16) and 21 cycles in a paced draw at 2 and 3 lanes (bound 20). A layout that closes two lines a beat in every slot takes 30 cycles at 3 lanes and 45 at 4. While a run fails, `signoff` measures neither coverage nor mutants, the gate-level runs of the same run fail as well, and the goal on `bench_latency_cycles` has no figure, since that figure comes from the same run. All five stand in `signoff/pending`.
@@ -67,7 +67,7 @@ Open:
 - `latency_lines` and the cell count, listed under Status.
 - A slot whose burst waits behind the hazard window takes turns with a streaming slot and halves its grants (review row T28). The interface states no rate for that case, and no bench run measures it.
 - Limits of the review's bench runs: `line_close` fills only 3 of the 8 side-table entries that the staging margin allows, `barrier_clip` cannot show from the ports that the later draw's line was already in the head queue when a burst was cut, and the order checks of `bind_beats` and `overlap_stream` have not been seen to fail on a design with a broken barrier. Mutants, which would show that, are not drawn while `latency_lines` fails.
-- {CI}
+- CI passed its 13 steps on a fresh clone of 83615f2 with an empty home folder in 23.3 minutes, beside run K's global route; later commits change only the records, this file and the text of a pending row. The requirements aim at 20 minutes; global placement takes most of it, so a busy machine takes it over.
 
 ## Tools
 
