@@ -439,31 +439,66 @@ set eco_cells $kept
 note "placement targets: $spares_used spares taken"
 
 # clocks of added and moved registers and gates
-# A register goes to the nearest leaf driver of its clock source that has room. The closed tree's leaf clusters
-# hold up to 32 registers (flow/clock_leaves.tcl); the first run on run E4 took the nearest driver alone and put
-# 21 added registers on one leaf buffer, whose registers then saw 61.8 ps of clock slew at TT against 60 ps.
+# A register goes to the nearest leaf driver of its clock source that has room and lies within half a leaf
+# cluster's span. The closed tree's leaf clusters hold up to 32 registers within 28 um (flow/clock_leaves.tcl).
+# Where no such driver exists, a new copy of the nearest driver is placed among the registers that need it.
+# The nearest driver alone put 21 added registers on one leaf buffer on run E4 (61.8 ps of clock slew at TT
+# against 60 ps), and the nearest driver with room lay far enough away on run J to give 109.9 ps.
 set leaf_limit 32
+set leaf_reach [ord::microns_to_dbu 14.0]
+set leaf_copies {}
+
+proc driver_output {driver} {
+  return [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]
+}
+
+proc leaf_copy {source model point} {
+  global block leaf_drivers leaf_copies eco_cells
+  set base [expr {$source eq "clk" ? "clock_leaf_" : "${source}_copy"}]
+  set index 1
+  while {[$block findInst $base$index] ne "NULL"} {
+    incr index
+  }
+  set inst [odb::dbInst_create $block [$model getMaster] $base$index]
+  set net [odb::dbNet_create $block ${base}net$index]
+  $net setSigType CLOCK
+  foreach iterm [$model getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$inst findITerm $pin] connect [$iterm getNet]
+    }
+  }
+  [$inst findITerm [driver_output $inst]] connect $net
+  $inst setLocation {*}$point
+  $inst setPlacementStatus PLACED
+  dict lappend leaf_drivers $source $inst
+  lappend leaf_copies $inst
+  lappend eco_cells $inst
+  note "clock source $source: no leaf driver with room within reach, [$inst getName] added beside [$model getName]"
+  return $inst
+}
+
 proc clock_net {source point} {
-  global leaf_drivers leaf_limit
+  global leaf_drivers leaf_limit leaf_reach added
+  set reach [expr {$source in $added ? 1 << 40 : $leaf_reach}]
   if {![dict exists $leaf_drivers $source]} {
     error "no leaf driver for clock source $source"
   }
   set drivers [dict get $leaf_drivers $source]
-  set roomy {}
+  set near {}
   foreach driver $drivers {
-    set output [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]
-    set net [[$driver findITerm $output] getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] - 1 < $leaf_limit} {
-      lappend roomy $driver
+    set net [[$driver findITerm [driver_output $driver]] getNet]
+    if {($net eq "NULL" || [llength [$net getITerms]] - 1 < $leaf_limit) && \
+      [distance [centre $driver] $point] <= $reach} {
+      lappend near $driver
     }
   }
-  if {![llength $roomy]} {
-    note "clock source $source: every leaf driver holds $leaf_limit loads or more, the nearest takes one more"
-    set roomy $drivers
+  if {[llength $near]} {
+    set driver [nearest $near $point]
+  } else {
+    set driver [leaf_copy $source [nearest $drivers $point] $point]
   }
-  set driver [nearest $roomy $point]
-  set output [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]
-  return [[$driver findITerm $output] getNet]
+  return [[$driver findITerm [driver_output $driver]] getNet]
 }
 
 proc nearest_pin_net {master_pattern pin point} {
@@ -504,6 +539,20 @@ foreach cell [concat $added $clocks] {
   connect $inst CLK [clock_net $source [centre $inst]]
 }
 
+# leaf copies to the middle of their registers
+foreach inst $leaf_copies {
+  set points [lmap iterm [[[$inst findITerm [driver_output $inst]] getNet] getITerms] {
+    expr {[$iterm getInst] ne $inst ? [centre [$iterm getInst]] : [continue]}
+  }]
+  $inst setLocation [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    [$inst findITerm CLK] disconnect
+    connect $inst CLK [nearest_pin_net ICG* CLK [centre $inst]]
+  }
+}
+note "clock leaves: [llength $leaf_copies] driver copies added"
+
 # An added gate goes to the middle of the registers that it clocks, as the leaf drivers of the closed tree
 # do. Placed by its enable alone it sat away from them, and the late, slow edge at their clock pins made hold
 # repair delay their data.
@@ -541,6 +590,30 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     dict set chain_of $flop $chain
   }
 }
+# An added flop takes the scan-enable net of the nearest scan flop whose net is below the largest load count
+# of the closed tree. On run J it took its chain neighbour's net, which could lie 70 um away, and one such net
+# reached 82 pins and 390 ps of slew at SS.
+set enable_loads {}
+set enable_of {}
+foreach flop [dict keys $chain_of] {
+  set net [[$flop findITerm SE] getNet]
+  if {$net ne "NULL"} {
+    dict set enable_of $flop $net
+    dict set enable_loads $net [llength [$net getITerms]]
+  }
+}
+set enable_limit [tcl::mathfunc::max {*}[dict values $enable_loads]]
+proc enable_net {point} {
+  global enable_loads enable_limit enable_of
+  set open_flops [dict keys [dict filter $enable_of script {flop net} {
+    expr {[dict get $enable_loads $net] < $enable_limit}
+  }]]
+  set net [dict get $enable_of [nearest $open_flops $point]]
+  dict incr enable_loads $net
+  return $net
+}
+note "scan enable: closed tree nets hold at most $enable_limit pins"
+
 set adding [llength [lmap cell $added {expr {[eco_kind $new_master($cell)] eq "register" ? $cell : [continue]}}]]
 set share [expr {($adding + $chain_count - 1) / $chain_count}]
 set taken [lrepeat $chain_count 0]
@@ -563,7 +636,7 @@ foreach cell $added {
   [$next findITerm SI] disconnect
   connect $inst SI $chain_in
   [$next findITerm SI] connect $output
-  connect $inst SE [[$next findITerm SE] getNet]
+  connect $inst SE [enable_net [centre $inst]]
   dict set chain_of $inst $chain
   lset taken $chain [expr {[lindex $taken $chain] + 1}]
   incr stitched
