@@ -313,3 +313,37 @@ Sign-off (``signoff run signoff/anafi_xfb_eco.toml --record``) ended SIGNOFF FAI
 The worst slew pins share one net, ``net13765``: 82 pins over a box of 72.0 by 50.8 um behind the BUFx4f that the last repair put halfway along it. The stage joins each added register to the scan-enable net of the scan flop that it goes in front of, and with at most ten added registers a chain that flop can lie far from the register, so such a net spans several clusters of the closed design's scan-enable tree, whose nets near it hold 40 to 60 pins within about 13 um by 20 um. One buffer a net, as the last repair places it, does not bring such a net under the limit.
 
 Hold and DRC are met on this level for the first time. The register clock slew and the scan-enable slew of the added registers are the ECO stage's next faults. This database carries the former RTL, so the stage runs again on the database of the current RTL.
+
+Scan-enable and clock nets of the added registers
+-------------------------------------------------
+
+The stage now joins an added register to the scan-enable net of the nearest scan flop whose net holds fewer pins than the largest net of the closed tree (62 pins on run J), instead of its chain neighbour's net. It hangs the register's clock on the nearest leaf driver of its source that has fewer than 32 loads and lies within 14 um, half the span of a leaf cluster. Where there is none, it places a copy of the nearest driver among the registers that need it, with the driver's own enable and scan-enable nets and the clock net of the nearest gate (cf68fd8).
+
+The edit and legalization steps alone were run on run J's database with the stage before and after the change, and the nets of the 155 added registers were measured over their cells' centres:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Added registers' nets
+     - Before
+     - After
+   * - Widest scan-enable net
+     - 82 pins over 72.0 by 51.2 um
+     - 44 pins over 11.2 by 33.6 um
+   * - Most pins on a scan-enable net
+     - 82
+     - 62, the closed tree's largest
+   * - Widest clock net
+     - 33 pins over 45.6 by 25.6 um (``lanes[0].u_lane.shadow_clock``)
+     - 33 pins over 6.8 by 37.6 um (``eco_u_query.drop_clk``)
+   * - Most pins on a clock net
+     - 37
+     - 33
+   * - Leaf driver copies added
+     - 0
+     - 4 (``lanes[0]`` and ``lanes[1]`` shadow gates, ``u_query.drop_gate``)
+   * - Setup WNS at SS, placement parasitics, before repair
+     - -218.2 ps
+     - -237.9 ps
+
+Slew after routing was not measured in this trial, since the full stage takes about two hours. It runs on run K's database.
