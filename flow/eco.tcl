@@ -389,13 +389,17 @@ if {!$resume} {
 
     # One repair only: each new global route moves many other nets, and on run E's database a second repair and
     # route took setup on the global routes from -3.1 to -11.2 ps and FF hold from +0.9 to -22.7 ps.
+    # The repair runs inside incremental global routing, as in the global-route stage (flow/grt_repair.tcl), so
+    # that the detailed router follows the guides that were repaired on. On run K's database a full global route
+    # after the repair took setup at SS from -4.0 ps, as repaired, to -803.0 ps.
+    global_route -start_incremental
     repair_design -slew_margin 30 -cap_margin 20
-    repair_timing -setup -setup_margin 25
+    repair_timing -setup -setup_margin 25 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
     if {[catch {repair_hold -hold_margin 5 -setup_margin 0} message]} {
       note "hold repair on global routes stopped: $message"
     }
     set global_changed [legalize_changed $before_global]
-    global_route -congestion_iterations 30 -congestion_report_file $reports/${output}_congestion_repaired.rpt
+    global_route -end_incremental -congestion_report_file $reports/${output}_congestion_repaired.rpt
     estimate_parasitics -global_routing
     report_slack "round $round, repaired on global routes"
     note "round $round: [llength $global_changed] cells added or resized on the global routes"
