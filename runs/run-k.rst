@@ -1,0 +1,46 @@
+Run K: layout of the staging and AXI master RTL
+===============================================
+
+Run K lays out the RTL of 1763fae with ``make signoff THREADS=8`` in a clean clone. The stages up to the detailed route ran on the flow of 0b45f6b, whose every detailed route has V1 blockages at the clock gates' pin cuts. Later stages ran on the flow of the commits named below, and each stage that a commit did not change was kept.
+
+Up to the detailed route
+------------------------
+
+From the stage summaries::
+
+    global route, slow: setup WNS -694.6 ps, TNS -38658.0 ps; hold WNS 14.6 ps, TNS 0.0 ps
+    repaired, slow: setup WNS -90.2 ps, TNS -1024.6 ps; hold WNS 16.4 ps, TNS 0.0 ps
+    slow setup: WNS -142.5 ps, TNS -4512.7 ps      (routed, extracted)
+    fast hold: WNS 3.5 ps, TNS 0.0 ps
+
+The detailed route, with 7,479 V1 blockages at 1,409 clock gates, ended with 0 violations in 94 minutes. The worst extracted paths run from ``u_axi_master.w_entry_valid[0]`` and ``u_axi_master.job_source`` to the W queue's data registers. Their data come from the four staging units, whose macros stand in a column from y 15 to 204 um at x 111 to 145 um, west of the W queue.
+
+Repair round with a full global route after the repair
+------------------------------------------------------
+
+The first repair round (flow of cf68fd8) repaired on the extracted wires, destroyed every wire, routed the design globally, repaired on the global routes, and then routed it globally once more from scratch before the detailed route. From its summary::
+
+    round 1, setup repaired, func, slow: setup WNS -9.7 ps, TNS -18.6 ps; hold WNS 22.9 ps, TNS 0.0 ps
+    round 1, global route, func, slow: setup WNS -322.5 ps, TNS -4927.7 ps; hold WNS 6.7 ps, TNS 0.0 ps
+    round 1, repaired on global routes, func, slow: setup WNS -803.0 ps, TNS -9666.3 ps; hold WNS 17.3 ps, TNS 0.0 ps
+    round 1, extracted, func, slow: setup WNS -910.8 ps, TNS -17969.4 ps; hold WNS 24.0 ps, TNS 0.0 ps
+    round 1, extracted, func, fast: setup WNS -549.5 ps, TNS -2454.9 ps; hold WNS 4.9 ps, TNS 0.0 ps
+
+The repair on the global routes itself ended at -4.0 ps (its own table), so the loss came from the second global route. The worst path after the round, from ``u_axi_master.job_source[0][1]`` to ``u_axi_master.w_entry[1].data[110]``, has two nets of about 100 um, ``place6937`` (73 fF, 923 ps of slew at the load) and ``place6423`` (90 fF, 1,140 ps), whose cells stand where they stood in the routed database. The global-route stage had met the same loss earlier (its comment in ``flow/grt_repair.tcl``) and repairs inside incremental global routing for that reason.
+
+The run was stopped during the last repair, and the round now repairs inside incremental global routing as well, without buffer removal, pin swaps or gate clones (9f0d1f8). The round was run again from the routed database with the threshold swaps kept::
+
+    round 1, global route, func, slow: setup WNS -322.5 ps, TNS -4927.7 ps; hold WNS 6.7 ps, TNS 0.0 ps
+    round 1, repaired on global routes, func, slow: setup WNS -264.8 ps, TNS -2081.3 ps; hold WNS 15.9 ps, TNS 0.0 ps
+
+Setup repair again reported +0.8 ps before the incremental route closed, and the closing route left -264.8 ps. The congestion report of the round's global route lists its overflow in the W queue's area (x 154 to 171 um, y 124 to 133 um), so the new routes of the repaired nets there detour. A whole-design route from these guides would start about 170 ps behind the routed database, and the run was stopped before its detailed route.
+
+Repair round on the routed wires
+--------------------------------
+
+The round was then run with ``ECO_ROUTE=changed`` on the make command line: it repairs on the extracted wires, as above to -9.7 ps, and routes the 340 changed nets alone with every other wire kept.
+
+RTL variant for the W queue's data path
+---------------------------------------
+
+In the RTL, the master's job registers reach the W queue's data through ``w_push`` and ``beat_pop`` to the staging units, where the pop gates the head line's data, and back. The worst path after the first round starts at ``u_axi_master.job_source[0][1]`` and has cells beside staging 1's macro (x 108 um) and beside staging 3's (y 44 um), up to 100 um from the W queue (x 172 um, y 144 um). A variant that shows every slot's head line from its registered select and lets the master pick the slot by its registered source, so that the pop leaves the data path, passed every bench run but ``latency_lines`` at ``NUM_LANES`` 2, 3 and 4 (``make bench-lanes`` in a scratch clone). Its floorplan gave 12,265 um2 after the scan swap, 56.42% of the outline, against the 56% that sized it, so it was not kept.
