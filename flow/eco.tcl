@@ -167,6 +167,12 @@ if {!$resume} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
+  set pins_before {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    }
+  }
 
   # repair on the extracted parasitics
   # The round routes the whole design again, which moved the worst setup slack by 15 ps from its estimate in
@@ -330,6 +336,15 @@ if {!$resume} {
       }
     }
   }
+  # Pin swaps and the SRAM clock moves change nets without changing a cell. On run K such a net kept its old
+  # wire in a route of the changed nets, and the router stopped on it (DRT-0206).
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $pins_before $name] || \
+      [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]])} {
+      dict set rerouted $name $net
+    }
+  }
   set unrouted [unrouted_nets]
   foreach net $unrouted {
     dict set rerouted [$net getName] $net
@@ -362,10 +377,8 @@ if {!$resume} {
   # repair on the round's own global routes
   # A full route starts from a new global route, which in run E3 lengthened nets that the repair had sized on
   # the old wires (lane-to-staging data nets from 28.8 to 50.0 fF), and took setup from +15.3 ps in the
-  # estimate to -34.2 ps and slew from 12 to 42 pins. This session therefore routes globally, repairs on those
-  # routes as the global-route stage does (on the routes as they stand, since incremental global routing
-  # underflows an edge's usage in this design), and routes globally again. The detailed route follows the
-  # guides of that last global route, which route_changed_nets makes again from the same placement.
+  # estimate to -34.2 ps and slew from 12 to 42 pins. This session therefore routes globally and repairs on
+  # those routes as the global-route stage does.
   # Global routes read optimistic on this design: run E3's round read -23.6 ps of setup and a worst slew pin of
   # 330 ps on them, against -34.2 ps and 671 ps extracted from the same placement. Setup is therefore repaired
   # to a wide margin, slew and capacitance too, and hold to a small one.
@@ -417,7 +430,8 @@ foreach net $stuck {
 note "round $round: [llength $stuck] nets on pins without access point, [dict size $rerouted] nets routed in all"
 if {[dict size $rerouted]} {
   set cut_blockages [add_pin_cut_blockages]
-  set markers [route_changed_nets [dict values $rerouted] $reports/${output}_drc.rpt $stuck_file $route_mode]
+  set markers [route_changed_nets [dict values $rerouted] $reports/${output}_drc.rpt $stuck_file $route_mode \
+    [expr {$route_mode eq "full"}]]
   remove_pin_cut_blockages $cut_blockages
 } else {
   set markers 0

@@ -61,7 +61,7 @@ proc unrouted_nets {} {
 # touched. A second detailed route in the same session then routes the whole design again from its first
 # pass and leaves new nets open, so the pins are appended to stuck_file and the session ends with status 3.
 # The caller starts a new session that routes those pins' nets as well.
-proc route_changed_nets {nets drc_report stuck_file {mode changed}} {
+proc route_changed_nets {nets drc_report stuck_file {mode changed} {guided 0}} {
   if {$mode eq "full"} {
     set nets {}
     foreach net [[ord::get_db_block] getNets] {
@@ -71,10 +71,13 @@ proc route_changed_nets {nets drc_report stuck_file {mode changed}} {
     }
   }
   destroy_wires $nets
-  set_global_routing_layer_adjustment M2 0.5
-  set_global_routing_layer_adjustment M3 0.4
-  set_global_routing_layer_adjustment M4-M7 0.15
-  global_route -congestion_iterations 30 -congestion_report_file [file rootname $drc_report]_congestion.rpt
+  # with guided set, the caller's own global routes stand as the guides
+  if {!$guided} {
+    set_global_routing_layer_adjustment M2 0.5
+    set_global_routing_layer_adjustment M3 0.4
+    set_global_routing_layer_adjustment M4-M7 0.15
+    global_route -congestion_iterations 30 -congestion_report_file [file rootname $drc_report]_congestion.rpt
+  }
   set missing 0
   foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
