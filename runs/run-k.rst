@@ -44,3 +44,17 @@ RTL variant for the W queue's data path
 ---------------------------------------
 
 In the RTL, the master's job registers reach the W queue's data through ``w_push`` and ``beat_pop`` to the staging units, where the pop gates the head line's data, and back. The worst path after the first round starts at ``u_axi_master.job_source[0][1]`` and has cells beside staging 1's macro (x 108 um) and beside staging 3's (y 44 um), up to 100 um from the W queue (x 172 um, y 144 um). A variant that shows every slot's head line from its registered select and lets the master pick the slot by its registered source, so that the pop leaves the data path, passed every bench run but ``latency_lines`` at ``NUM_LANES`` 2, 3 and 4 (``make bench-lanes`` in a scratch clone). Its floorplan gave 12,265 um2 after the scan swap, 56.42% of the outline, against the 56% that sized it, so it was not kept.
+
+Route of the changed nets
+-------------------------
+
+With ``ECO_ROUTE=changed`` the round repaired on the extracted wires to -9.7 ps at SS (144 cells added or resized) and routed 340 nets again with every other wire kept. Its first router session stopped on DRT-1231 at ``u_ingress3.write_data[123]/SI`` and ``u_ingress0.write_data[93]/SE``. The second session, with those pins' nets added, went from 4,388 markers after its first pass to 16 after its fourth, and then stopped::
+
+    Error: net18795 1 pin not visited #guides = 111
+    [ERROR DRT-0206] checkConnectivity error.
+
+Setup repair had swapped pins on ``_087236_``, so ``net18795`` lost a load while no cell on it changed, and the round routed only the nets of changed cells, so the net kept its old wire. The SRAM clock moves change nets in the same way. The round now routes every net whose pins differ from those before the repair (53d2a13), and the two pins above are listed in ``flow/run_k/round_stuck_pins.txt`` for the next session of the same database.
+
+The same commit makes a full round's detailed route follow the guides of its own incremental global route. Until then the route of the changed nets made one more global route of the whole design from the same placement, so the guides that the repair had read were not the ones routed.
+
+The round was started again with ``ECO_STUCK_PINS=flow/run_k/round_stuck_pins.txt make signoff THREADS=8 ECO_ROUTE=changed``.

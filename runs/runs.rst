@@ -517,12 +517,12 @@ Each row is a run of the flow on the full-size design at 0.9375 ns. Setup figure
      - 12,120, 12,323, 12,195 and 12,104 after the scan swap (55.75% to 56.68%); 12,126 (55.78%) on 1763fae
      - ``gap-layout-mend.rst``
    * - Staging and AXI master RTL, run K (clean checkout)
-     - 0b45f6b (RTL of 1763fae), eight threads
-     - detailed route; the repair stages on the routed database were running when this was recorded
-     - -6.0 placed, +4.6 after the tree's repair, -90.2 after the incremental global-route repair, -142.5 routed (extracted)
+     - 0b45f6b (RTL of 1763fae), eight threads; repair round with the flow of cf68fd8, 9f0d1f8 and 53d2a13
+     - detailed route; three repair rounds stopped (``run-k.rst``), a fourth was running when this was recorded
+     - -6.0 placed, +4.6 after the tree's repair, -90.2 after the incremental global-route repair, -142.5 routed (extracted), -131.5 after the threshold swaps; round with a full route -910.8 (extracted), with an incremental repair -264.8 on its global routes; round on the routed wires -9.7 repaired on them
      - -85.2 placed, 0.0 after the tree's repair, -1,024.6 after the global-route repair, -4,512.7 routed
      - +8.6 placed (FF), +15.0 after the tree, -0.9 after the global-route repair (FF), +9.9 after the shift repair, +3.5 routed (FF)
      - 0
      - 0 router markers, with V1 blockages at 1,409 clock gates
      - 12,126 after the scan swap (55.78% of the outline)
-     - ``gap-layout-mend.rst``
+     - ``gap-layout-mend.rst``, ``run-k.rst``
