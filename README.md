@@ -65,9 +65,11 @@ Open:
 - The ECO stage's added registers now take the scan-enable net of the nearest scan flop whose net is below the closed tree's largest load count, and a leaf driver of their clock within 14 um that has room, or a new copy of the nearest driver (cf68fd8). On run J's database this brought the added registers' widest scan-enable net from 82 pins over 72 by 51 um to 44 pins over 11 by 34 um, and added four leaf copies (`runs/eco-dry-run.rst`). The slew misses of run J's ECO level stand in `signoff/pending` until the stage runs to sign-off on run K.
 - Every detailed route of the flow now has V1 blockages around the clock gates' pin cuts (0b45f6b), where run J had them only in the listed nets' route and the ECO level's route; no database of this flow has been checked by sign-off's drc yet. On run J six draws of the deck covered at least 234 of the 396 windows.
 - `latency_lines` and the cell count, listed under Status.
+- Run K's worst paths, from the AXI master's job and queue registers through the beat pop to the staging units' head lines and back to the W queue, are the ones that every repair stage of this RTL misses first. A variant that takes the pop off the data path passes the bench but needs 56.42% of the outline (`runs/run-k.rst`).
+- The repair round's default `ECO_ROUTE=full` has not run since its repair moved inside incremental global routing and its detailed route began to follow those guides (9f0d1f8, 53d2a13); run K's round runs with `ECO_ROUTE=changed`.
 - A slot whose burst waits behind the hazard window takes turns with a streaming slot and halves its grants (review row T28). The interface states no rate for that case, and no bench run measures it.
 - Limits of the review's bench runs: `line_close` fills only 3 of the 8 side-table entries that the staging margin allows, `barrier_clip` cannot show from the ports that the later draw's line was already in the head queue when a burst was cut, and the order checks of `bind_beats` and `overlap_stream` have not been seen to fail on a design with a broken barrier. Mutants, which would show that, are not drawn while `latency_lines` fails.
-- CI passed its 13 steps on a fresh clone of 83615f2 with an empty home folder in 23.3 minutes, beside run K's global route; later commits change only the records, this file and the text of a pending row. The requirements aim at 20 minutes; global placement takes most of it, so a busy machine takes it over.
+- CI passed its 13 steps on a fresh clone of 83615f2 with an empty home folder in 23.3 minutes, beside run K's global route; later commits change the ECO stage's and the repair round's scripts, which CI does not run, the records, this file and the text of a pending row. The requirements aim at 20 minutes; global placement takes most of it, so a busy machine takes it over.
 
 ## Tools
 
