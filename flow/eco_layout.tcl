@@ -498,8 +498,30 @@ proc clock_net {source point} {
   } else {
     set driver [leaf_copy $source [nearest $drivers $point] $point]
   }
+  dict set ::loaded_drivers $driver 1
   return [[$driver findITerm [driver_output $driver]] getNet]
 }
+
+# A driver that gains registers takes the drive that the closed tree gives a cluster of its new size
+# (flow/clock_leaves.tcl). The x2 leaf buffer of a small cluster took 27 added registers on run J's
+# database, and their clock slew at SS came to 145.6 ps on placement parasitics.
+proc leaf_drive {driver} {
+  set loads [expr {[llength [[[$driver findITerm [driver_output $driver]] getNet] getITerms]] - 1}]
+  regexp {^(ICG|BUF)[^_]*_ASAP7_75t_(.*)$} [[$driver getMaster] getName] -> kind flavour
+  if {$kind eq "ICG"} {
+    set name [expr {$loads <= 4 ? "ICGx2" : "ICGx8DC"}]_ASAP7_75t_$flavour
+  } else {
+    set name [expr {$loads <= 4 ? "BUFx2" : "BUFx12f"}]_ASAP7_75t_$flavour
+  }
+  if {$name ne [[$driver getMaster] getName]} {
+    $driver swapMaster [[ord::get_db] findMaster $name]
+    if {$driver ni $::eco_cells} {
+      lappend ::eco_cells $driver
+    }
+    note "clock leaves: [$driver getName] sized to $name for $loads registers"
+  }
+}
+set loaded_drivers {}
 
 proc nearest_pin_net {master_pattern pin point} {
   global block
@@ -537,6 +559,10 @@ foreach cell [concat $added $clocks] {
   set inst [expr {[dict exists $master_of $cell] ? [dict get $master_of $cell] : [frozen_inst $cell]}]
   set source [eco_clock_source new [eco_pin_net new $cell CLK]]
   connect $inst CLK [clock_net $source [centre $inst]]
+}
+
+foreach driver [dict keys $loaded_drivers] {
+  leaf_drive $driver
 }
 
 # leaf copies to the middle of their registers

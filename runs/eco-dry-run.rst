@@ -317,9 +317,9 @@ Hold and DRC are met on this level for the first time. The register clock slew a
 Scan-enable and clock nets of the added registers
 -------------------------------------------------
 
-The stage now joins an added register to the scan-enable net of the nearest scan flop whose net holds fewer pins than the largest net of the closed tree (62 pins on run J), instead of its chain neighbour's net. It hangs the register's clock on the nearest leaf driver of its source that has fewer than 32 loads and lies within 14 um, half the span of a leaf cluster. Where there is none, it places a copy of the nearest driver among the registers that need it, with the driver's own enable and scan-enable nets and the clock net of the nearest gate (cf68fd8).
+The stage now joins an added register to the scan-enable net of the nearest scan flop whose net holds fewer pins than the largest net of the closed tree (62 pins on run J), instead of its chain neighbour's net. It hangs the register's clock on the nearest leaf driver of its source that has fewer than 32 loads and lies within 14 um, half the span of a leaf cluster. Where there is none, it places a copy of the nearest driver among the registers that need it, with the driver's own enable and scan-enable nets and the clock net of the nearest gate (cf68fd8). Each driver that gains registers is then sized as the closed tree sizes a cluster of its new count.
 
-The edit and legalization steps alone were run on run J's database with the stage before and after the change, and the nets of the 155 added registers were measured over their cells' centres:
+The stage up to its repair, before the route, was run on run J's database with the stage before and after the change, and the nets of the 155 added registers were measured over their cells' centres. Slews are those of the slow corner on placement parasitics after the stage's repair. A driver that gains registers now also takes the drive that the closed tree gives a cluster of its new size (ICGx2 or BUFx2 up to 4 registers, ICGx8DC or BUFx12f above), because the worst clock pin in the first trial of the change, ``lanes[0].u_lane.contexts[1].preload_fit[2]/CLK`` at 145.6 ps, hung with 27 added registers on ``clock_leaf_62``, a BUFx2 of a small cluster.
 
 .. list-table::
    :header-rows: 1
@@ -342,8 +342,20 @@ The edit and legalization steps alone were run on run J's database with the stag
    * - Leaf driver copies added
      - 0
      - 4 (``lanes[0]`` and ``lanes[1]`` shadow gates, ``u_query.drop_gate``)
-   * - Setup WNS at SS, placement parasitics, before repair
-     - -218.2 ps
-     - -237.9 ps
+   * - Leaf drivers resized
+     - 0
+     - 5 (three leaf buffers to BUFx12f, two copies to ICGx2)
+   * - Worst clock slew of an added register (SS, placement)
+     - 143.9 ps
+     - 47.6 ps
+   * - Worst scan-enable slew of an added register (SS, placement)
+     - 389.5 ps
+     - 117.2 ps
+   * - Pins over the slew limit after the repair (SS, placement)
+     - 66
+     - 36, every one on the patch's own cells and at most 2.2 ps over
+   * - Setup and hold after the repair (placement)
+     - +9.6 ps at SS, -9.6 ps at FF
+     - +11.1 ps at SS, -0.5 ps at FF
 
-Slew after routing was not measured in this trial, since the full stage takes about two hours. It runs on run K's database.
+Slew after routing was not measured in this trial, since the full stage takes about two hours. Run J's ECO level read 390.5 ps of scan-enable slew at SS in sign-off, against 389.5 ps here before the change, and 109.9 ps of clock slew at TT. The stage runs on run K's database next.
