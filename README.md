@@ -62,7 +62,7 @@ Done:
 Open:
 
 - Layout of this RTL and its sign-off at both levels (run K, above). A clean build takes more than one working session at these thread counts: on run J synthesis to the tree took about 35 minutes, the global-route stage 50, the detailed route two hours, the repair round an hour and 50 minutes, the last repair 42 minutes, the listed nets' route 39 and sign-off 23, all at eight threads, and the ECO stage and its sign-off about two and a half hours more. The routes of the repair stages can stop on pins without access point (`DRT-1231`), and each stop costs a session of up to 40 minutes before the script routes that pin's net too; the ECO stage on run J had one. The lists of such pins found on run E4 and E5 are kept in `flow/run_e/`, which the flow of 770f8cf reads and the current flow does not. Likewise run J's list of nets for the route beside the V1 blockages is kept in `flow/run_j/`, which the flow of 650d949 reads as `flow/cut_nets.txt`.
-- The ECO stage's added registers now take the scan-enable net of the nearest scan flop whose net is below the closed tree's largest load count, and a leaf driver of their clock within 14 um that has room, or a new copy of the nearest driver (cf68fd8). On run J's database this brought the added registers' widest scan-enable net from 82 pins over 72 by 51 um to 44 pins over 11 by 34 um, and added four leaf copies (`runs/eco-dry-run.rst`). The slew misses of run J's ECO level stand in `signoff/pending` until the stage runs to sign-off on run K.
+- The ECO stage's added registers now take the scan-enable net of the nearest scan flop whose net is below the closed tree's largest load count, and a leaf driver of their clock within 14 um that has room, or a new copy of the nearest driver (cf68fd8). A leaf driver that gains registers is sized as the closed tree sizes a cluster of that count. Run up to its repair on run J's database, the stage now gives the added registers 47.6 ps of clock slew and 117.2 ps of scan-enable slew at SS on placement parasitics, where it gave 143.9 and 389.5 ps (`runs/eco-dry-run.rst`). The slew misses of run J's ECO level stand in `signoff/pending` until the stage runs to sign-off on run K.
 - Every detailed route of the flow now has V1 blockages around the clock gates' pin cuts (0b45f6b), where run J had them only in the listed nets' route and the ECO level's route; no database of this flow has been checked by sign-off's drc yet. On run J six draws of the deck covered at least 234 of the 396 windows.
 - `latency_lines` and the cell count, listed under Status.
 - Run K's worst paths, from the AXI master's job and queue registers through the beat pop to the staging units' head lines and back to the W queue, are the ones that every repair stage of this RTL misses first. A variant that takes the pop off the data path passes the bench but needs 56.42% of the outline (`runs/run-k.rst`).
