@@ -69,7 +69,7 @@ Open:
 - The repair round's default `ECO_ROUTE=full` has not run since its repair moved inside incremental global routing and its detailed route began to follow those guides (9f0d1f8, 53d2a13); run K's round runs with `ECO_ROUTE=changed`.
 - A slot whose burst waits behind the hazard window takes turns with a streaming slot and halves its grants (review row T28). The interface states no rate for that case, and no bench run measures it.
 - Limits of the review's bench runs: `line_close` fills only 3 of the 8 side-table entries that the staging margin allows, `barrier_clip` cannot show from the ports that the later draw's line was already in the head queue when a burst was cut, and the order checks of `bind_beats` and `overlap_stream` have not been seen to fail on a design with a broken barrier. Mutants, which would show that, are not drawn while `latency_lines` fails.
-- CI passed its 13 steps on a fresh clone of 83615f2 with an empty home folder in 23.3 minutes, beside run K's global route; later commits change the ECO stage's and the repair round's scripts, which CI does not run, the records, this file and the text of a pending row. The requirements aim at 20 minutes; global placement takes most of it, so a busy machine takes it over.
+- CI passed its 13 steps on a fresh clone of 3eac516 with an empty home folder in 23.4 minutes, beside run K's repair round; later commits change only this file and the records. The requirements aim at 20 minutes; global placement takes most of it, so a busy machine takes it over.
 
 ## Tools
 
