@@ -57,4 +57,9 @@ Setup repair had swapped pins on ``_087236_``, so ``net18795`` lost a load while
 
 The same commit makes a full round's detailed route follow the guides of its own incremental global route. Until then the route of the changed nets made one more global route of the whole design from the same placement, so the guides that the repair had read were not the ones routed.
 
-The round was started again with ``ECO_STUCK_PINS=flow/run_k/round_stuck_pins.txt make signoff THREADS=8 ECO_ROUTE=changed``.
+The round was started again with ``ECO_STUCK_PINS=flow/run_k/round_stuck_pins.txt make signoff THREADS=8 ECO_ROUTE=changed``. It routes 386 nets, 44 more than before for the changed pins and two for the listed ones, and its detailed route had 4,989 markers after its first pass when this record was written.
+
+Not run
+-------
+
+The last repair, the finish stage, sign-off of both levels and the ECO stage have not run on this RTL. The full round (``ECO_ROUTE=full``) has not run since 9f0d1f8 and 53d2a13.
