@@ -36,14 +36,16 @@ route: grt-shift
 # repair of the last paths on the routed, extracted database
 # One round routes the whole design again in about two hours, so the rounds stop at one unless asked for more.
 ECO_ROUNDS ?= 1
-# The rounds route the whole design again from its guides. Routes of the changed nets alone stopped on DRT-1231
-# at untouched pins after an hour or more, three times in run E2, each time at a new pin.
-ECO_ROUTE ?= full
+# The rounds route the changed nets alone and keep every other wire. A whole-design route (full) moves many
+# nets that the repair did not touch, and run K's round lost its repair that way. Pins that a route of the same
+# database found without access point (DRT-1231) are listed, so that their nets are routed from the start.
+ECO_ROUTE ?= changed
+ECO_STUCK_PINS ?= flow/run_k/round_stuck_pins.txt
 eco: route
 	$(STAGE) eco $(BUILD)/5_3_eco.odb "$(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef $(FLOW_TCL) \
 		flow/eco_route.tcl flow/eco.tcl flow/eco_vt.tcl flow/eco_vt_check.tcl flow/eco_fix.tcl \
 		flow/pin_cuts.tcl flow/eco_cuts.tcl flow/cut_nets.txt scripts/eco_rounds.sh" "$(FLOW_SETTINGS) rounds $(ECO_ROUNDS) route $(ECO_ROUTE)" \
-		env BUILD=$(BUILD) THREADS=$(ROUTE_THREADS) ROUNDS=$(ECO_ROUNDS) ROUTE=$(ECO_ROUTE) OPENROAD=$(OPENROAD) scripts/eco_rounds.sh
+		env BUILD=$(BUILD) THREADS=$(ROUTE_THREADS) ROUNDS=$(ECO_ROUNDS) ROUTE=$(ECO_ROUTE) ECO_STUCK_PINS=$(ECO_STUCK_PINS) OPENROAD=$(OPENROAD) scripts/eco_rounds.sh
 
 # final views and GDS
 KIT = $(FLOW_HOME)/platforms/asap7
