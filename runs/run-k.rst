@@ -63,3 +63,28 @@ Not run
 -------
 
 The last repair, the finish stage, sign-off of both levels and the ECO stage have not run on this RTL. The full round (``ECO_ROUTE=full``) has not run since 9f0d1f8 and 53d2a13.
+
+Rebuild from a clean checkout
+-----------------------------
+
+The build folder of the runs above was lost with its machine, so run K was built again from a clean clone of fab96f4 with ``ECO_STUCK_PINS=flow/run_k/round_stuck_pins.txt make signoff THREADS=8 ECO_ROUTE=changed``. Synthesis, placement, the clock tree and the global-route stage gave the same figures as before (setup +4.6 ps at SS and hold +15.0 ps at FF after the tree, -90.2 ps at SS after the global-route repair). The detailed route, with the same scripts and eight threads, took 2 hours 14 minutes beside a CI run and did not give the same wires::
+
+    slow setup: WNS -138.1 ps, TNS -3624.8 ps      (routed, extracted; first build -142.5 ps, -4512.7 ps)
+    fast hold: WNS 3.5 ps, TNS 0.0 ps
+    router violations: 0
+    threshold swaps: 329 cells
+    threshold swaps, extracted, slow: setup WNS -127.2 ps, TNS -882.0 ps
+
+The repair round on the routed wires then repaired to -4.8 ps at SS (FF hold -0.7 ps, which the last repair takes up)::
+
+    [INFO RSZ-0038] Inserted 50 buffers in 81 nets.
+    [INFO RSZ-0043] Swapped pins on 31 instances.
+    round 1, setup repaired, func, slow: setup WNS -4.8 ps, TNS -8.4 ps; hold WNS 21.3 ps, TNS 0.0 ps
+    round 1: 137 cells added or resized, 78 nets without wires, 377 nets routed again
+    round 1: 2 nets on pins without access point, 379 nets routed in all
+
+Its route of the changed nets went from 5,029 markers after the first pass to 1,168 after the second and then stopped on a new pin::
+
+    [ERROR DRT-1231] Pin u_staging0.head_entry\[0\].data\[85\]$_DFF_P_/SE does not have access point
+
+The script started a second session with that pin's net, and the pin is added to ``flow/run_k/round_stuck_pins.txt``. That file and ``ECO_ROUTE=changed`` are now the defaults in ``flow/route.mk``, so ``make signoff THREADS=8`` repeats this build.

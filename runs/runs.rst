@@ -526,3 +526,13 @@ Each row is a run of the flow on the full-size design at 0.9375 ns. Setup figure
      - 0 router markers, with V1 blockages at 1,409 clock gates
      - 12,126 after the scan swap (55.78% of the outline)
      - ``gap-layout-mend.rst``, ``run-k.rst``
+   * - Run K rebuilt (clean checkout of fab96f4 on a new machine)
+     - fab96f4 (RTL of 1763fae), eight threads, ``ECO_ROUTE=changed`` and ``ECO_STUCK_PINS=flow/run_k/round_stuck_pins.txt``
+     - repair round's route of the changed nets (one stop on DRT-1231, then a second session)
+     - +4.6 after the tree's repair, -90.2 after the incremental global-route repair, -138.1 routed (extracted), -127.2 after the threshold swaps, -4.8 repaired on the extracted wires
+     - 0.0 after the tree's repair, -1,024.6 after the global-route repair, -3,624.8 routed, -882.0 after the swaps, -8.4 repaired
+     - +15.0 after the tree, +3.5 routed (FF), -0.7 after the round's repair (FF)
+     - 0
+     - 0 router markers on the routed database
+     - 12,126 after the scan swap (55.78% of the outline)
+     - ``run-k.rst``

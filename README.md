@@ -11,8 +11,8 @@ The picture is the final database of run J (`runs/repaired-rtl.rst`, RTL of 5047
 **Neither level is signed off.** A level is signed off when `make signoff` from a clean checkout gives SIGNOFF PASS at both levels and the project's scripts pass. Each miss below stands in `signoff/pending`.
 
 - The RTL of this commit changes the staging units and the AXI master (f613938 and 1763fae, `runs/gap-layout-mend.rst`). One slot whose records leave gaps now keeps at least one capture line every two cycles beside visibility bursts that always wait, at every stride from 17 to 32 dwords and from three bases, and W no longer idles beside a waiting visibility burst. The bench passes every run at `NUM_LANES` 2, 3 and 4 except `latency_lines` (below). The flow's synthesis of this RTL gives 12,126 um2 of cells after the scan swap, 55.78% of the frozen outline.
-- Run K lays out this RTL (`make signoff THREADS=8` in a clean clone, RTL of 1763fae, `runs/run-k.rst`). It has passed synthesis, the clock tree (setup +4.6 ps at SS and hold +15.0 ps at FF after the tree's repairs, register clock slew 46.9 ps), global routing (no overflow, -90.2 ps at SS after the repair inside incremental global routing) and detailed routing (0 violations with 7,479 V1 blockages at 1,409 clock gates). Extracted, the routed database reads -142.5 ps at SS (TNS -4,512.7 ps), worst from the AXI master's job and queue registers to the W queue's data registers, and hold +3.5 ps at FF. The flow's repair round, which routed the whole design again, left -910.8 ps, because a second full global route after its repair on the global routes undid the repair. Repairing inside incremental global routing (9f0d1f8) still left -264.8 ps on the global routes. The round then ran on the routed wires with `ECO_ROUTE=changed` (repair to -9.7 ps on the extracted wires, 340 nets routed again with every other wire kept). Its route stopped once on two pins without access point and then on a net whose pins a pin swap had changed without changing a cell (DRT-0206), which the round now routes again (53d2a13). The round was running again when this commit was made. Neither level of this RTL has been signed off, and the ECO level has not been built on it.
-- Run J, the closed design laid out to GDS on the former RTL (50479a9), ended **SIGNOFF OPEN** in its sign-off: 22 checks passed, with setup +6.4 ps at SS, hold +5.0 ps at FF in both modes, and clocks, DRC, LVS, routing and IR drop met. The open checks were bench, coverage, mutants, gatesim and goals, all from `latency_lines` (`runs/repaired-rtl.rst`, `runs/excerpts/run-j-signoff.txt`). Its figures stand in the last column of the table below for comparison.
+- Run K lays out this RTL (`make signoff THREADS=8` from a clean checkout, `runs/run-k.rst`). Its last build reached the repair round on the routed database: routed with 0 router violations, extracted at -138.1 ps at SS (TNS -3,624.8 ps) and +3.5 ps of hold at FF, -127.2 ps after the threshold swaps, and -4.8 ps at SS after the round's repair on the extracted wires. The worst paths run from the AXI master's job and queue registers to the W queue's data registers. The round's route of its 380 changed nets was running when this commit was made, after one stop on a pin without access point (DRT-1231) whose net it now routes from the start. The last repair, the finish stage, sign-off of the closed level, the ECO stage on it and sign-off of the ECO level have not run on this RTL, so neither level of this RTL is signed off.
+- The last layout that was finished is run J, on the RTL of 50479a9. That RTL has the barrier for draws through overlapping slots and the W sharing with the visibility writer, but not the gap-layout change of f613938 and 1763fae. Run J's closed design ended **SIGNOFF OPEN** in its sign-off: 22 checks passed, with setup +6.4 ps at SS, hold +5.0 ps at FF in both modes, and clocks, DRC, LVS, routing and IR drop met. The open checks were bench, coverage, mutants, gatesim and goals, all from `latency_lines` (`runs/repaired-rtl.rst`, `runs/excerpts/run-j-signoff.txt`). Its figures stand in the last column of the table below for comparison.
 - The ECO level on run J's database ended **SIGNOFF FAIL** (`runs/eco-dry-run.rst`, `runs/excerpts/run-j-eco-signoff.txt`). Setup (+5.8 ps at SS), hold (+5.0 ps at FF), DRC and the 3% goal (2.29%) are met for the first time. It fails the register clock slew (109.9 ps at TT on 40 pins, worst on a register that the ECO adds) and misses the slew limit on 81 pins, 80 of them scan-enable pins (worst 390.5 ps at SS on an added register); both stand in `signoff/pending`.
 - The bench run `latency,four_slots,latency_lines` fails on `latency_lines`. Four slots that each close two lines on the final beat take 18 cycles at `NUM_LANES` 4 (bound 16) and 21 cycles in a paced draw at 2 and 3 lanes (bound 20). A layout that closes two lines a beat in every slot takes 30 cycles at 3 lanes and 45 at 4. While a run fails, `signoff` measures neither coverage nor mutants, the gate-level runs of the same run fail as well, and the goal on `bench_latency_cycles` has no figure, since that figure comes from the same run. All five stand in `signoff/pending`.
 - The flow's synthesis gives about 68,100 standard cells against the planned 48,000 (68,109 on run J), and staging takes 14,004 cells in the project's unit count of run I's RTL against the 13,000 aimed at.
@@ -53,7 +53,7 @@ Done:
 - Specification (`doc/specification.rst`), interface (`doc/interface.rst`), integration notes with the pin table (`doc/integration.rst`), review table (`doc/design_review.rst`) and the Murphi models (`model/`, `doc/models.rst`, `make model`).
 - RTL of every unit at full size (`rtl/`), simulation models of the macros (`sim/`), the self-checking testbench and its reference model (`tb/`). `make bench-lanes` runs every bench run at `NUM_LANES` 2, 3 and 4 with the staging occupancy and draw tag assertions.
 - The primitive-drop change as a patch on a copy of the RTL and bench (`eco/`, `make eco-rtl`, `make eco-bench`), specified in both documents, with its own sign-off configuration (`signoff/anafi_xfb_eco.toml`: the same limits, a `[frozen]` table whose exceptions `scripts/eco_except.py` writes from the ECO stage's lists, and the 3% goal).
-- Constraints by mode, read the same way by the flow and sign-off (`constraints/`); the flow from synthesis to GDS (`flow/`, `Makefile`) with a fixed outline, clock gates at the level of the leaf buffers, a buffer tree for `scan_en`, HB delay cells for hold repair, repair after the tree and once after global route inside incremental global routing, hold repair in mode `shift`, threshold swaps on the routed wires, a repair round on the routed database only while setup or hold misses, which repairs on the extracted wires and then either routes the changed nets alone or (`ECO_ROUTE=full`, the default) routes the whole design again after a repair inside incremental global routing, threshold swaps again, a last repair of slew, capacitance and hold in both modes that routes the changed nets alone (`scripts/eco_rounds.sh`, `flow/eco_fix.tcl`), V1 blockages at the clock gates' pin cuts in every detailed route (`flow/pin_cuts.tcl`), and a route of listed nets again beside them for markers that sign-off finds (`flow/eco_cuts.tcl`, `flow/cut_nets.txt`, empty now).
+- Constraints by mode, read the same way by the flow and sign-off (`constraints/`); the flow from synthesis to GDS (`flow/`, `Makefile`) with a fixed outline, clock gates at the level of the leaf buffers, a buffer tree for `scan_en`, HB delay cells for hold repair, repair after the tree and once after global route inside incremental global routing, hold repair in mode `shift`, threshold swaps on the routed wires, a repair round on the routed database only while setup or hold misses, which repairs on the extracted wires and routes the changed nets alone with every other wire kept (or, with `ECO_ROUTE=full`, routes the whole design again after a repair inside incremental global routing), threshold swaps again, a last repair of slew, capacitance and hold in both modes that routes the changed nets alone (`scripts/eco_rounds.sh`, `flow/eco_fix.tcl`), V1 blockages at the clock gates' pin cuts in every detailed route (`flow/pin_cuts.tcl`), and a route of listed nets again beside them for markers that sign-off finds (`flow/eco_cuts.tcl`, `flow/cut_nets.txt`, empty now).
 - Hand-off views (`make views`: GDS, LEF, Liberty at SS, TT and FF each written in a session of its own, netlist, SPEF per corner, SDC per mode, pin order).
 - Every case of rows T14 to T29 of the review of the changed architecture (`doc/design_review.rst`) has a bench run that passes at every lane count, or is a rule for software, a document figure or a case outside the stated rates (T28).
 - The project's own checks, each with a test that shows it failing on a bad input, and the SRAM path report (`make sram-paths`).
@@ -61,12 +61,12 @@ Done:
 
 Open:
 
-- Layout of this RTL and its sign-off at both levels (run K, above). A clean build takes more than one working session at these thread counts: on run J synthesis to the tree took about 35 minutes, the global-route stage 50, the detailed route two hours, the repair round an hour and 50 minutes, the last repair 42 minutes, the listed nets' route 39 and sign-off 23, all at eight threads, and the ECO stage and its sign-off about two and a half hours more. The routes of the repair stages can stop on pins without access point (`DRT-1231`), and each stop costs a session of up to 40 minutes before the script routes that pin's net too; the ECO stage on run J had one. The lists of such pins found on run E4 and E5 are kept in `flow/run_e/`, which the flow of 770f8cf reads and the current flow does not. Likewise run J's list of nets for the route beside the V1 blockages is kept in `flow/run_j/`, which the flow of 650d949 reads as `flow/cut_nets.txt`.
+- Layout of this RTL and its sign-off at both levels (run K, above). A clean build takes more than one working session at these thread counts: on run J synthesis to the tree took about 35 minutes, the global-route stage 50, the detailed route two hours, the repair round an hour and 50 minutes, the last repair 42 minutes, the listed nets' route 39 and sign-off 23, all at eight threads, and the ECO stage and its sign-off about two and a half hours more. The routes of the repair stages can stop on pins without access point (`DRT-1231`), and each stop costs the route done so far (an hour in run K's rebuild) before the script routes that pin's net too; the ECO stage on run J had one. Run K's pins are listed in `flow/run_k/round_stuck_pins.txt`, which the round reads by default. The lists of such pins found on run E4 and E5 are kept in `flow/run_e/`, which the flow of 770f8cf reads and the current flow does not. Likewise run J's list of nets for the route beside the V1 blockages is kept in `flow/run_j/`, which the flow of 650d949 reads as `flow/cut_nets.txt`.
 - The ECO stage's added registers now take the scan-enable net of the nearest scan flop whose net is below the closed tree's largest load count, and a leaf driver of their clock within 14 um that has room, or a new copy of the nearest driver (cf68fd8). A leaf driver that gains registers is sized as the closed tree sizes a cluster of that count. Run up to its repair on run J's database, the stage now gives the added registers 47.6 ps of clock slew and 117.2 ps of scan-enable slew at SS on placement parasitics, where it gave 143.9 and 389.5 ps (`runs/eco-dry-run.rst`). The slew misses of run J's ECO level stand in `signoff/pending` until the stage runs to sign-off on run K.
 - Every detailed route of the flow now has V1 blockages around the clock gates' pin cuts (0b45f6b), where run J had them only in the listed nets' route and the ECO level's route; no database of this flow has been checked by sign-off's drc yet. On run J six draws of the deck covered at least 234 of the 396 windows.
 - `latency_lines` and the cell count, listed under Status.
 - Run K's worst paths, from the AXI master's job and queue registers through the beat pop to the staging units' head lines and back to the W queue, are the ones that every repair stage of this RTL misses first. A variant that takes the pop off the data path passes the bench but needs 56.42% of the outline (`runs/run-k.rst`).
-- The repair round's default `ECO_ROUTE=full` has not run since its repair moved inside incremental global routing and its detailed route began to follow those guides (9f0d1f8, 53d2a13); run K's round runs with `ECO_ROUTE=changed`.
+- The repair round's whole-design route (`ECO_ROUTE=full`, no longer the default) has not run since its repair moved inside incremental global routing and its detailed route began to follow those guides (9f0d1f8, 53d2a13).
 - A slot whose burst waits behind the hazard window takes turns with a streaming slot and halves its grants (review row T28). The interface states no rate for that case, and no bench run measures it.
 - Limits of the review's bench runs: `line_close` fills only 3 of the 8 side-table entries that the staging margin allows, `barrier_clip` cannot show from the ports that the later draw's line was already in the head queue when a burst was cut, and the order checks of `bind_beats` and `overlap_stream` have not been seen to fail on a design with a broken barrier. Mutants, which would show that, are not drawn while `latency_lines` fails.
 - CI passed its 13 steps on a fresh clone of 3eac516 with an empty home folder in 23.4 minutes, beside run K's repair round; later commits change only this file and the records. The requirements aim at 20 minutes; global placement takes most of it, so a busy machine takes it over.
