@@ -69,7 +69,7 @@ Open:
 - The repair round's whole-design route (`ECO_ROUTE=full`, no longer the default) has not run since its repair moved inside incremental global routing and its detailed route began to follow those guides (9f0d1f8, 53d2a13).
 - A slot whose burst waits behind the hazard window takes turns with a streaming slot and halves its grants (review row T28). The interface states no rate for that case, and no bench run measures it.
 - Limits of the review's bench runs: `line_close` fills only 3 of the 8 side-table entries that the staging margin allows, `barrier_clip` cannot show from the ports that the later draw's line was already in the head queue when a burst was cut, and the order checks of `bind_beats` and `overlap_stream` have not been seen to fail on a design with a broken barrier. Mutants, which would show that, are not drawn while `latency_lines` fails.
-- CI passed its 13 steps on a fresh clone of 3eac516 with an empty home folder in 23.4 minutes, beside run K's repair round; later commits change only this file and the records. The requirements aim at 20 minutes; global placement takes most of it, so a busy machine takes it over.
+- CI passed its 13 steps on a fresh clone of 471d660 with an empty home folder in 46.8 minutes, at lower priority beside run K's repair round (37.7 minutes for fab96f4 beside run K's placement and route, and 23.4 minutes for 3eac516 on the former machine); the only later commit changes this file. The requirements aim at 20 minutes; global placement takes most of it, so a busy machine takes it over.
 
 ## Tools
 
