@@ -88,3 +88,5 @@ Its route of the changed nets went from 5,029 markers after the first pass to 1,
     [ERROR DRT-1231] Pin u_staging0.head_entry\[0\].data\[85\]$_DFF_P_/SE does not have access point
 
 The script started a second session with that pin's net, and the pin is added to ``flow/run_k/round_stuck_pins.txt``. That file and ``ECO_ROUTE=changed`` are now the defaults in ``flow/route.mk``, so ``make signoff THREADS=8`` repeats this build.
+
+The second session had 4,979 markers after its first pass when this record was written, and the build was stopped there. The last repair, the finish stage, sign-off of both levels and the ECO stage have not run on the rebuild either.
